@@ -1,0 +1,591 @@
+Nootka-GTC channel: interface specification
+============================================
+
+The channel compares each image line of a 512-pixel swath with a trained golden
+template. It measures how far every 8x8 tile of the image has moved against the
+template, smooths those shifts into a per-pixel displacement in eighth-pixel
+steps, warps the template by that displacement and reports every run of pixels
+whose difference from the warped template leaves its per-pixel bounds. This page
+gives everything that can be seen at the ports and registers, exactly enough to
+build a model or a testbench from it. The reference model (model/) implements
+this page bit for bit.
+
+Conventions
+-----------
+
+* ``clk`` is the core clock (115 MHz) and ``ring_clk`` the register-ring clock
+  (25 MHz). The two are asynchronous.
+* A transfer on an AXI4-Stream port happens in a ``clk`` cycle in which both
+  ``tvalid`` and ``tready`` are high.
+* Frame coordinates are pixel ``x`` (0 to 511, west to east in the swath) and
+  line ``y`` (0 to H-1). H is the frame height in lines.
+* ``cx(x) = min(max(x, 0), 511)`` and ``cy(y) = min(max(y, 0), H-1)`` clamp a
+  coordinate to the swath and to the frame. Edge pixels and lines are repeated.
+* Division of a negative number by a power of two rounds toward minus infinity
+  (an arithmetic shift).
+* The candidate shifts are ``dx`` in [-RX, RX] and ``dy`` in [-RY, RY]. Shift
+  index ``s`` runs over them row by row: ``dy = s div (2RX+1) - RY``,
+  ``dx = s mod (2RX+1) - RX``. SHIFTS = (2RX+1)(2RY+1). The design is built
+  with RX = RY = 2 (25 shifts). RX = 2, RY = 1 (15) and RX = 3, RY = 1 (21)
+  are the other sizes that the memories allow.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - clk
+     - in
+     - 
+     - Core clock, 8.695 ns
+   * - ring_clk
+     - in
+     - 
+     - Ring clock, 40 ns
+   * - rst_n
+     - in
+     - async
+     - Core reset, active low
+   * - ring_rst_n
+     - in
+     - async
+     - Ring reset, active low
+   * - img_tdata[7:0]
+     - in
+     - clk
+     - Image pixel
+   * - img_tvalid
+     - in
+     - clk
+     - Pixel valid
+   * - img_tready
+     - out
+     - clk
+     - Pixel accepted
+   * - img_tlast
+     - in
+     - clk
+     - Last pixel of a line (checked, see Image stream)
+   * - img_tuser
+     - in
+     - clk
+     - First pixel of a frame
+   * - ref_tdata[63:0]
+     - in
+     - clk
+     - Reference beat
+   * - ref_tvalid
+     - in
+     - clk
+     - Beat valid
+   * - ref_tready
+     - out
+     - clk
+     - Beat accepted
+   * - ref_tlast
+     - in
+     - clk
+     - Last beat of a packet
+   * - ref_tuser[2:0]
+     - in
+     - clk
+     - [1:0] content kind, [2] first packet of a frame for that kind
+   * - ref_room[2:0]
+     - out
+     - clk
+     - Bit k high: a whole packet of kind k can be taken
+   * - defect_tdata[31:0]
+     - out
+     - clk
+     - Record
+   * - defect_tvalid
+     - out
+     - clk
+     - Record valid
+   * - defect_tready
+     - in
+     - clk
+     - Reader accepts
+   * - defect_tlast
+     - out
+     - clk
+     - High on a frame-end record only
+   * - ring_in_valid
+     - in
+     - ring_clk
+     - Ring byte valid
+   * - ring_in_data[7:0]
+     - in
+     - ring_clk
+     - Ring byte
+   * - ring_out_valid
+     - out
+     - ring_clk
+     - Ring byte valid
+   * - ring_out_data[7:0]
+     - out
+     - ring_clk
+     - Ring byte
+   * - test_mode
+     - in
+     - static
+     - Test mode: resets bypass their synchronizers, clock gates open
+   * - scan_en
+     - in
+     - static
+     - Scan shift enable
+   * - scan_in[7:0]
+     - in
+     - clk, ring_clk
+     - Chain inputs (chains 0 to 6 on clk, chain 7 on ring_clk)
+   * - scan_out[7:0]
+     - out
+     - clk, ring_clk
+     - Chain outputs, low until the chains are stitched
+
+Every output is driven from a flip-flop.
+
+Image stream
+------------
+
+A line is 512 pixels, ``x`` = 0 to 511, with ``img_tlast`` on pixel 511.
+``img_tuser`` marks pixel 0 of line 0 of a frame. The channel counts pixels
+itself. A line whose ``img_tlast`` is missing or early sets the sticky status
+bit FRAMING but is still taken as 512 pixels.
+
+Outside a frame the channel waits for a pixel with ``img_tuser`` high and drops
+every other pixel (``img_tready`` stays high for them). A frame is exactly H
+lines. ``img_tuser`` inside a frame is ignored and sets FRAMING.
+
+The channel holds ``img_tready`` low only at the first pixel of a line, until
+all of the following hold:
+
+1. At least 528 cycles have passed since the previous line started. A line
+   starts in the cycle its pixel 0 is taken.
+2. Template lines up to ``cy(y+RY)`` of the frame are complete.
+3. On line 7 of each tile row (``y mod 8 = 7``), the statistics of that tile
+   row are complete.
+4. The judged line that shares image-delay storage with this line has started
+   (see Line timing), and if ``y >= 16`` the tolerance line ``y-16`` is complete.
+
+Within a line ``img_tready`` stays high. So a camera that keeps a gap of at
+least 16 cycles between lines and a reference stream that keeps ahead (see
+Reference stream) never sees a stall.
+
+Reference stream
+----------------
+
+The frame-memory controller sends packets of three kinds, each ending with
+``ref_tlast``. ``ref_tuser`` is constant over a packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (tuser[1:0])
+     - Packet
+     - Beats
+     - Beat b holds
+   * - 0, template
+     - one template line
+     - 64
+     - pixels 8b to 8b+7, pixel 8b+k in bits [8k+7:8k]
+   * - 1, tolerance
+     - one tolerance line
+     - 128
+     - pixels 4b to 4b+3, pixel 4b+k below bound in bits [16k+7:16k],
+       above bound in bits [16k+15:16k+8]
+   * - 2, statistics
+     - eight tiles of one tile row
+     - 64
+     - tile 8p + (b div 8) of packet p, statistics word (b mod 8)
+
+Kind 3 is reserved: such packets are taken and dropped. A frame's content of
+each kind is sent in order: H template lines, H tolerance lines, and H/8 tile
+rows of statistics as eight packets each. ``ref_tuser[2]`` is high on the first
+packet of each kind in a frame. Each kind is a queue of its own, so the three
+kinds may be interleaved in any order at packet boundaries.
+
+``ref_room[k]`` is high when the channel can take a whole packet of kind k. The
+controller starts a packet of kind k only while ``ref_room[k]`` is high. Once
+high, ``ref_room[k]`` stays high until a packet of kind k starts. ``ref_tready``
+may drop inside a packet for a few cycles while the channel writes its memories
+(template beats are taken at up to four in eight cycles, tolerance beats at one
+in two, statistics at one a cycle).
+
+Room is given as follows. Counts run across frames without reset.
+
+* Template: line T (the T-th template line since reset) is taken when
+  T <= Jstart + 21, where Jstart is the index of the latest judged line that has
+  started, or -1 before the first. The strip holds 24 lines.
+* Tolerance: line t is taken when t <= Jstart + 1. The channel holds two lines.
+* Statistics: a packet of tile row R is taken when the normalizer has finished
+  reading tile row R-1 (or R = 0).
+
+With these rules the tolerance line of judged line J is taken while judged line
+J-1 runs, and a camera pause at a frame end cannot block tolerance lines
+behind statistics of the next frame.
+
+Statistics word format
+~~~~~~~~~~~~~~~~~~~~~~
+
+The eight 64-bit words of a tile, word i in bits [64i+63:64i], form 512 bits.
+Shift s uses bits [20s+19:20s]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the field
+     - Name
+     - Meaning
+   * - [19:8]
+     - M_s
+     - floor(SR_s / 4), the window sum SR_s over four: the window mean with
+       four fraction bits, truncated
+   * - [7:5]
+     - e_s
+     - exponent of the reciprocal norm
+   * - [4:0]
+     - m_s
+     - mantissa of the reciprocal norm, K_s = (32 + m_s) * 2^e_s
+
+Bit 500 is the training low-contrast flag of the tile. Other bits are zero.
+``SR_s`` is the sum of the 64 template pixels ``T(cx(x+dx), cy(y+dy))`` over the
+tile. The channel recovers the two low bits of SR_s itself (``SR_s mod 4``,
+accumulated beside the cross sums), so the mean it uses is exact.
+
+The trained K_s is chosen by the model's training function as the reciprocal of
+the template window's norm: with Q_s = 64 * sum(R^2) - SR_s^2 over the window,
+k = 2^24 / sqrt(Q_s), e_s = min(max(floor(log2 k) - 5, 0), 7) and
+m_s = min(max(floor(k / 2^e_s) - 32, 0), 31). A tile whose unshifted window has
+Q below 64 * 64 * 16 (a standard deviation below 4 grey levels) gets the flag.
+The channel itself uses whatever the stream carries.
+
+Reset alignment
+~~~~~~~~~~~~~~~
+
+After ``rst_n`` is released the channel does not know where the controller is.
+It drops beats up to and including the next ``ref_tlast``, then drops whole
+packets of each kind until a packet of that kind with ``ref_tuser[2]`` high,
+which becomes line 0 (tile row 0) of the first frame. While a kind is being
+dropped its ``ref_room`` bit is high. After alignment ``ref_tuser[2]`` is not
+checked. The first image frame after reset is paired with the first marked
+frame of each kind. Status bit ALIGNED is high once all three kinds are aligned.
+
+Processing
+----------
+
+All arithmetic is on integers and exact unless stated.
+
+Correlation
+~~~~~~~~~~~
+
+For tile (r, c), pixels ``x = 8c..8c+7`` and lines ``y = 8r..8r+7``, and each
+shift s:
+
+* ``SI = sum I(x, y)``, ``SII = sum I(x, y)^2``
+* ``X_s = sum I(x, y) * T(cx(x+dx), cy(y+dy))`` (at most 22 bits)
+* ``r_s = (sum T(cx(x+dx), cy(y+dy))) mod 4``
+
+Normalization and peak
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``SR_s = 4 * M_s + r_s``
+* ``N_s = 64 * X_s - SI * SR_s`` (signed)
+* ``score_s = N_s * (32 + m_s) * 2^e_s`` (signed, 43 bits)
+* The peak is the lowest s with the greatest score. Its shift is (pdx, pdy).
+* ``V = 64 * SII - SI^2``. The tile is low-contrast (L = 1) when
+  ``V div 4096 < CONTRAST`` or its training flag is set. A low-contrast tile
+  takes (pdx, pdy) = (0, 0).
+
+Smoothing
+~~~~~~~~~
+
+Per axis and in eighth pixels, with neighbours clamped to columns 0 and 63:
+
+* ``P(r, c) = 8 * pd(r, c)``
+* ``F(r, c) = (P(r, c-1) + 2 * P(r, c) + P(r, c+1)) / 4`` (exact)
+* ``S(r, 0..63) = F`` on the frame's first tile row, else
+  ``S(r, c) = (F(r, c) + S(r-1, c) + 1) div 2``
+
+S fits in 6 bits, two's complement.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For judged pixel (x, y), per axis, with ``u = x mod 8`` and ``c = x div 8``:
+
+* u < 4: left column ``max(c-1, 0)`` with weight ``7 - 2u``, right column c with
+  weight ``2u + 9``
+* u >= 4: left column c with weight ``23 - 2u``, right column ``min(c+1, 63)``
+  with weight ``2u - 7``
+
+The same rule on ``v = y mod 8`` and tile row ``y div 8`` gives the upper and
+lower tile rows and their weights, clamped to the frame's first and last tile
+rows. Then
+
+``D = (wt * (wl * S(rt, cl) + wr * S(rt, cr)) + wb * (wl * S(rb, cl) + wr * S(rb, cr)) + 128) div 256``
+
+When WARP_EN is 0, D = 0 on both axes.
+
+Warp
+~~~~
+
+``Xr = 8x + Dx`` and ``Yr = 8y + Dy`` in eighth pixels. ``x0 = Xr div 8``,
+``fx = Xr mod 8``, and likewise y0, fy. With A = T(cx(x0), cy(y0)),
+B = T(cx(x0+1), cy(y0)), C = T(cx(x0), cy(y0+1)) and E = T(cx(x0+1), cy(y0+1)):
+
+``W = ((8-fx)(8-fy) A + fx (8-fy) B + (8-fx) fy C + fx fy E + 32) div 64``
+
+Judge
+~~~~~
+
+``d = I(x, y) - W``, from -255 to 255. With ``lo = min(below + MARGIN, 255)``
+and ``hi = min(above + MARGIN, 255)``, pixel (x, y) is a defect when
+``d < -lo`` or ``d > hi``. A run is a maximal sequence of defect pixels in one
+line. A run is reported when its length is at least MIN_RUN.
+
+Records
+-------
+
+Records leave on the defect stream, one a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - [31:30]
+     - Fields
+   * - Defect run
+     - 01
+     - [29:18] line y, [17:9] first pixel, [8:0] length - 1
+   * - Tile
+     - 10
+     - [29:21] tile row r, [20:15] tile column c, [14] L, [13:12] zero,
+       [11:6] S_x(r, c), [5:0] S_y(r, c)
+   * - Frame end
+     - 11
+     - [29] records lost, [28:24] zero, [23:16] frame number mod 256,
+       [15:0] defect runs of the frame (saturating at 65535, lost ones counted)
+
+Defect records of a frame come in order of line and first pixel. When TILE_EN
+is 1, tile records of a frame come in order of tile row and column, with tile
+row r sent while lines 8r to 8r+7 are judged. The two kinds interleave in an
+order that depends on timing: defect records always go first. A frame-end
+record follows every other record of its frame, has ``defect_tlast`` high, and
+comes before any record of the next frame. Frames are numbered from 0 after a
+core reset.
+
+The output queue holds 16 records. A defect record that finds it full is lost.
+A tile record waits for room, and those of tile row r that have not left when
+line 8r+8 starts being judged are lost. Lost records are counted in LOST and set
+bit 29 of the frame-end record, which itself is never lost.
+
+Latency: with ``defect_tready`` high, a defect record leaves at most 16 line
+periods plus 32 cycles after the last pixel of its run arrived, where a line
+period is the time between the starts of consecutive image lines (528 cycles
+at the shortest gap).
+
+Line timing
+-----------
+
+Image line y of a frame is correlated as it arrives. Judged line y of the same
+frame runs in step with image line y+16 and starts in the same cycle, so judged
+pixel x and image pixel x are handled together. The last 16 lines of a frame
+have no image line to follow: each starts 528 cycles after the previous judged
+line of the frame started (the first of them 528 cycles after the frame's last
+image line started), and no earlier than its tolerance line is complete. A new
+frame may start while these run. Its line y cannot start before judged line
+y-16 of the ending frame has started, since the two share image-delay storage.
+
+Register ring
+-------------
+
+The ring is a chain of channel nodes on ``ring_clk``. A message is three bytes
+on consecutive cycles with ``ring_in_valid`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - [7:6] op (00 write, 01 read, 10 write reply, 11 read reply), [5:0] hop
+   * - 1
+     - register address
+   * - 2
+     - data (write data; zero in a read request)
+
+The node passes every byte on to ``ring_out`` one cycle later. A request whose
+hop is zero is for this node: it is carried out and passed on as a reply (op 10
+or 11) with the register's value after the access in byte 2. A request with a
+non-zero hop is passed on with hop less one. Replies are passed on unchanged. A
+message cut short by a cycle with ``ring_in_valid`` low is passed on as it is
+and has no effect. The node's bytes leave in the cycle after they arrive, so it
+never holds a message back.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ID
+     - r
+     - 0x4E
+     - Channel identifier
+   * - 0x01
+     - CTRL
+     - rw
+     - 0x03
+     - [0] WARP_EN, [1] TILE_EN
+   * - 0x02
+     - HEIGHT_LO
+     - rw
+     - 0x40
+     - Frame height in tile rows, bits [7:0]
+   * - 0x03
+     - HEIGHT_HI
+     - rw
+     - 0x00
+     - [0] height bit 8
+   * - 0x04
+     - CONTRAST_LO
+     - rw
+     - 0x10
+     - Low-contrast threshold bits [7:0]
+   * - 0x05
+     - CONTRAST_HI
+     - rw
+     - 0x00
+     - Threshold bits [15:8]
+   * - 0x06
+     - MARGIN
+     - rw
+     - 0x00
+     - Added to both bounds, saturating at 255
+   * - 0x07
+     - MIN_RUN
+     - rw
+     - 0x01
+     - Shortest reported run
+   * - 0x08
+     - COMMIT
+     - rw
+     - 0x00
+     - Write: commit the set. Read: [0] BUSY
+   * - 0x10
+     - STATUS
+     - r
+     - 0x00
+     - [0] image frame active, [1] judged frame active, [2] ALIGNED,
+       [3] FRAMING (sticky), [4] lost records (sticky)
+   * - 0x11
+     - FRAMES
+     - r
+     - 0x00
+     - Frame-end records made, mod 256
+   * - 0x12
+     - LOST_LO
+     - r
+     - 0x00
+     - Lost records, bits [7:0], saturating at 65535
+   * - 0x13
+     - LOST_HI
+     - r
+     - 0x00
+     - Lost records, bits [15:8]
+   * - 0x19 to 0x1F
+     - CTRL_C to MIN_RUN_C
+     - r
+     - as 0x01 to 0x07
+     - The committed set as the core holds it, in the layout of 0x01 to 0x07
+
+Other addresses read as zero and ignore writes. Registers 0x01 to 0x07 are
+shadow registers on ``ring_clk``. A height below 2 tile rows is taken as 2, so
+H is at least 16 and at most 4088 lines, and at most two frames are in flight.
+
+A write to COMMIT copies the whole shadow set to the core in one step. BUSY is
+high from that write until the core has taken the set (a few cycles of each
+clock). Writes to shadow registers or COMMIT while BUSY is high are ignored, so
+the reply shows the unchanged value.
+
+The core takes the committed set when the image side starts a frame (the cycle
+pixel 0 of line 0 is taken). That copy travels with the frame: correlation and
+judging of the frame both use it, whatever is committed later. A commit that
+meets a frame start in the same cycle applies to the next frame.
+
+Status registers 0x10 to 0x13 and 0x19 to 0x1F are copies of core state that the ring side
+refreshes continuously by a handshake. A read returns a copy at most 16
+``ring_clk`` cycles old.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own clock domain. The minimum length of each is two
+cycles of its own clock (``rst_n`` 17.4 ns with ``clk`` running, ``ring_rst_n``
+80 ns with ``ring_clk`` running). Memories are not cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What it leaves
+   * - rst_n alone
+     - All core state: line counters, frame state (the channel then waits for
+       ``img_tuser``), reference alignment, output queue, status, committed set
+       (back to the reset values), frame numbers. ``img_tready``,
+       ``ref_tready``, ``ref_room`` and ``defect_tvalid`` are low while it is
+       asserted and until its release has passed the synchronizer.
+     - The ring node and shadow registers. A commit in progress completes once
+       the core is out of reset. Status reads return the last copy until the
+       core is out of reset.
+   * - ring_rst_n alone
+     - Ring node, shadow registers (to reset values), status copies.
+       ``ring_out_valid`` is low while it is asserted. Messages in flight are
+       lost.
+     - The core, which keeps running with its committed set. A commit in
+       progress either completes with the values written before the reset or is
+       cancelled; the core never takes a mix of the two.
+
+A port never takes a transfer while the logic behind it is in reset. In
+test_mode both resets reach the flip-flops directly, bypassing the
+synchronizers, so that scan shifting cannot reset a chain.
+
+Order of events
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Commit in the cycle a frame starts
+     - The new set applies from the next frame
+   * - Shadow write while BUSY
+     - Ignored
+   * - Ring reset during a commit
+     - Old set kept or new set taken whole, free
+   * - Core reset during a commit
+     - Commit completes after the core reset
+   * - Tile record and defect record ready together
+     - Defect record first
+   * - Output queue full
+     - Defect record lost, tile record waits
+   * - Statistics writer and normalizer on the statistics memory
+     - Cannot meet: room keeps them a tile row apart
+   * - Image-delay write and judged read of the same word
+     - Read first: an image line cannot start before its judged line

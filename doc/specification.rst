@@ -1,0 +1,352 @@
+Nootka-GTC channel: design specification
+=========================================
+
+Nootka-GTC is one channel of the golden-template comparator of a web print
+inspection processor. It checks a 512-pixel swath of a line-scan camera at one
+pixel a cycle on IHP SG13G2 at 115 MHz. The behaviour at the ports and
+registers is defined in the interface specification (doc/interface.rst). This
+page describes how the channel is built: units, memories, schedules, clocks and
+the interfaces between units. The floorplan, power grid and clock tree are in
+doc/floorplan.rst, and the review of this plan in doc/design_review.rst.
+
+Pipeline
+--------
+
+The channel has two sides that share the memories. The image side correlates
+each arriving line with the template and produces one peak shift per tile. The
+judged side, sixteen lines behind, interpolates the smoothed shifts, warps the
+template and judges every pixel. In steady state a judged line starts in the
+same cycle as the image line sixteen lines later, so both sides see the same
+line rhythm. At a frame end the judged side runs its last 16 lines on its own
+528-cycle timer, while the next frame may already be arriving.
+
+Both sides address every circular buffer from free-running line counts, never
+from frame-relative lines, so frames of any allowed height follow each other
+without clearing anything. Frame-relative lines are used only to clamp at the
+frame's first and last lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Module
+     - Work
+   * - Line control
+     - line_control
+     - Slot counter, line starts on both sides, per-frame settings, room
+   * - Input
+     - stream_in
+     - Image pixels, image-delay writes, reference packets into the strip,
+       tolerance and statistics memories
+   * - Correlator
+     - correlator
+     - SHIFTS multiply-accumulate lanes, sum I, sum I^2 and the template sums
+       mod 4, per 8-pixel tile segment
+   * - Accumulator update
+     - accumulator
+     - Read-modify-write of the tile column's partial sums, one 96-bit row a
+       cycle, totals to the normalizer on line 7
+   * - Normalizer
+     - normalizer
+     - Four score lanes, peak and low-contrast flag per tile
+   * - Smoother
+     - smoother
+     - Row filter, vertical filter, three rows of smoothed shifts,
+       per-pixel interpolation
+   * - Warp
+     - warp
+     - Template window fetch and bilinear resampling
+   * - Judge
+     - judge
+     - Bounds check, runs, tile records, frame-end records, output queue
+   * - Ring
+     - ring
+     - Ring node, shadow registers, commit and status crossings
+   * - Wrappers
+     - sram_sp_512x64, sram_tp_512x32, clock_gate, sync_cell, reset_sync
+     - Macros with their read-capture registers, kit clock gate,
+       synchronizers
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Content
+     - Address of a word
+   * - u_ref_sram0..2
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Template strip, 24 lines of 64 words
+     - Word w of strip line L (L = line count mod 24) is in macro (L + w) mod 3
+       at address (64L + w) div 3
+   * - u_imgd_sram0..1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Image delay, 16 lines
+     - Word g (pixels 8g to 8g+7) of line count n is in macro (n div 8) mod 2
+       at address 64 (n mod 8) + g
+   * - u_stats_sram
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Statistics of one tile row
+     - Word i of tile c at address 8c + i
+   * - u_tol_sram
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Tolerances of two lines
+     - Pixels 2k and 2k+1 of tolerance line t at address 256 (t mod 2) + k,
+       bits [7:0] below and [15:8] above of pixel 2k, [23:16] and [31:24] of
+       pixel 2k+1
+   * - u_acc_sram0..2
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Partial sums of 64 tile columns
+     - Row k (0 to 6) of column c at address 8c + k. Macro m holds bits
+       [32m+31:32m] of the 96-bit row, which holds fields 4k to 4k+3, field j
+       of the row in bits [24j+23:24j]
+
+Accumulator fields: field 0 is SI, field 1 SII, field 2+s holds X_s in bits
+[21:0] and r_s in bits [23:22]. X_s is below 2^22 (64 x 255 x 255 = 4,161,600),
+so a plain 24-bit add of a field never carries from bit 21 into bit 22 and the
+top two bits add modulo 4. With 25 shifts fields 0 to 26 are used and field 27
+is zero.
+
+Each wrapper registers the macro's read data in a flip-flop bank at the macro's
+pin edge, loaded only in the cycle after a read. A read presented in cycle c is
+in the wrapper's ``q`` output from cycle c+2.
+
+Port schedule
+-------------
+
+A free-running counter ``slot`` (0 to 7) on ``clk`` times every single-port
+macro. The image side and the judged side may run at any phase relative to it
+and to each other, so each requests its words ahead and keeps them in buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - slot 0, 1
+     - slot 2, 3
+     - slot 4
+     - slot 5 to 7
+   * - u_ref_sram0..2
+     - correlator reads
+     - warp reads
+     - writer
+     - writer
+   * - u_imgd_sram0..1
+     - image write (slot 0)
+     - 
+     - judged read
+     - 
+   * - u_stats_sram
+     - normalizer reads, else writer
+     - 
+     - 
+     - 
+
+The correlator needs five strip lines a tile segment. Consecutive lines lie in
+consecutive macros, so at most two reads fall on one macro and one slot serves
+them. The warp keeps a three-word window on each of six lines (y-2 to y+3) and
+needs one new word a line every eight pixels: two reads on each macro. The
+writer takes one template beat in each of slots 4 to 7, so a template line
+takes 128 cycles. The tolerance memory has two ports (judge on A, writer on B)
+and the accumulators two ports each (read on A, write on B), so neither needs
+slots. The statistics writer and the normalizer never meet, because the room
+rule keeps the writer one tile row behind the normalizer's reads.
+
+One line period of reference content takes 128 cycles of template, 256 of
+tolerance (two words a beat on one port) and about 74 of statistics
+(512 words over seven lines), 458 cycles of the 528.
+
+Line control
+------------
+
+``line_control`` keeps the free-running counts: image line n, judged line J,
+template lines taken T, tolerance lines taken t, statistics rows taken and rows
+read by the normalizer. It starts an image line when the conditions in the
+interface specification hold and the judged side reports that its prefetch for
+the next judged line is done. In steady state it starts the judged line J = n-16
+in the same cycle. It starts the timer lines at a frame end, and holds each
+frame's settings: ``img_set`` is loaded from the committed set when a frame
+starts, and ``jdg_set`` from ``img_set`` when the frame's first judged line
+starts. At most two frames are in flight, since H is at least 16 lines.
+
+Internal interfaces
+-------------------
+
+Signals below are on ``clk`` and reset by the synchronized core reset. Line
+counts are 12 bits and wrap. ``strip`` is a line count mod 24 and ``dline`` a
+line count mod 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - From, to
+     - Signals
+     - Meaning
+   * - line_control to all
+     - slot[2:0]
+     - Port schedule counter
+   * - stream_in to correlator
+     - pix_valid, pix_data[7:0], pix_x[8:0]
+     - Each pixel taken within a frame, in order
+   * - line_control to correlator, stream_in
+     - img_start, img_y[11:0], img_h[11:0], img_strip[4:0], img_dline[3:0],
+       img_contrast[15:0], img_row3[1:0], img_first_row
+     - Pulse and parameters of the image line that starts in this cycle
+       (img_row3 is the tile row count mod 3, img_first_row marks the frame's
+       first tile row); held until the next start
+   * - correlator to accumulator
+     - drain_valid, drain_col[5:0], drain_first, drain_last, drain_row3[1:0],
+       drain_first_row, drain_data[671:0]
+     - One pulse a tile segment; drain_first on line 0 of a tile row,
+       drain_last on line 7; field f of the 28 in bits [24f+23:24f]
+   * - accumulator to normalizer
+     - tot_valid, tot_row[2:0], tot_col[5:0], tot_row3[1:0], tot_first_row,
+       tot_data[95:0]
+     - On line 7 only: totals of one tile, rows 0 to 6 on consecutive cycles
+   * - normalizer to smoother
+     - peak_valid, peak_col[5:0], peak_row3[1:0], peak_first_row,
+       peak_dx[2:0], peak_dy[2:0], peak_low
+     - One pulse a tile, columns in order
+   * - normalizer to line_control
+     - norm_row_done
+     - Pulse when the last tile of a row has read its statistics
+   * - line_control to smoother, warp, judge
+     - jdg_start, jdg_y[11:0], jdg_h[11:0], jdg_strip[4:0], jdg_dline[3:0],
+       jdg_tol_buf, jdg_row3[1:0], jdg_frame[7:0], jdg_warp_en, jdg_tile_en,
+       jdg_margin[7:0], jdg_min_run[7:0]
+     - Pulse and parameters of the judged line that starts in this cycle
+   * - judge to line_control
+     - jdg_ready
+     - The judged side has fetched what the next judged line needs at its
+       start and can take jdg_start
+   * - judge to line_control
+     - jdg_line_done, jdg_frame_done
+     - Pulses at the end of a judged line and after a frame-end record
+   * - smoother to warp
+     - disp_valid, disp_dx[5:0], disp_dy[5:0]
+     - Interpolated displacement of each judged pixel, in order
+   * - smoother to judge
+     - tile record reads (tile_req, tile_row3, tile_col; tile_sx, tile_sy,
+       tile_low one cycle later)
+     - Served in cycles the interpolator does not use
+   * - warp to judge
+     - warp_valid, warp_data[7:0]
+     - Warped template pixel, in order
+   * - judge to top
+     - defect_tdata, defect_tvalid, defect_tlast; status
+     - Output stream, lost count and frame count
+
+Latency of the judged side: from ``jdg_start`` to a run's record at the input
+of the output queue is at most x_last + 22 cycles, where x_last is the run's
+last pixel. The output stage adds two. A judged line therefore fetches the
+template words and the image-delay word that its first pixels need before it
+starts, in the previous line's gap, and ``jdg_ready`` reports that.
+
+Correlator
+----------
+
+Each image pixel feeds every lane. Lane s multiplies it by the template pixel at
+``(cx(x+dx), cy(y+dy))`` and sums eight products over the tile segment. The
+template comes from five line windows of twelve pixels, refilled one word a
+line each tile segment from the strip (slots 0 and 1). Pixels pass through a
+delay of a few cycles on their way to the lanes so that the windows of a
+segment are loaded before its first pixel, whatever the phase of the slot
+counter. The image pixel and the template windows are registered at both ends
+of the long buses to the lanes.
+
+Accumulator update
+------------------
+
+The drain register is loaded at the end of each tile segment. Rows 0 to 6 of
+its tile column are then read on port A, one a cycle, and the registered word
+meets the drained row two cycles later in a 24-bit parallel-prefix adder
+(Brent-Kung, written out in the RTL). The sum is written on port B. On line 0 of
+a tile row the drained sums are written without adding. On line 7 the sums go to
+the normalizer instead of the memory. A row is revisited only once a line, so no
+bypass is needed. This read, add and write is the only one-cycle loop of the
+channel.
+
+Normalizer
+----------
+
+Four lanes form ``N_s = 64 X_s - SI (4 M_s + r_s)`` and
+``score_s = N_s (32 + m_s) 2^e_s`` for four shifts a cycle, over seven cycles a
+tile. The statistics words of the tile are read (slots 0 and 1 are not needed:
+the memory is its own) as the totals arrive. A comparator keeps the best score
+and the lowest index on ties. The variance test uses SI and SII from row 0.
+
+Smoother
+--------
+
+Peaks arrive in column order. The row filter waits one tile for the right
+neighbour, then the vertical filter averages with the row above, and the result
+and the low-contrast flag are written into one of three rows of flip-flops
+(64 tiles x 13 bits each), chosen by the tile row count mod 3. The interpolator
+follows the judged pixel: at each tile boundary it loads the next column's two
+rows, so that it reads the row store twice in eight cycles. Tile records read
+the store in the other cycles.
+
+Warp
+----
+
+The warp keeps a 24-pixel window on each of the six lines y-2 to y+3 of the
+judged line (clamped to the frame), and moves it by one word every tile
+segment. For each pixel it picks the two lines and two pixels around the
+displaced position and forms the bilinear sum with 3-bit weights.
+
+Judge
+-----
+
+The judge reads the image-delay word (slot 4) and the tolerance word (port A),
+adds MARGIN to the bounds, flags defects, forms runs and writes records into a
+16-entry queue. Defect records have priority over tile records. The frame-end
+record waits in a register of its own until the queue has room.
+
+Register ring
+-------------
+
+The ring node, the shadow registers and the status copies run on ``ring_clk``.
+A commit is a four-phase handshake: the ring side raises a request, the core
+side sees it through a synchronizer, captures the shadow set, and takes it into
+the committed set only after the request has stayed high for three more cycles,
+so that a ring reset during the capture cancels the commit rather than
+committing a mix. It then raises the acknowledge. The shadow registers do not
+change while the request is high. Status copies cross the other way by the same
+scheme.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - clk
+     - clk
+     - 8.695 ns
+     - Everything but the ring node
+   * - ring_clk
+     - ring_clk
+     - 40 ns
+     - Ring node, shadow registers, status copies
+
+Each reset goes through ``reset_sync`` in its own domain: asserted at once,
+released after two clock edges. In test_mode the wrapper passes the reset port
+straight through. Clock gates are ``clock_gate`` wrappers of the kit's
+integrated gate with a test enable, tied to test_mode. The modes are ``func``
+and ``shift`` (test_mode and scan_en high, both clocks at 25 MHz). Every flop is
+a scan flop, in eight chains: 0 to 6 on clk, 7 on ring_clk.
+
+Size
+----
+
+SHIFTS is set by the parameters RX and RY of the top. The count at the first
+synthesis and the choice of SHIFTS are recorded in runs/.
