@@ -261,8 +261,10 @@ accumulated beside the cross sums), so the mean it uses is exact.
 
 The trained K_s is chosen by the model's training function as the reciprocal of
 the template window's norm: with Q_s = 64 * sum(R^2) - SR_s^2 over the window,
-k = 2^24 / sqrt(Q_s), e_s = min(max(floor(log2 k) - 5, 0), 7) and
-m_s = min(max(floor(k / 2^e_s) - 32, 0), 31). A tile whose unshifted window has
+k = 2^20 / sqrt(Q_s), e_s = min(max(floor(log2 k) - 5, 0), 7) and
+m_s = min(max(floor(k / 2^e_s) - 32, 0), 31). Since sqrt(Q_s) is 64 times the
+window's standard deviation, K_s covers standard deviations from 2 to 127.5
+grey levels without saturating. A tile whose unshifted window has
 Q below 64 * 64 * 16 (a standard deviation below 4 grey levels) gets the flag.
 The channel itself uses whatever the stream carries.
 
