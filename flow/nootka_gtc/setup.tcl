@@ -1,0 +1,58 @@
+# Block settings for nootka_gtc, by stage
+
+# Libraries
+set ::blk(macro_masters) {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set ::blk(dont_use) {sg13g2_lgcp_1 sg13g2_sighold}
+
+# Floorplan
+# Standard-cell area at synthesis, frozen with the outline. The floorplan
+# stage prints the netlist's own area next to it.
+set ::blk(cell_area_um2) 700000
+set ::blk(target_util) 0.52
+set ::blk(aspect) 4.0
+set ::blk(core_margin_x) 10.08
+set ::blk(core_margin_y) 9.45
+set ::blk(macro_spacing) 15.0
+set ::blk(port_gap) 60.0
+
+# Macro rows, west to east, by the wrapper instance that holds each macro
+set ::blk(north_row) {u_acc_sram0 u_acc_sram1 u_acc_sram2 GAP u_imgd_sram0 u_imgd_sram1}
+set ::blk(south_row) {u_stats_sram u_ref_sram0 u_ref_sram1 GAP u_ref_sram2 u_tol_sram}
+
+# Keep-out around each macro: sides, pin edge and back edge (um)
+set ::blk(halo_side) 10.0
+set ::blk(halo_pin_edge) 4.0
+set ::blk(halo_back) 0.0
+
+# Pins by edge (glob patterns on port names)
+set ::blk(pins_north) {img_* clk ring_clk rst_n ring_rst_n ring_in_*}
+set ::blk(pins_south) {ref_* ring_out_*}
+set ::blk(pins_east) {defect_*}
+set ::blk(pins_west) {test_mode scan_*}
+set ::blk(pin_layers_hor) {Metal3}
+set ::blk(pin_layers_ver) {Metal2 Metal4}
+
+# Routing
+set ::blk(min_layer) Metal1
+set ::blk(max_layer) Metal5
+set ::blk(track_pitch_x) 0.48
+set ::blk(track_pitch_y) 0.42
+
+# Power grid (um)
+set ::blk(rail_width) 0.44
+set ::blk(m5_macro_width) 2.2
+set ::blk(m5_macro_pitch) 20.16
+set ::blk(tm1_width) 4.0
+set ::blk(tm1_pitch) 100.0
+
+# Scan
+set ::blk(scan_chains_clk) 7
+set ::blk(scan_clock_main) clk
+set ::blk(scan_clock_ring) ring_clk
+set ::blk(scan_lane_height) 27.0
+set ::blk(scan_pairs) {stage1 stage2}
+
+# Placement
+set ::blk(place_density) 0.60
+set ::blk(pad_left) 0
+set ::blk(pad_right) 0
