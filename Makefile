@@ -1,0 +1,198 @@
+# Nootka-GTC implementation flow
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BLOCK   := nootka_gtc
+THREADS ?= 8
+MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SCAN_OUTPUTS := scan_out
+
+BUILD   := build/$(BLOCK)
+STAMPS  := $(BUILD)/stamps
+LOGS    := $(BUILD)/logs
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(BLOCK).v
+SDC_FUNC  := constraints/$(BLOCK).func.sdc
+SDC_SHIFT := constraints/$(BLOCK).shift.sdc
+CONSTRAINTS := $(SDC_FUNC) $(SDC_SHIFT) constraints/longlife.tcl
+CONFIG := signoff/$(BLOCK).toml
+
+include tools/tools.mk
+
+# RTL sources, from design.json once it exists
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+else
+RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
+RTL_INCLUDE :=
+endif
+
+.PHONY: synth floorplan place cts route finish views signoff early equiv \
+	check-derates check-floorplan model ci ci-signoff tool-versions clean FORCE
+
+# Content stamps: a stamp is rewritten only when the digest of its inputs
+# changes, so a rebuilt file with the same bytes starts nothing downstream.
+# $(1) is the list of input files, $(2) extra text such as tool versions.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(wildcard design.json),$(shell $(SYNTH_VERSION) 2>&1 | head -1))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	BLOCK=$(BLOCK) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) \
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" \
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.rpt
+
+synth: $(SYNTH_NETLIST)
+
+# Layout stages, each in its own session on the previous stage's database
+STAGES := floorplan place cts route finish
+LAYOUT_SCRIPTS = flow/lib/common.tcl $(wildcard flow/$(BLOCK)/*.tcl) $(wildcard $(PNR_HOOKS))
+STAGE_ENV = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) FLOW_DIR=flow NETLIST=$(SYNTH_NETLIST) \
+	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
+
+input_floorplan := $(SYNTH_NETLIST)
+input_place := $(BUILD)/floorplan.odb
+input_cts   := $(BUILD)/place.odb
+input_route := $(BUILD)/cts.odb
+input_finish := $(BUILD)/route.odb
+
+define layout_stage
+$(STAMPS)/$(1): $(input_$(1)) FORCE
+	$$(call stamp,$(input_$(1)) flow/lib/$(1).tcl $$(LAYOUT_SCRIPTS) $$(CONSTRAINTS),$$(shell $$(PNR_VERSION) 2>&1 | head -1))
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(LOGS)
+	$$(STAGE_ENV) $$(PNR_CMD) flow/lib/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+		|| { tail -40 $(LOGS)/$(1).log; exit 1; }
+
+$(1): $(BUILD)/$(1).odb
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# Views of the finished block
+VIEWS := $(BUILD)/views
+CORNERS := slow_1p08V_125C:slow typ_1p20V_25C:typical fast_1p32V_m40C:fast
+
+$(STAMPS)/views: $(BUILD)/finish.odb FORCE
+	$(call stamp,$(BUILD)/finish.odb scripts/write_views.tcl scripts/merge_gds.py $(CONSTRAINTS),$(CORNERS))
+
+$(VIEWS)/$(BLOCK).gds: $(STAMPS)/views
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(LOGS)
+	for corner in $(CORNERS); do \
+		$(STAGE_ENV) VIEWS_DIR=$(VIEWS) SIGNOFF_CORNER=$${corner%%:*} SIGNOFF_ROLE=$${corner##*:} \
+		$(PNR_CMD) scripts/write_views.tcl > $(LOGS)/views_$${corner%%:*}.log 2>&1 \
+			|| { tail -30 $(LOGS)/views_$${corner%%:*}.log; exit 1; }; \
+	done
+	klayout -zz -rd in_def=$(BUILD)/finish.def -rd top=$(BLOCK) -rd out=$(VIEWS)/$(BLOCK).gds \
+		-r scripts/merge_gds.py > $(LOGS)/merge_gds.log 2>&1 || { tail -30 $(LOGS)/merge_gds.log; exit 1; }
+
+views: $(VIEWS)/$(BLOCK).gds
+
+# Equivalence of the placed netlist, scan inserted, with the RTL
+EQUIV := $(BUILD)/equiv
+EQUIV_NETLIST ?= $(BUILD)/place.odb
+
+$(STAMPS)/equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_JOB) scripts/export_netlist.tcl,$(shell $(EQUIV_VERSION) 2>&1 | head -1))
+
+$(EQUIV)/passed: $(STAMPS)/equiv
+	rm -rf $(EQUIV)
+	mkdir -p $(EQUIV)/in
+	$(REF_CMD) -o $(EQUIV)/in/ref.v --findings $(EQUIV)/in/ref.findings $(RTL_FILES) \
+		> $(EQUIV)/ref.log 2>&1 || { tail -20 $(EQUIV)/ref.log; exit 1; }
+	if [[ "$(EQUIV_NETLIST)" == *.odb ]]; then \
+		$(STAGE_ENV) STAGE_DB=$(EQUIV_NETLIST) NETLIST_OUT=$(EQUIV)/in/netlist.v DROP_PORTS="$(SCAN_OUTPUTS)" \
+		$(PNR_CMD) scripts/export_netlist.tcl > $(EQUIV)/export.log 2>&1 || { tail -20 $(EQUIV)/export.log; exit 1; }; \
+	else \
+		python3 scripts/drop_ports.py $(EQUIV_NETLIST) $(EQUIV)/in/netlist.v $(SCAN_OUTPUTS); \
+	fi
+	cp -r $(SYNTH_DIR)/hints $(EQUIV)/in/hints
+	sed -e 's|@TOP@|$(BLOCK)|' -e 's|@THREADS@|$(THREADS)|' \
+		-e "s|@LIBS@|$(foreach lib,sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib),'$(KIT_LIB)/$(lib)',)|" \
+		-e 's|,\]|]|' $(EQUIV_JOB) > $(EQUIV)/job.yml
+	cd $$(realpath $(EQUIV)) && $(EQUIV_CMD) job.yml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	grep -i verdict $(EQUIV)/run.log | tail -1
+	touch $@
+
+equiv: $(EQUIV)/passed
+
+# Sign-off, the whole run and the early checks of the placed design
+signoff:
+	signoff run $(CONFIG)
+
+early: $(BUILD)/place.def
+	signoff run $(CONFIG) --early $(BUILD)/place.def --out $(BUILD)/signoff/early
+
+$(BUILD)/place.def: $(BUILD)/place.odb
+
+# Checks of our own
+check-derates: $(SYNTH_NETLIST)
+	python3 scripts/check_derates.py --netlist $(SYNTH_NETLIST)
+	for case in tests/cases/derates/*.sdc; do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		if python3 scripts/check_derates.py --netlist $(SYNTH_NETLIST) --sdc $$case > $(BUILD)/derates_case.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -q "$$expect" $(BUILD)/derates_case.log; then \
+			cat $(BUILD)/derates_case.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
+		else \
+			echo "bad case $$case rejected ($$expect)"; \
+		fi; \
+	done
+
+check-floorplan: $(BUILD)/place.odb
+	$(STAGE_ENV) STAGE_DB=$(BUILD)/place.odb $(PNR_CMD) scripts/check_floorplan.tcl
+	for case in $(wildcard tests/cases/floorplan/*.tcl); do \
+		if $(STAGE_ENV) STAGE_DB=$(BUILD)/place.odb FLOORPLAN_CASE=$$case \
+			$(PNR_CMD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_case.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -q '^FAIL ' $(BUILD)/floorplan_case.log; then \
+			tail -20 $(BUILD)/floorplan_case.log; echo "bad case $$case failed without a missed item"; exit 1; \
+		else \
+			echo "bad case $$case rejected"; \
+		fi; \
+	done
+
+# Reference model, outside CI
+model:
+	python3 model/test_model.py
+
+# What CI runs, every step even after a failure
+CI_STEPS := ci-signoff place equiv early check-floorplan check-derates
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then \
+			echo "ci: PASS $$step"; passed=$$((passed + 1)); \
+		else \
+			echo "ci: FAIL $$step"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

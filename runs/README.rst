@@ -1,0 +1,36 @@
+Runs
+====
+
+Every run of the flow that we keep for reference has a row in ``runs.csv`` and
+a record of its own (``runs/NAME.rst``) that gives the cause of the run, what
+changed, a few report lines and what was left unchecked. A run is named after
+what it tried, never after a date.
+
+Table of runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - run
+     - Name of the run and of its record
+   * - stage
+     - Last stage reached (synth, floorplan, place, cts, route, finish, signoff)
+   * - cells
+     - Cells of the netlist at that stage, buffers and ties included
+   * - area_um2
+     - Standard-cell area, macros excluded
+   * - wns_ns, tns_ns
+     - Worst and total negative setup slack at the slow corner, func mode
+   * - hold_ns
+     - Worst hold slack at the fast corner, empty before the clock tree
+   * - overflow
+     - Global routing overflow, empty before routing
+   * - drc
+     - Router violations, empty before detailed routing
+
+Slacks at synthesis are the synthesis tool's own estimate with ideal clocks,
+so they do not compare with those after placement. Empty fields were not
+measured at that stage.
