@@ -1,0 +1,36 @@
+# Tool commands of the flow, included by the Makefile
+
+KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Synthesis
+SYNTH_CMD     = gatesyn $(SYNTH_SCRIPT)
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# Equivalence reference, from the same reader as synthesis
+REF_CMD = gatesyn ref --top $(BLOCK) --threads $(THREADS) \
+	--lib $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),--lib $(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+	$(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) \
+	$(foreach dir,$(RTL_INCLUDE),-I $(dir))
+
+# Place and route, a Tcl session per stage
+PNR_CMD     = laypnr -no_init -no_splash -exit -threads $(THREADS)
+PNR_HOOKS  := tools/pnr_hooks.tcl
+PNR_VERSION = laypnr -version
+
+# Equivalence
+EQUIV_CMD      = eqcheck --config
+EQUIV_JOB     := tools/eqcheck.yml
+EQUIV_VERSION  = eqcheck --version
+
+# Simulation
+SIM_CMD     = poppy sim
+SIM_VERSION = poppy --version
+
+# Versions, which also fails where a tool is missing
+tool-versions:
+	@$(SYNTH_VERSION) | head -1
+	@$(PNR_VERSION) | head -1
+	@$(EQUIV_VERSION) | head -1
+	@$(SIM_VERSION) | head -1
