@@ -169,6 +169,17 @@ trunk crosses a macro. Each macro is clocked 0.3 to 0.5 ns ahead of its
 capture flops, which gives the 7.54 ns clock-to-DOUT path that margin back.
 The ring_clk tree is small and serves the ring in the middle of the channel.
 
+The tree is built with the macros as ordinary sinks, so each macro gets a
+leaf buffer of its own, balanced with the registers. That buffer is then
+moved up to the nearest tree net that arrives early enough, with buffers
+every 400 um on a long way to keep the 0.4 ns clock slew limit, and trim
+buffers in front of the macro pins take up any lead beyond 0.45 ns. The lead
+is measured against the mean late arrival at the slow corner of the flops
+that take the macro's outputs and feed its inputs. The trim is repeated
+after timing repair, which moves the tree a little. Note that the lead is set
+on estimated wires, and routed trunks on Metal4 and Metal5 are faster than
+the estimate, so the lead shrinks once the layout is extracted.
+
 Scan
 ----
 

@@ -16,7 +16,7 @@ set_thread_count $::threads
 source [file join $::block_dir setup.tcl]
 
 # Tool hooks, no-ops unless the hook file defines them
-foreach hook {hook_after_load hook_before_place hook_after_place hook_before_cts hook_after_cts} {
+foreach hook {hook_after_load hook_before_place hook_after_place hook_before_cts hook_after_cts hook_before_route hook_after_route hook_before_finish} {
     proc $hook {args} {}
 }
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
@@ -152,4 +152,76 @@ proc check_macros {} {
         }
     }
     return $faults
+}
+
+# Clock network by connectivity, from each clock port through buffers,
+# inverters and clock gates. Returns a dict of net name to {kind level}:
+# a leaf net reaches a register or macro clock pin, a trunk net does not.
+proc clock_repeater {inst} {
+    return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc clock_gate_cell {inst} {
+    return [regexp {^sg13g2_s?lgcp_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc clock_network {ports} {
+    set block [ord::get_db_block]
+    set result [dict create]
+    set pending {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend pending [list [$bterm getNet] 0]
+        }
+    }
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending item]
+        lassign $item net level
+        if {[dict exists $result [$net getName]]} {
+            continue
+        }
+        set kind trunk
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[clock_repeater $inst] || ([clock_gate_cell $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [list [$out getNet] [expr {$level + 1}]]
+                    }
+                }
+            } elseif {[clock_gate_cell $inst]} {
+                continue
+            } else {
+                set kind leaf
+            }
+        }
+        dict set result [$net getName] [list $kind $level]
+    }
+    return $result
+}
+
+proc clock_trunk_nets {ports} {
+    set nets {}
+    dict for {name info} [clock_network $ports] {
+        if {[lindex $info 0] eq "trunk"} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
+# Markers in a congestion or violation report of the routers; a missing
+# report counts as none, since the routers write none when clean
+proc report_markers {path} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set channel [open $path]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
 }

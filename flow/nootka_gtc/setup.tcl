@@ -56,3 +56,19 @@ set ::blk(scan_pairs) {stage1 stage2}
 set ::blk(place_density) 0.60
 set ::blk(pad_left) 0
 set ::blk(pad_right) 0
+
+# Repair after the clock tree (ns). Hold into the SRAMs needs about 0.1 ns
+# over the sign-off result, so the margin is taken at every input.
+set ::blk(setup_margin) 0.05
+set ::blk(hold_margin) 0.1
+
+# Routing. Global-route capacity is cut hardest on Metal2 and Metal3, where
+# pin access crowds the detailed router.
+set ::blk(route_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::blk(route_setup_floor) -0.15
+set ::blk(route_hold_floor) 0.0
+set ::blk(antenna_diode) sg13g2_antennanp
+set ::blk(antenna_margin) 10
+
+# Finishing
+set ::blk(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,74 @@
+# Routing stage: cts.odb in, route.odb and route.def out
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_libraries
+read_stage cts
+set ::clock_tree_built 1
+read_mode_sdc $::env(SDC_FUNC)
+load_parasitics_model
+source [file join $::block_dir clock.tcl]
+set_routing_layers -signal $::blk(min_layer)-$::blk(max_layer) -clock $::blk(trunk_layers)
+hook_before_route
+
+# Global route. Metal2 and Metal3 keep room for pin access and the
+# detailed router, which is most of the run on this block.
+foreach {layer adjustment} $::blk(route_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_report [file join $::build_dir route_congestion.rpt]
+proc stop_on_overflow {report} {
+    set overflow [report_markers $report]
+    stage_log "global route overflow: $overflow congested gcells"
+    if {$overflow > 0} {
+        save_stage route_global
+        error "global route overflows in $overflow places (see $report)"
+    }
+}
+global_route -congestion_report_file $congestion_report -allow_congestion -congestion_iterations 100
+stop_on_overflow $congestion_report
+
+# Timing on the global routes, repaired with the same margins as the tree
+estimate_parasitics -global_routing
+report_slow_timing "global route, before repair"
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::blk(setup_margin)
+repair_timing -hold -hold_margin $::blk(hold_margin)
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+stop_on_overflow $congestion_report
+
+estimate_parasitics -global_routing
+report_slow_timing "global route"
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Judged here, as detailed routing gains little and takes long
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack < $::blk(route_setup_floor) || $hold_slack < $::blk(route_hold_floor)} {
+    save_stage route_global
+    error [format "timing at global route too far off: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+}
+
+# Antennas, then the detailed route
+repair_antennas $::blk(antenna_diode) -ratio_margin $::blk(antenna_margin)
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+stop_on_overflow $congestion_report
+
+set drc_report [file join $::build_dir route_drc.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set antenna_count [check_antennas -report_file [file join $::build_dir route_antenna.rpt]]
+
+save_stage route
+set violations [report_markers $drc_report]
+stage_log "detailed route: $violations violations, $antenna_count antenna nets"
+if {$violations > 0 || $antenna_count > 0} {
+    error "detailed route leaves $violations violations and $antenna_count antenna nets"
+}

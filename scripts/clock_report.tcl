@@ -1,0 +1,85 @@
+# Clock skew, insertion delay and the macro clock lead of a stage database
+
+foreach name {BLOCK FLOW_DIR STAGE_DB SDC_FUNC} {
+    if {![info exists ::env($name)]} {
+        error "environment variable $name is not set"
+    }
+}
+set ::env(BUILD_DIR) [file dirname $::env(STAGE_DB)]
+source [file join $::env(FLOW_DIR) lib common.tcl]
+source [file join $::block_dir clock.tcl]
+
+load_libraries
+if {![file exists $::env(STAGE_DB)]} {
+    error "stage database $::env(STAGE_DB) is missing"
+}
+read_db $::env(STAGE_DB)
+set ::clock_tree_built 1
+read_mode_sdc $::env(SDC_FUNC)
+load_parasitics_model
+
+# Extracted wires once routed, estimates before
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file [file join $::platform IHP_rcx_patterns.rules]
+} else {
+    estimate_parasitics -placement
+}
+
+# Latency at the register clock pins, late at the slow corner and early at
+# the fast one; macros and clock gates are no sinks here
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+set faults 0
+puts [format "%-10s %8s %10s %10s %10s %10s" clock sinks "slow min" "slow max" "fast min" "fast max"]
+foreach clock $::blk(clock_ports) {
+    set pins [register_clock_pins $clock]
+    if {[llength $pins] == 0} {
+        puts "Error: clock $clock reaches no registers"
+        incr faults
+        continue
+    }
+    set late [lmap pin $pins {arrival_late $pin}]
+    set early [lmap pin $pins {arrival_early $pin}]
+    puts [format "%-10s %8d %10.3f %10.3f %10.3f %10.3f" $clock [llength $pins] \
+        [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+}
+puts ""
+report_clock_skew
+report_clock_skew -hold
+
+puts [format "%-24s %10s %10s %8s" macro "lead slow" "lead fast" flops]
+foreach item [macro_clock_leads] {
+    lassign $item name slow fast captures
+    if {$slow eq ""} {
+        puts [format "%-24s %10s %10s %8d  FAIL no clock or no capture flops" $name - - $captures]
+        incr faults
+        continue
+    }
+    set verdict ok
+    if {$slow < $::blk(macro_lead_min) || $slow > $::blk(macro_lead_max)} {
+        set verdict [format "FAIL outside %.1f to %.1f ns" $::blk(macro_lead_min) $::blk(macro_lead_max)]
+        incr faults
+    }
+    puts [format "%-24s %10.3f %10.3f %8d  %s" $name $slow $fast $captures $verdict]
+}
+if {$faults > 0} {
+    error "clock report: $faults faults"
+}
