@@ -160,8 +160,10 @@ itself. A line whose ``img_tlast`` is missing or early sets the sticky status
 bit FRAMING but is still taken as 512 pixels.
 
 Outside a frame the channel waits for a pixel with ``img_tuser`` high and drops
-every other pixel (``img_tready`` stays high for them). A frame is exactly H
-lines. ``img_tuser`` inside a frame is ignored and sets FRAMING.
+every other pixel it takes. There ``img_tready`` follows the start conditions of
+a frame's line 0 below, so that a frame's first pixel is never taken before its
+line can start. A frame is exactly H lines. ``img_tuser`` inside a frame is
+ignored and sets FRAMING.
 
 The channel holds ``img_tready`` low only at the first pixel of a line, until
 all of the following hold:
