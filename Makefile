@@ -35,7 +35,7 @@ RTL_INCLUDE :=
 endif
 
 .PHONY: synth floorplan place cts route finish views signoff early equiv \
-	check-derates check-floorplan model ci ci-signoff tool-versions clean FORCE
+	check-derates check-floorplan scan-sim xcheck model ci ci-signoff tool-versions clean FORCE
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
 # changes, so a rebuilt file with the same bytes starts nothing downstream.
@@ -169,6 +169,49 @@ check-floorplan: $(BUILD)/place.odb
 			echo "bad case $$case rejected"; \
 		fi; \
 	done
+
+# Gate-level simulation of the placed and synthesized netlists
+PLACED_NETLIST := $(BUILD)/place.v
+SCAN_SIM := $(BUILD)/scan_sim
+XCHECK := $(BUILD)/xcheck
+SIM_ENV = SIM_CMD="$(SIM_CMD)" THREADS=$(THREADS)
+
+$(PLACED_NETLIST): $(BUILD)/place.odb scripts/export_netlist.tcl
+	@mkdir -p $(LOGS)
+	$(STAGE_ENV) STAGE_DB=$(BUILD)/place.odb NETLIST_OUT=$@ \
+		$(PNR_CMD) scripts/export_netlist.tcl > $(LOGS)/export_place.log 2>&1 \
+		|| { tail -20 $(LOGS)/export_place.log; exit 1; }
+
+# A bad case is a sed script on a copy of the netlist, with the line of the
+# check's output that it must cause in its '# expect:' comment.
+# $(1) script, $(2) netlist, $(3) work folder, $(4) cases folder
+define sim_cases
+	for case in $(wildcard $(4)/*.sed); do \
+		work=$(3)/$$(basename $$case .sed); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		mkdir -p $$work; \
+		sed -f $$case $(2) > $$work/netlist.v; \
+		if cmp -s $(2) $$work/netlist.v; then \
+			echo "bad case $$case changed nothing"; exit 1; \
+		elif $(SIM_ENV) python3 $(1) --netlist $$work/netlist.v --work $$work \
+			> $$work/check.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -q "$$expect" $$work/check.log; then \
+			tail -20 $$work/check.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
+		else \
+			echo "bad case $$case rejected ($$expect)"; \
+		fi; \
+	done
+endef
+
+scan-sim: $(PLACED_NETLIST)
+	$(SIM_ENV) python3 scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --work $(SCAN_SIM)/place
+	$(call sim_cases,scripts/scan_shift_sim.py,$(PLACED_NETLIST),$(SCAN_SIM),tests/cases/scan)
+
+xcheck: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	$(SIM_ENV) python3 scripts/xcheck_sim.py --netlist $(SYNTH_NETLIST) --work $(XCHECK)/synth
+	$(SIM_ENV) python3 scripts/xcheck_sim.py --netlist $(PLACED_NETLIST) --work $(XCHECK)/place
+	$(call sim_cases,scripts/xcheck_sim.py,$(SYNTH_NETLIST),$(XCHECK),tests/cases/xcheck)
 
 # Reference model, outside CI
 model:

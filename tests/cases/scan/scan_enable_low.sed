@@ -1,0 +1,15 @@
+# The first scan flop in the netlist has its scan enable tied low. The chain
+# still traces, so only the shift finds it.
+# expect: FAIL .*bits wrong
+/^ *sg13g2_sdf/,/;/{
+  /\.SCE(/{
+    x
+    /^tied$/{
+      x
+      b
+    }
+    s/.*/tied/
+    x
+    s/\.SCE([^)]*)/.SCE(1'b0)/
+  }
+}
