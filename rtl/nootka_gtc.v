@@ -2,7 +2,7 @@
 // single-port macros
 module nootka_gtc #(
     parameter RX = 2,
-    parameter RY = 2
+    parameter RY = 1
 ) (
     input  wire        clk,
     input  wire        ring_clk,

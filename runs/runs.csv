@@ -1,1 +1,3 @@
 run,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc
+first_synthesis_25,synth,73618,1153036,-1.22,,,,
+first_synthesis_15,synth,63957,1027026,-1.40,,,,
