@@ -8,7 +8,7 @@ import klayout.lay as lay
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 lefs = [
-    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+    os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"),
     os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
     os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
     os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),

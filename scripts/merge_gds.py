@@ -12,7 +12,9 @@ kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
 platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
 macros = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 
-lefs = [kit / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef",
+# The flow reads the platform copy of the technology LEF, whose via rules
+# the DEF names
+lefs = [platform / "lef" / "sg13g2_tech.lef",
         kit / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"]
 lefs += [kit / "sg13g2_sram" / "lef" / f"{macro}.lef" for macro in macros]
 layouts = [kit / "sg13g2_stdcell" / "gds" / "sg13g2_stdcell.gds"]

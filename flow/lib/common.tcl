@@ -28,8 +28,11 @@ proc stage_log {message} {
 }
 
 # Libraries, slow corner first
+# The technology LEF is the flow platform's copy, which names its via rules
+# as the sign-off reader expects; the kit's copy names the TopMetal1 rule
+# viaTop1Array, which that reader rejects in a DEF.
 proc load_libraries {} {
-    read_lef [file join $::kit sg13g2_stdcell lef sg13g2_tech.lef]
+    read_lef [file join $::env(FLOW_HOME) platforms ihp-sg13g2 lef sg13g2_tech.lef]
     read_lef [file join $::kit sg13g2_stdcell lef sg13g2_stdcell.lef]
     foreach master $::blk(macro_masters) {
         read_lef [file join $::kit sg13g2_sram lef $master.lef]

@@ -159,10 +159,14 @@ proc port_names {patterns} {
     }
     return $names
 }
-set_io_pin_constraint -pin_names [port_names $::blk(pins_north)] \
-    -region [format "top:%.2f-%.2f" {*}$north_gap]
-set_io_pin_constraint -pin_names [port_names $::blk(pins_south)] \
-    -region [format "bottom:%.2f-%.2f" {*}$south_gap]
+# The regions stop 2 um short of the macros, since a pin at the region's end
+# would overhang the gap by half its width
+proc gap_region {side gap} {
+    lassign $gap x1 x2
+    return [format "%s:%.2f-%.2f" $side [expr {$x1 + 2.0}] [expr {$x2 - 2.0}]]
+}
+set_io_pin_constraint -pin_names [port_names $::blk(pins_north)] -region [gap_region top $north_gap]
+set_io_pin_constraint -pin_names [port_names $::blk(pins_south)] -region [gap_region bottom $south_gap]
 set_io_pin_constraint -pin_names [port_names $::blk(pins_east)] -region right:*
 set_io_pin_constraint -pin_names [port_names $::blk(pins_west)] -region left:*
 place_pins -hor_layers $::blk(pin_layers_hor) -ver_layers $::blk(pin_layers_ver) -min_distance 2 -min_distance_in_tracks
