@@ -11,6 +11,7 @@
 module judge (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire [2:0]  slot,
 
     input  wire        jdg_start,
@@ -89,8 +90,9 @@ module judge (
     reg        capture_pos;
     reg        image_ready;
 
-    // Read in slot 4 only, at pixels 8w to 8w+7 of the line
-    wire [10:0] request_count = {1'b0, xs} + 11'd1;
+    // Read in slot 4 only, at pixels 8w to 8w+7 of the line. The count is
+    // taken without the line start, which never meets a pending read.
+    wire [10:0] request_count = {1'b0, count} + 11'd1;
     reg         release_read;
 
     always @* begin
@@ -98,7 +100,7 @@ module judge (
         if (slot == 3'd3) begin
             case (fetch_state)
                 FETCH_LINE: release_read = (request_count >= {2'b00, fetch_word, 3'd0});
-                FETCH_NEXT: release_read = jdg_next_valid && (xs >= 10'd511);
+                FETCH_NEXT: release_read = jdg_next_valid && (count >= 10'd511);
                 default:    release_read = 1'b0;
             endcase
         end
@@ -142,6 +144,8 @@ module judge (
     reg  [63:0] image_even;
     reg  [63:0] image_odd;
     wire [63:0] image_q = capture_pos ? imgd_q1 : imgd_q0;
+    wire        even_clk;
+    wire        odd_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -149,8 +153,6 @@ module judge (
             capture_last  <= 1'b0;
             capture_pos   <= 1'b0;
             image_ready   <= 1'b0;
-            image_even    <= 64'd0;
-            image_odd     <= 64'd0;
         end else begin
             capture_delay <= {capture_delay[0], judge_imgd_en};
             if (judge_imgd_en) begin
@@ -158,18 +160,39 @@ module judge (
                 capture_pos  <= judge_imgd_sel;
             end
 
-            if (capture_delay[1]) begin
-                if (judge_imgd_addr[0])
-                    image_odd <= image_q;
-                else
-                    image_even <= image_q;
-            end
-
             if (jdg_start)
                 image_ready <= 1'b0;
             else if (capture_delay[1] && capture_last)
                 image_ready <= 1'b1;
         end
+    end
+
+    clock_gate u_even_gate (
+        .clk        (clk),
+        .enable     (capture_delay[1] && !judge_imgd_addr[0]),
+        .test_enable(test_mode),
+        .gclk       (even_clk)
+    );
+
+    clock_gate u_odd_gate (
+        .clk        (clk),
+        .enable     (capture_delay[1] && judge_imgd_addr[0]),
+        .test_enable(test_mode),
+        .gclk       (odd_clk)
+    );
+
+    always @(posedge even_clk or negedge rst_n) begin
+        if (!rst_n)
+            image_even <= 64'd0;
+        else if (capture_delay[1] && !judge_imgd_addr[0])
+            image_even <= image_q;
+    end
+
+    always @(posedge odd_clk or negedge rst_n) begin
+        if (!rst_n)
+            image_odd <= 64'd0;
+        else if (capture_delay[1] && judge_imgd_addr[0])
+            image_odd <= image_q;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -206,8 +229,18 @@ module judge (
         end
     end
 
-    wire [9:0]  stage1_count = xs - 10'd10;
-    wire [3:0]  stage1_x     = stage1_count[3:0];
+    // Low bits of the pixel in stage 1, counted from the line start
+    reg  [3:0]  stage1_x;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            stage1_x <= 4'd0;
+        else if (jdg_start)
+            stage1_x <= 4'd0;
+        else if (warp_valid_q)
+            stage1_x <= stage1_x + 4'd1;
+    end
+
     wire [63:0] image_word   = stage1_x[3] ? image_odd : image_even;
     wire [7:0]  image_pixel  = image_word[{stage1_x[2:0], 3'd0} +: 8];
     wire [7:0]  below        = stage1_x[0] ? tol_a_q[23:16] : tol_a_q[7:0];
@@ -253,8 +286,17 @@ module judge (
     end
 
     // Stage 3: runs
-    wire [9:0] stage3_count = xs - 10'd12;
-    wire [8:0] stage3_x     = stage3_count[8:0];
+    reg  [8:0] stage3_x;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            stage3_x <= 9'd0;
+        else if (jdg_start)
+            stage3_x <= 9'd0;
+        else if (s2_valid)
+            stage3_x <= stage3_x + 9'd1;
+    end
+
     wire       line_end     = s2_valid && (stage3_x == 9'd511);
 
     reg        run_open;
@@ -271,8 +313,7 @@ module judge (
     reg        record_valid;
     reg [31:0] record_data;
 
-    wire unused_bits = &{1'b0, tol_count[9], tol_count[0], stage1_count[9:4],
-                         diff_plus_low[8:0], stage3_count[9]};
+    wire unused_bits = &{1'b0, tol_count[9], tol_count[0], diff_plus_low[8:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -295,7 +336,6 @@ module judge (
     end
 
     // Output queue
-    reg  [32:0] queue [0:15];
     reg  [3:0]  queue_write;
     reg  [3:0]  queue_read;
     reg  [4:0]  queue_count;
@@ -335,6 +375,16 @@ module judge (
     wire       cut_old_frame = (jdg_y == 12'd0);
     wire [6:0] lost_add = tile_cut + {6'd0, record_lost};
 
+    // Lost records reach the status count a cycle late
+    reg  [6:0] lost_pending;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            lost_pending <= 7'd0;
+        else
+            lost_pending <= lost_add;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             record_valid <= 1'b0;
@@ -353,7 +403,6 @@ module judge (
             tile_outstanding  <= 1'b0;
             tile_stale        <= 1'b0;
             tile_record_valid <= 1'b0;
-            tile_record       <= 32'd0;
             tile_row          <= 9'd0;
             tile_req          <= 1'b0;
             tile_row3         <= 2'd0;
@@ -364,10 +413,8 @@ module judge (
             if (tile_valid) begin
                 tile_outstanding <= 1'b0;
                 tile_stale       <= 1'b0;
-                if (!tile_stale) begin
+                if (!tile_stale)
                     tile_record_valid <= 1'b1;
-                    tile_record <= {2'b10, tile_row, tile_col, tile_low, 2'b00, tile_sx, tile_sy};
-                end
             end
 
             if (tile_go) begin
@@ -395,6 +442,52 @@ module judge (
         end
     end
 
+    wire tile_record_clk;
+
+    clock_gate u_tile_record_gate (
+        .clk        (clk),
+        .enable     (tile_valid && !tile_stale),
+        .test_enable(test_mode),
+        .gclk       (tile_record_clk)
+    );
+
+    always @(posedge tile_record_clk or negedge rst_n) begin
+        if (!rst_n)
+            tile_record <= 32'd0;
+        else if (tile_valid && !tile_stale)
+            tile_record <= {2'b10, tile_row, tile_col, tile_low, 2'b00, tile_sx, tile_sy};
+    end
+
+    // Queue entries, one gate each
+    wire        queue_push = end_go || record_go || tile_go;
+    wire [32:0] queue_data = end_go    ? {1'b1, 2'b11, end_lost, 5'd0, end_frame, end_runs} :
+                             record_go ? {1'b0, record_data} : {1'b0, tile_record};
+    wire [16*33-1:0] queue_entries;
+
+    genvar e;
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : entry
+            reg  [32:0] value;
+            wire        entry_clk;
+            wire        load = queue_push && queue_write == e;
+
+            clock_gate u_gate (
+                .clk        (clk),
+                .enable     (load),
+                .test_enable(test_mode),
+                .gclk       (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                if (load)
+                    value <= queue_data;
+
+            assign queue_entries[33*e +: 33] = value;
+        end
+    endgenerate
+
+    wire [32:0] queue_head = queue_entries[33*queue_read +: 33];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write <= 4'd0;
@@ -404,18 +497,18 @@ module judge (
             defect_tdata  <= 32'd0;
             defect_tlast  <= 1'b0;
         end else begin
-            if (end_go || record_go || tile_go)
+            if (queue_push)
                 queue_write <= queue_write + 4'd1;
 
             if ((!defect_tvalid || defect_tready) && !queue_empty) begin
                 defect_tvalid <= 1'b1;
-                {defect_tlast, defect_tdata} <= queue[queue_read];
+                {defect_tlast, defect_tdata} <= queue_head;
                 queue_read <= queue_read + 4'd1;
             end else if (defect_tready) begin
                 defect_tvalid <= 1'b0;
             end
 
-            case ({end_go || record_go || tile_go, (!defect_tvalid || defect_tready) && !queue_empty})
+            case ({queue_push, (!defect_tvalid || defect_tready) && !queue_empty})
                 2'b10:   queue_count <= queue_count + 5'd1;
                 2'b01:   queue_count <= queue_count - 5'd1;
                 default: queue_count <= queue_count;
@@ -423,18 +516,37 @@ module judge (
         end
     end
 
-    always @(posedge clk) begin
-        if (end_go)
-            queue[queue_write] <= {1'b1, 2'b11, end_lost, 5'd0, end_frame, end_runs};
-        else if (record_go)
-            queue[queue_write] <= {1'b0, record_data};
-        else if (tile_go)
-            queue[queue_write] <= {1'b0, tile_record};
+    // Frame bookkeeping, with each report counted a cycle late. No report
+    // falls in the cycle of end_arm, so the frame-end count misses none.
+    reg         report_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            report_q <= 1'b0;
+        else
+            report_q <= run_report;
     end
 
-    // Frame bookkeeping
-    wire [15:0] runs_next = (run_report && frame_runs != 16'hFFFF) ? frame_runs + 16'd1 : frame_runs;
+    wire [15:0] runs_next = (report_q && frame_runs != 16'hFFFF) ? frame_runs + 16'd1 : frame_runs;
     wire        last_line = (jdg_y == jdg_h - 12'd1);
+    wire        end_clk;
+
+    clock_gate u_end_gate (
+        .clk        (clk),
+        .enable     (end_arm),
+        .test_enable(test_mode),
+        .gclk       (end_clk)
+    );
+
+    always @(posedge end_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_frame <= 8'd0;
+            end_runs  <= 16'd0;
+        end else if (end_arm) begin
+            end_frame <= jdg_frame;
+            end_runs  <= runs_next;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -442,8 +554,6 @@ module judge (
             end_pending   <= 1'b0;
             end_wait_tile <= 1'b0;
             end_lost      <= 1'b0;
-            end_frame     <= 8'd0;
-            end_runs      <= 16'd0;
             frame_runs    <= 16'd0;
             frame_lost    <= 1'b0;
             jdg_line_done <= 1'b0;
@@ -465,8 +575,6 @@ module judge (
                 end_pending   <= 1'b1;
                 end_wait_tile <= tile_busy;
                 end_lost      <= frame_lost || record_lost;
-                end_frame     <= jdg_frame;
-                end_runs      <= runs_next;
                 frame_runs    <= 16'd0;
                 frame_lost    <= 1'b0;
             end
@@ -489,10 +597,10 @@ module judge (
             else if (end_arm)
                 st_jdg_active <= 1'b0;
 
-            if (lost_add != 7'd0) begin
+            if (lost_pending != 7'd0) begin
                 st_lost_flag <= 1'b1;
-                st_lost <= ({1'b0, st_lost} + {10'd0, lost_add} > 17'h0FFFF) ? 16'hFFFF
-                           : st_lost + {9'd0, lost_add};
+                st_lost <= ({1'b0, st_lost} + {10'd0, lost_pending} > 17'h0FFFF) ? 16'hFFFF
+                           : st_lost + {9'd0, lost_pending};
             end
         end
     end

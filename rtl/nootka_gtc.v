@@ -564,6 +564,7 @@ module nootka_gtc #(
 
     smoother u_smoother (
         .clk            (clk),
+        .test_mode      (test_mode),
         .rst_n          (core_rst_n),
         .peak_valid     (peak_valid),
         .peak_col       (peak_col),
@@ -591,6 +592,7 @@ module nootka_gtc #(
 
     warp u_warp (
         .clk            (clk),
+        .test_mode      (test_mode),
         .rst_n          (core_rst_n),
         .slot           (slot),
         .jdg_start      (jdg_start),
@@ -616,6 +618,7 @@ module nootka_gtc #(
 
     judge u_judge (
         .clk              (clk),
+        .test_mode        (test_mode),
         .rst_n            (core_rst_n),
         .slot             (slot),
         .jdg_start        (jdg_start),

@@ -10,6 +10,7 @@
 module smoother (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     input  wire        peak_valid,
     input  wire [5:0]  peak_col,
@@ -42,13 +43,45 @@ module smoother (
 
     // Pixel count from the line start
     reg  [9:0] count;
-    wire [9:0] xs = jdg_start ? 10'd0 : count;
+    wire [9:0] xs         = jdg_start ? 10'd0 : count;
+    wire [9:0] count_next = (xs == IDLE_COUNT) ? IDLE_COUNT : xs + 10'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             count <= IDLE_COUNT;
-        else if (xs != IDLE_COUNT)
-            count <= xs + 10'd1;
+        else
+            count <= count_next;
+    end
+
+    // Count decodes one cycle ahead. They are made from the next count without
+    // a line start, which is safe because judged lines start at least 528
+    // cycles apart and every decode below is idle from count 516 on.
+    reg        second_due;
+    reg        shift_due;
+    reg  [5:0] interp_col;
+    reg        blend_active;
+    reg        start_x;
+    reg        start_y;
+
+    wire [6:0] column_next = count_next[9:3] + 7'd1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_due   <= 1'b0;
+            shift_due    <= 1'b0;
+            interp_col   <= 6'd0;
+            blend_active <= 1'b0;
+            start_x      <= 1'b0;
+            start_y      <= 1'b0;
+        end else begin
+            second_due   <= (count_next == 10'd1);
+            shift_due    <= (count_next[2:0] == 3'd0) && (count_next >= 10'd8) && (count_next <= 10'd504);
+            interp_col   <= (count_next == 10'd1) ? 6'd1 :
+                            (column_next > 7'd63) ? 6'd63 : column_next[5:0];
+            blend_active <= (count_next >= 10'd4) && (count_next <= 10'd515);
+            start_x      <= (count_next == 10'd4);
+            start_y      <= (count_next == 10'd4);
+        end
     end
 
     // Row filter
@@ -89,11 +122,7 @@ module smoother (
     localparam [2:0] READ_JOB    = 3'd4;
     localparam [2:0] READ_TILE   = 3'd5;
 
-    wire [6:0]  interp_next = xs[9:3] + {6'd0, xs[2:0] != 3'd0};
-    wire [5:0]  interp_col  = (interp_next > 7'd63) ? 6'd63 : interp_next[5:0];
-    wire        interp_due  = (xs == 10'd0) || (xs == 10'd1) ||
-                              (xs[2:0] == 3'd1 && xs >= 10'd9 && xs <= 10'd505);
-
+    wire        interp_due = jdg_start || second_due || shift_due;
     wire        grant_job  = !interp_due && job_wait;
     wire        grant_tile = !interp_due && !job_wait && tile_wait;
 
@@ -103,14 +132,12 @@ module smoother (
     always @* begin
         read_col  = tile_col_q;
         read_kind = READ_NONE;
-        if (interp_due) begin
-            read_col = interp_col;
-            if (xs == 10'd0)
-                read_kind = READ_FIRST;
-            else if (xs == 10'd1)
-                read_kind = READ_SECOND;
-            else
-                read_kind = READ_SHIFT;
+        if (jdg_start) begin
+            read_col  = 6'd0;
+            read_kind = READ_FIRST;
+        end else if (second_due || shift_due) begin
+            read_col  = interp_col;
+            read_kind = second_due ? READ_SECOND : READ_SHIFT;
         end else if (grant_job) begin
             read_col  = job_col;
             read_kind = READ_JOB;
@@ -121,18 +148,20 @@ module smoother (
 
     reg  [63:0] select_q;
     reg  [2:0]  kind_q;
-    reg  [38:0] word_q;
     reg  [2:0]  kind_qq;
+    reg  [2:0]  kind_qqq;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             select_q <= 64'd0;
             kind_q   <= READ_NONE;
             kind_qq  <= READ_NONE;
+            kind_qqq <= READ_NONE;
         end else begin
             select_q <= (read_kind == READ_NONE) ? 64'd0 : (64'd1 << read_col);
             kind_q   <= read_kind;
             kind_qq  <= kind_q;
+            kind_qqq <= kind_qq;
         end
     end
 
@@ -140,25 +169,36 @@ module smoother (
     wire        store_write = (kind_qq == READ_JOB);
     reg  [12:0] store_data;
 
-    // Row store, three rows of one column per word
+    // Row store, one gate for each tile of each row
     wire [64*39-1:0] masked;
+    wire [2:0]       store_row = {job_row3[1], job_row3 == 2'd1, job_row3 == 2'd0};
 
     genvar c;
+    genvar r;
     generate
         for (c = 0; c < 64; c = c + 1) begin : column
-            reg [38:0] entry;
+            wire [38:0] entry;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    entry <= 39'd0;
-                else if (store_write && job_col == c) begin
-                    if (job_row3 == 2'd0)
-                        entry[12:0] <= store_data;
-                    else if (job_row3 == 2'd1)
-                        entry[25:13] <= store_data;
-                    else
-                        entry[38:26] <= store_data;
+            for (r = 0; r < 3; r = r + 1) begin : row
+                reg  [12:0] value;
+                wire        store_clk;
+                wire        store_here = store_write && job_col == c && store_row[r];
+
+                clock_gate u_gate (
+                    .clk        (clk),
+                    .enable     (store_here),
+                    .test_enable(test_mode),
+                    .gclk       (store_clk)
+                );
+
+                always @(posedge store_clk or negedge rst_n) begin
+                    if (!rst_n)
+                        value <= 13'd0;
+                    else if (store_here)
+                        value <= store_data;
                 end
+
+                assign entry[13*r +: 13] = value;
             end
 
             assign masked[39*c +: 39] = {39{select_q[c]}} & entry;
@@ -172,13 +212,6 @@ module smoother (
         read_word = 39'd0;
         for (i = 0; i < 64; i = i + 1)
             read_word = read_word | masked[39*i +: 39];
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            word_q <= 39'd0;
-        else if (kind_q != READ_NONE)
-            word_q <= read_word;
     end
 
     function [12:0] row_entry;
@@ -208,6 +241,47 @@ module smoother (
         end
     endfunction
 
+    // Row pair and weights of the judged line
+    reg  [1:0] top_row;
+    reg  [1:0] bottom_row;
+    reg  [3:0] weight_top;
+    reg  [3:0] weight_bottom;
+    reg  [3:0] weight_top_y;
+    reg  [3:0] weight_bottom_y;
+
+    // Two entries of the column read, picked a cycle after the read so that
+    // the first read of a line already sees the line's new rows
+    reg  [1:0]  entry_row;
+    reg  [12:0] entry_a;
+    reg  [12:0] entry_b;
+    wire        entry_clk;
+
+    always @* begin
+        if (kind_q == READ_JOB)
+            entry_row = row_minus(job_row3);
+        else if (kind_q == READ_TILE)
+            entry_row = tile_row3_q;
+        else
+            entry_row = top_row;
+    end
+
+    clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (kind_q != READ_NONE),
+        .test_enable(test_mode),
+        .gclk       (entry_clk)
+    );
+
+    always @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_a <= 13'd0;
+            entry_b <= 13'd0;
+        end else if (kind_q != READ_NONE) begin
+            entry_a <= row_entry(read_word, entry_row);
+            entry_b <= row_entry(read_word, bottom_row);
+        end
+    end
+
     // Vertical filter
     function signed [6:0] row_filter;
         input [2:0] left;
@@ -228,11 +302,10 @@ module smoother (
         end
     endfunction
 
-    wire [12:0] above_entry = row_entry(word_q, row_minus(job_row3));
     wire [6:0]  filtered_x  = row_filter(job_ax, job_bx, job_cx);
     wire [6:0]  filtered_y  = row_filter(job_ay, job_by, job_cy);
-    wire [6:0]  vertical_x  = vertical_sum(filtered_x, above_entry[11:6]);
-    wire [6:0]  vertical_y  = vertical_sum(filtered_y, above_entry[5:0]);
+    wire [6:0]  vertical_x  = vertical_sum(filtered_x, entry_a[11:6]);
+    wire [6:0]  vertical_y  = vertical_sum(filtered_y, entry_a[5:0]);
 
     // Halving drops bit 0, and the filter never makes more than six bits
     always @* begin
@@ -306,15 +379,14 @@ module smoother (
     end
 
     // Tile reads
+    wire tile_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tile_wait   <= 1'b0;
             tile_row3_q <= 2'd0;
             tile_col_q  <= 6'd0;
             tile_valid  <= 1'b0;
-            tile_sx     <= 6'd0;
-            tile_sy     <= 6'd0;
-            tile_low    <= 1'b0;
         end else begin
             if (grant_tile)
                 tile_wait <= 1'b0;
@@ -324,46 +396,67 @@ module smoother (
                 tile_col_q  <= tile_col;
             end
             tile_valid <= (kind_qq == READ_TILE);
-            if (kind_qq == READ_TILE)
-                {tile_low, tile_sx, tile_sy} <= row_entry(word_q, tile_row3_q);
         end
     end
 
-    // Row pair and weights of the judged line
-    reg  [1:0] top_row;
-    reg  [1:0] bottom_row;
-    reg  [3:0] weight_top;
-    reg  [3:0] weight_bottom;
+    clock_gate u_tile_gate (
+        .clk        (clk),
+        .enable     (kind_qq == READ_TILE),
+        .test_enable(test_mode),
+        .gclk       (tile_clk)
+    );
 
-    wire [2:0] line_v    = jdg_y[2:0];
-    wire [8:0] tile_row  = jdg_y[11:3];
-    wire [8:0] last_row  = jdg_h[11:3] - 9'd1;
+    always @(posedge tile_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tile_sx  <= 6'd0;
+            tile_sy  <= 6'd0;
+            tile_low <= 1'b0;
+        end else if (kind_qq == READ_TILE) begin
+            {tile_low, tile_sx, tile_sy} <= entry_a;
+        end
+    end
 
-    always @(posedge clk or negedge rst_n) begin
+    // Rows of the judged line
+    wire [2:0] line_v   = jdg_y[2:0];
+    wire [8:0] tile_row = jdg_y[11:3];
+    wire [8:0] last_row = jdg_h[11:3] - 9'd1;
+    wire       line_clk;
+
+    clock_gate u_line_gate (
+        .clk        (clk),
+        .enable     (jdg_start),
+        .test_enable(test_mode),
+        .gclk       (line_clk)
+    );
+
+    always @(posedge line_clk or negedge rst_n) begin
         if (!rst_n) begin
             top_row       <= 2'd0;
             bottom_row    <= 2'd0;
             weight_top    <= 4'd0;
             weight_bottom <= 4'd0;
+            weight_top_y    <= 4'd0;
+            weight_bottom_y <= 4'd0;
         end else if (jdg_start) begin
             if (!line_v[2]) begin
                 top_row       <= (tile_row == 9'd0) ? jdg_row3 : row_minus(jdg_row3);
                 bottom_row    <= jdg_row3;
                 weight_top    <= 4'd7 - {line_v[1:0], 1'b0};
                 weight_bottom <= 4'd9 + {line_v[1:0], 1'b0};
+                weight_top_y    <= 4'd7 - {line_v[1:0], 1'b0};
+                weight_bottom_y <= 4'd9 + {line_v[1:0], 1'b0};
             end else begin
                 top_row       <= jdg_row3;
                 bottom_row    <= (tile_row == last_row) ? jdg_row3 : row_plus(jdg_row3);
                 weight_top    <= 4'd15 - {line_v[1:0], 1'b0};
                 weight_bottom <= 4'd1 + {line_v[1:0], 1'b0};
+                weight_top_y    <= 4'd15 - {line_v[1:0], 1'b0};
+                weight_bottom_y <= 4'd1 + {line_v[1:0], 1'b0};
             end
         end
     end
 
     // Blend of the two tile rows
-    wire [12:0] top_entry    = row_entry(word_q, top_row);
-    wire [12:0] bottom_entry = row_entry(word_q, bottom_row);
-
     function signed [10:0] blend_rows;
         input [3:0] weight_a;
         input [5:0] value_a;
@@ -375,10 +468,32 @@ module smoother (
         end
     endfunction
 
-    wire signed [10:0] column_x = blend_rows(weight_top, top_entry[11:6],
-                                             weight_bottom, bottom_entry[11:6]);
-    wire signed [10:0] column_y = blend_rows(weight_top, top_entry[5:0],
-                                             weight_bottom, bottom_entry[5:0]);
+    wire               interp_qq = (kind_qq == READ_FIRST) || (kind_qq == READ_SECOND) ||
+                                   (kind_qq == READ_SHIFT);
+    // The column registers are read only after a column read, so they may
+    // load on every open gate, as they do in test mode
+    wire signed [10:0] blend_x_rows = blend_rows(weight_top, entry_a[11:6], weight_bottom, entry_b[11:6]);
+    wire signed [10:0] blend_y_rows = blend_rows(weight_top_y, entry_a[5:0], weight_bottom_y, entry_b[5:0]);
+    wire               column_clk;
+    reg  signed [10:0] column_x;
+    reg  signed [10:0] column_y;
+
+    clock_gate u_column_gate (
+        .clk        (clk),
+        .enable     (interp_qq),
+        .test_enable(test_mode),
+        .gclk       (column_clk)
+    );
+
+    always @(posedge column_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            column_x <= 11'sd0;
+            column_y <= 11'sd0;
+        end else begin
+            column_x <= blend_x_rows;
+            column_y <= blend_y_rows;
+        end
+    end
 
     // Column window around the pixel
     reg  signed [10:0] left_x;
@@ -388,59 +503,119 @@ module smoother (
     reg  signed [10:0] centre_y;
     reg  signed [10:0] right_y;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire load_first  = (kind_qqq == READ_FIRST);
+    wire load_second = (kind_qqq == READ_SECOND);
+    wire load_shift  = (kind_qqq == READ_SHIFT);
+    wire near_clk;
+    wire right_clk;
+
+    clock_gate u_near_gate (
+        .clk        (clk),
+        .enable     (load_first || load_shift),
+        .test_enable(test_mode),
+        .gclk       (near_clk)
+    );
+
+    clock_gate u_right_gate (
+        .clk        (clk),
+        .enable     (load_first || load_second || load_shift),
+        .test_enable(test_mode),
+        .gclk       (right_clk)
+    );
+
+    always @(posedge near_clk or negedge rst_n) begin
         if (!rst_n) begin
             left_x   <= 11'sd0;
             centre_x <= 11'sd0;
-            right_x  <= 11'sd0;
             left_y   <= 11'sd0;
             centre_y <= 11'sd0;
-            right_y  <= 11'sd0;
-        end else if (kind_qq == READ_FIRST) begin
+        end else if (load_first) begin
             left_x   <= column_x;
             centre_x <= column_x;
-            right_x  <= column_x;
             left_y   <= column_y;
             centre_y <= column_y;
-            right_y  <= column_y;
-        end else if (kind_qq == READ_SECOND) begin
-            right_x <= column_x;
-            right_y <= column_y;
-        end else if (kind_qq == READ_SHIFT) begin
+        end else if (load_shift) begin
             left_x   <= centre_x;
             centre_x <= right_x;
-            right_x  <= column_x;
             left_y   <= centre_y;
             centre_y <= right_y;
-            right_y  <= column_y;
         end
     end
 
-    // Column blend, pixel x at count x + 4
-    wire       blend_active = (xs >= 10'd4) && (xs <= 10'd515);
-    wire [2:0] u            = {~xs[2], xs[1:0]};
-    wire [3:0] weight_left  = u[2] ? 4'd15 - {u[1:0], 1'b0} : 4'd7 - {u[1:0], 1'b0};
-    wire [3:0] weight_right = u[2] ? 4'd1 + {u[1:0], 1'b0} : 4'd9 + {u[1:0], 1'b0};
-
-    function [15:0] blend_columns;
-        input [3:0]        weight_a;
-        input signed [10:0] value_a;
-        input [3:0]        weight_b;
-        input signed [10:0] value_b;
-        begin
-            blend_columns = $signed({1'b0, weight_a}) * value_a +
-                            $signed({1'b0, weight_b}) * value_b + 16'sd128;
+    always @(posedge right_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            right_x <= 11'sd0;
+            right_y <= 11'sd0;
+        end else if (load_first || load_second || load_shift) begin
+            right_x <= column_x;
+            right_y <= column_y;
         end
-    endfunction
+    end
 
-    wire [15:0] blend_x = u[2] ? blend_columns(weight_left, centre_x, weight_right, right_x)
-                               : blend_columns(weight_left, left_x, weight_right, centre_x);
-    wire [15:0] blend_y = u[2] ? blend_columns(weight_left, centre_y, weight_right, right_y)
-                               : blend_columns(weight_left, left_y, weight_right, centre_y);
+    // Column blend, pixel x at count x + 4. The blend is linear in u with a
+    // step of 2 (C - L) below u = 4, R - L onto u = 4 and 2 (R - C) above, and
+    // a window shift continues the last step into the next tile. So it is
+    // formed in full only at pixel 0, where all weights fall on one column,
+    // and stepped from there, which is exact and needs no multiplier.
+    wire [2:0]         count_ahead = count_next[2:0] + 3'd1;
+    wire [2:0]         u_ahead     = {~count_ahead[2], count_ahead[1:0]};
+    reg  [1:0]         step_middle;
+    reg  [1:0]         step_east;
+    reg  signed [12:0] step_x;
+    reg  signed [12:0] step_y;
 
-    wire unused_bits = &{1'b0, jdg_h[2:0], above_entry[12], top_entry[12], bottom_entry[12],
-                         vertical_x[0], vertical_y[0], blend_x[15:14], blend_x[7:0],
-                         blend_y[15:14], blend_y[7:0]};
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_middle <= 2'd0;
+            step_east   <= 2'd0;
+        end else begin
+            step_middle <= {2{u_ahead == 3'd4}};
+            step_east   <= {2{u_ahead[2] || u_ahead == 3'd0}};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            step_x <= 13'sd0;
+        else if (step_middle[0])
+            step_x <= {{2{right_x[10]}}, right_x} - {{2{left_x[10]}}, left_x};
+        else if (step_east[0])
+            step_x <= {right_x[10], right_x, 1'b0} - {centre_x[10], centre_x, 1'b0};
+        else
+            step_x <= {centre_x[10], centre_x, 1'b0} - {left_x[10], left_x, 1'b0};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            step_y <= 13'sd0;
+        else if (step_middle[1])
+            step_y <= {{2{right_y[10]}}, right_y} - {{2{left_y[10]}}, left_y};
+        else if (step_east[1])
+            step_y <= {right_y[10], right_y, 1'b0} - {centre_y[10], centre_y, 1'b0};
+        else
+            step_y <= {centre_y[10], centre_y, 1'b0} - {left_y[10], left_y, 1'b0};
+    end
+
+    reg  [15:0] sum_x;
+    reg  [15:0] sum_y;
+
+    wire [15:0] first_x = {centre_x, 4'd0} + 16'd128;
+    wire [15:0] first_y = {centre_y, 4'd0} + 16'd128;
+    wire [15:0] blend_x = start_x ? first_x : sum_x + {{3{step_x[12]}}, step_x};
+    wire [15:0] blend_y = start_y ? first_y : sum_y + {{3{step_y[12]}}, step_y};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_x <= 16'd0;
+            sum_y <= 16'd0;
+        end else begin
+            sum_x <= blend_x;
+            sum_y <= blend_y;
+        end
+    end
+
+    wire unused_bits = &{1'b0, jdg_h[2:0], entry_b[12], vertical_x[0], vertical_y[0],
+                         blend_x[15:14], blend_x[7:0], blend_y[15:14], blend_y[7:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -10,6 +10,7 @@
 module warp (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire [2:0]  slot,
 
     input  wire        jdg_start,
@@ -72,19 +73,31 @@ module warp (
     reg  [1:0] base;
     reg  [1:0] next_base;
 
-    // Request in slot 2 sees its data in slot 4
-    wire [10:0] request_count = {1'b0, xs} + 11'd12;
+    // Slot 0 flag, kept beside the slot counter, which resets to 0 and runs
+    // freely, so that the release below does not load the counter
+    reg         slot_zero;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            slot_zero <= 1'b1;
+        else
+            slot_zero <= (slot == 3'd7);
+    end
+
+    // Request in slot 2 sees its data in slot 4. The count is taken without
+    // the line start, which never meets a pending request.
+    wire [10:0] request_count = {1'b0, count} + 11'd12;
     reg         release_item;
 
     always @* begin
         release_item = 1'b0;
-        if (slot == 3'd0) begin
+        if (slot_zero) begin
             case (fetch_state)
                 FETCH_LINE:
                     release_item = (request_count >= {2'b00, fetch_word, 3'd0});
                 FETCH_NEXT:
                     release_item = jdg_next_valid &&
-                                   (xs >= ((fetch_word == 6'd0) ? 10'd500 : 10'd508));
+                                   (count >= ((fetch_word == 6'd0) ? 10'd500 : 10'd508));
                 default:
                     release_item = 1'b0;
             endcase
@@ -93,15 +106,10 @@ module warp (
 
     reg        issue_valid;
     reg        issue_last;
-    reg  [4:0] issue_line;
     reg  [4:0] issue_third;
     reg  [1:0] issue_rest;
     reg  [1:0] issue_pos;
 
-    // Strip line two lines above the judged line
-    wire [4:0] fetch_strip = (fetch_state == FETCH_LINE) ? jdg_strip : jdg_next_strip;
-    wire [5:0] strip_up    = {1'b0, fetch_strip} + 6'd22;
-    wire [4:0] strip_top   = (strip_up >= 6'd24) ? strip_up[4:0] - 5'd24 : strip_up[4:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -114,7 +122,6 @@ module warp (
             next_base   <= 2'd1;
             issue_valid <= 1'b0;
             issue_last  <= 1'b0;
-            issue_line  <= 5'd0;
             issue_third <= 5'd0;
             issue_rest  <= 2'd0;
             issue_pos   <= 2'd0;
@@ -122,7 +129,6 @@ module warp (
             if (slot == 3'd0) begin
                 issue_valid <= release_item;
                 issue_last  <= (fetch_state == FETCH_NEXT) && (fetch_word == 6'd1);
-                issue_line  <= strip_top;
                 issue_third <= fetch_third;
                 issue_rest  <= fetch_rest;
                 issue_pos   <= fetch_pos;
@@ -190,13 +196,32 @@ module warp (
         end
     endfunction
 
-    function [4:0] strip_step;
-        input [4:0] line;
-        input [2:0] step;
+    // Strip line of window line j, which is judged line + j - 2
+    function [4:0] strip_line;
+        input [4:0] strip;
+        input [2:0] line;
         reg   [5:0] sum;
         begin
-            sum = {1'b0, line} + {3'd0, step};
-            strip_step = (sum >= 6'd24) ? sum[4:0] - 5'd24 : sum[4:0];
+            sum = {1'b0, strip} + 6'd22 + {3'd0, line};
+            if (sum >= 6'd48)
+                strip_line = sum[4:0] - 5'd16;
+            else if (sum >= 6'd24)
+                strip_line = sum[4:0] - 5'd24;
+            else
+                strip_line = sum[4:0];
+        end
+    endfunction
+
+    // Start of window line j for the judged line's strip, as a table of the strip
+    function [10:0] window_base;
+        input [4:0] strip;
+        input [2:0] line;
+        integer n;
+        begin
+            window_base = 11'd0;
+            for (n = 0; n < 24; n = n + 1)
+                if (strip == n[4:0])
+                    window_base = strip_base(strip_line(n[4:0], line));
         end
     endfunction
 
@@ -212,15 +237,61 @@ module warp (
         end
     endfunction
 
-    // Lines 0 to 2 in slot 2, lines 3 to 5 in slot 3
-    wire [2:0]  group_step = (slot == 3'd1) ? 3'd0 : 3'd3;
-    wire [10:0] base_0     = strip_base(strip_step(issue_line, group_step));
-    wire [10:0] base_1     = strip_base(strip_step(issue_line, group_step + 3'd1));
-    wire [10:0] base_2     = strip_base(strip_step(issue_line, group_step + 3'd2));
-    wire [8:0]  address_0  = strip_address(base_0, issue_third, issue_rest);
-    wire [8:0]  address_1  = strip_address(base_1, issue_third, issue_rest);
-    wire [8:0]  address_2  = strip_address(base_2, issue_third, issue_rest);
-    wire [1:0]  macro_0    = mod3_plus(base_0[10:9], issue_rest);
+    // Start of each of the six lines in the strip, looked up in slot 0 so that
+    // the address requests in slots 1 and 2 need only the word offset
+    wire        base_clk;
+    wire [65:0] line_bases;
+
+    clock_gate u_base_gate (
+        .clk        (clk),
+        .enable     (slot == 3'd0),
+        .test_enable(test_mode),
+        .gclk       (base_clk)
+    );
+
+    genvar k;
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : strip_start
+            localparam [2:0] LINE = k;
+            reg  [10:0] value;
+            wire [10:0] this_line = window_base(jdg_strip, LINE);
+            wire [10:0] next_line = window_base(jdg_next_strip, LINE);
+
+            always @(posedge base_clk or negedge rst_n) begin
+                if (!rst_n)
+                    value <= 11'd0;
+                else if (slot == 3'd0)
+                    value <= (fetch_state == FETCH_LINE) ? this_line : next_line;
+            end
+
+            assign line_bases[11*k +: 11] = value;
+        end
+    endgenerate
+
+    // Lines 0 to 2 in slot 2, lines 3 to 5 in slot 3, with a copy of the
+    // group select for each line to keep its fan-out low
+    reg  [2:0]  group_low;
+    reg         request_due;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group_low   <= 3'd0;
+            request_due <= 1'b0;
+        end else begin
+            group_low   <= {3{slot == 3'd0}};
+            request_due <= (slot == 3'd0) || (slot == 3'd1);
+        end
+    end
+
+    wire [10:0] base_0    = group_low[0] ? line_bases[10:0] : line_bases[43:33];
+    wire [10:0] base_1    = group_low[1] ? line_bases[21:11] : line_bases[54:44];
+    wire [10:0] base_2    = group_low[2] ? line_bases[32:22] : line_bases[65:55];
+    wire [8:0]  address_0 = strip_address(base_0, issue_third, issue_rest);
+    wire [8:0]  address_1 = strip_address(base_1, issue_third, issue_rest);
+    wire [8:0]  address_2 = strip_address(base_2, issue_third, issue_rest);
+
+    // Lines 0 and 3 lie in the same macro, since the strip is a multiple of three lines
+    wire [1:0]  macro_0   = mod3_plus(line_bases[10:9], issue_rest);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -228,7 +299,7 @@ module warp (
             warp_ref_addr0 <= 9'd0;
             warp_ref_addr1 <= 9'd0;
             warp_ref_addr2 <= 9'd0;
-        end else if (issue_valid && (slot == 3'd1 || slot == 3'd2)) begin
+        end else if (issue_valid && request_due) begin
             warp_ref_en <= 3'b111;
             case (macro_0)
                 2'd0: begin
@@ -298,9 +369,17 @@ module warp (
         for (j = 0; j < 6; j = j + 1) begin : line
             for (p = 0; p < 3; p = p + 1) begin : position
                 reg  [63:0] word;
+                wire        word_clk;
                 wire        load = (j < 3 ? capture_low : capture_high) && (issue_pos == p);
 
-                always @(posedge clk or negedge rst_n) begin
+                clock_gate u_gate (
+                    .clk        (clk),
+                    .enable     (load),
+                    .test_enable(test_mode),
+                    .gclk       (word_clk)
+                );
+
+                always @(posedge word_clk or negedge rst_n) begin
                     if (!rst_n)
                         word <= 64'd0;
                     else if (load)
@@ -327,38 +406,40 @@ module warp (
         end
     end
 
-    // Word position of pixel x, at count x + 5
+    // Pixel x and its word position, at count x + 5
+    reg  [8:0] pixel_x;
     reg  [1:0] pixel_pos;
-    wire [9:0] pixel_count = xs - 10'd5;
-    wire [8:0] pixel_x     = pixel_count[8:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pixel_x <= 9'd0;
+        else if (jdg_start)
+            pixel_x <= 9'd0;
+        else if (disp_valid)
+            pixel_x <= pixel_x + 9'd1;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             pixel_pos <= 2'd0;
-        else if (xs == 10'd4)
+        else if (count == 10'd4)
             pixel_pos <= base;
         else if (disp_valid && pixel_x[2:0] == 3'd7)
             pixel_pos <= mod3_plus(pixel_pos, 2'd1);
     end
 
     // Stage 1: sample positions
-    wire signed [10:0] sample_x = $signed({2'b00, pixel_x}) + {{8{disp_dx[5]}}, disp_dx[5:3]};
-    wire signed [10:0] sample_x1 = sample_x + 11'sd1;
-
-    function [8:0] clamp_x;
+    function [4:0] clamp_x;
         input signed [10:0] value;
         begin
             if (value < 11'sd0)
-                clamp_x = 9'd0;
+                clamp_x = 5'd0;
             else if (value > 11'sd511)
-                clamp_x = 9'd511;
+                clamp_x = 5'd31;
             else
-                clamp_x = value[8:0];
+                clamp_x = value[4:0];
         end
     endfunction
-
-    wire [8:0] index_x0 = clamp_x(sample_x);
-    wire [8:0] index_x1 = clamp_x(sample_x1);
 
     function [4:0] window_index;
         input [4:0] pixel;
@@ -392,6 +473,23 @@ module warp (
         end
     endfunction
 
+    // Window index for each whole-pixel step from -4 to 4, so that the
+    // displacement only picks one of them
+    wire [44:0] step_index;
+
+    genvar t;
+    generate
+        for (t = 0; t < 9; t = t + 1) begin : step_candidate
+            localparam signed [10:0] STEP = t - 4;
+            wire signed [10:0] sample = $signed({2'b00, pixel_x}) + STEP;
+
+            assign step_index[5*t +: 5] = window_index(clamp_x(sample), pixel_x[4:3], pixel_pos);
+        end
+    endgenerate
+
+    wire [3:0] step_a = {1'b0, ~disp_dx[5], disp_dx[4:3]};
+    wire [3:0] step_b = step_a + 4'd1;
+
     // Displacements beyond two lines cannot occur with RY up to 2
     wire signed [3:0] step_y   = {disp_dy[5], disp_dy[5:3]};
     wire signed [3:0] step_lim = (step_y < -4'sd2) ? -4'sd2 : (step_y > 4'sd2) ? 4'sd2 : step_y;
@@ -417,8 +515,8 @@ module warp (
             s1_fy      <= 3'd0;
         end else begin
             s1_valid   <= disp_valid;
-            s1_index_a <= window_index(index_x0[4:0], pixel_x[4:3], pixel_pos);
-            s1_index_b <= window_index(index_x1[4:0], pixel_x[4:3], pixel_pos);
+            s1_index_a <= step_index[5*step_a +: 5];
+            s1_index_b <= step_index[5*step_b +: 5];
             s1_upper   <= clamp_line(upper_raw, line_low, line_high);
             s1_lower   <= clamp_line(lower_raw, line_low, line_high);
             s1_fx      <= disp_dx[2:0];
@@ -500,7 +598,7 @@ module warp (
     wire [13:0] blended = {3'd0, s3_upper} * {10'd0, weight_north} +
                           {3'd0, s3_lower} * {11'd0, s3_fy} + 14'd32;
 
-    wire unused_bits = &{1'b0, pixel_count[9], index_x0[8:5], index_x1[8:5], blended[5:0]};
+    wire unused_bits = &{1'b0, blended[5:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -21,6 +21,7 @@ module judged_side_tb;
     int failed = 0;
     bit inject_error;
     bit wide_x;
+    logic test_mode = 1'b0;
 
     task automatic check(input bit ok, input string what);
         if (ok) passed++;
@@ -308,7 +309,7 @@ module judged_side_tb;
     logic        jdg_frame_done;
 
     smoother u_smoother (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
         .peak_valid(peak_valid), .peak_col(peak_col), .peak_row3(peak_row3),
         .peak_first_row(peak_first_row), .peak_dx(peak_dx), .peak_dy(peak_dy), .peak_low(peak_low),
         .jdg_start(jdg_start), .jdg_y(jdg_y), .jdg_h(jdg_h), .jdg_row3(jdg_row3),
@@ -318,7 +319,7 @@ module judged_side_tb;
         .disp_valid(disp_valid), .disp_dx(disp_dx), .disp_dy(disp_dy));
 
     warp u_warp (
-        .clk(clk), .rst_n(rst_n), .slot(slot),
+        .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .slot(slot),
         .jdg_start(jdg_start), .jdg_y(jdg_y), .jdg_h(jdg_h), .jdg_strip(jdg_strip),
         .jdg_next_strip(jdg_next_strip), .jdg_next_valid(jdg_next_valid),
         .disp_valid(disp_valid), .disp_dx(disp_dx), .disp_dy(disp_dy),
@@ -328,7 +329,7 @@ module judged_side_tb;
         .warp_valid(warp_valid), .warp_data(warp_data), .warp_ready(warp_ready));
 
     judge u_judge (
-        .clk(clk), .rst_n(rst_n), .slot(slot),
+        .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .slot(slot),
         .jdg_start(jdg_start), .jdg_y(jdg_y), .jdg_h(jdg_h), .jdg_dline(jdg_dline),
         .jdg_tol_buf(jdg_tol_buf), .jdg_row3(jdg_row3), .jdg_frame(jdg_frame),
         .jdg_tile_en(jdg_tile_en), .jdg_margin(jdg_margin), .jdg_min_run(jdg_min_run),
@@ -557,6 +558,8 @@ module judged_side_tb;
         logic [31:0] expect_defects [$];
         logic [31:0] expect_tiles [$];
         inject_error = $test$plusargs("inject_error");
+        // Clock gates held open, as in test mode
+        test_mode = $test$plusargs("test_mode");
         wide_x = $test$plusargs("rx3");
 
         build_reference();
