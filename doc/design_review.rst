@@ -268,3 +268,11 @@ Cases found while writing the specification
      - low
      - Registers 0x19 to 0x1F return the committed set as the core holds it.
      - test=reset_sweep
+   * - S6
+     - With defect_tready held low for longer than a whole frame, the next
+       frame's frame-end record replaces the one still waiting, so a
+       frame-end record can be lost, against the interface specification.
+     - low
+     - None yet. The judge holds one waiting frame-end record. Listed as a
+       known weakness.
+     - Not covered: test=backpressure stalls the reader for less than a frame

@@ -265,7 +265,10 @@ Accumulator update
 The drain register is loaded at the end of each tile segment. Rows 0 to 6 of
 its tile column are then read on port A, one a cycle, and the registered word
 meets the drained row two cycles later in a 24-bit parallel-prefix adder
-(Brent-Kung, written out in the RTL). The sum is written on port B. On line 0 of
+(Brent-Kung, written out in the RTL, after the carry network in "Design of an
+nMOS Parallel Adder", section "A Variant of the Brent-Kung Parallel Adder").
+The sum is registered and written on port B three cycles after its read,
+because macro inputs come straight from flip-flops. On line 0 of
 a tile row the drained sums are written without adding. On line 7 the sums go to
 the normalizer instead of the memory. A row is revisited only once a line, so no
 bypass is needed. This read, add and write is the only one-cycle loop of the
@@ -316,8 +319,22 @@ side sees it through a synchronizer, captures the shadow set, and takes it into
 the committed set only after the request has stayed high for three more cycles,
 so that a ring reset during the capture cancels the commit rather than
 committing a mix. It then raises the acknowledge. The shadow registers do not
-change while the request is high. Status copies cross the other way by the same
-scheme.
+change while the request is high. Status copies cross the other way: the ring
+side requests, the core answers with a snapshot held stable until the request
+falls, and the ring side copies it. A core reset after the core has taken a
+commit returns the committed set to its reset values, and the commit is not
+repeated.
+
+Clock gating
+------------
+
+Register banks that load in groups sit behind ``clock_gate`` instances, one
+gate for each group: a tile of the smoothed-shift store, a word of a warp
+window, an entry of the output queue and so on. Every gated register keeps
+working with its gate held open, because test_mode opens all gates and the
+registers keep their own load enables where the function needs them. The
+smoother prepares its read-port controls a cycle ahead, which relies on judged
+lines starting at least 516 cycles apart; they start at least 528 apart.
 
 Clocks, resets and modes
 ------------------------
