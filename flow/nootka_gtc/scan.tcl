@@ -111,6 +111,9 @@ proc inst_center {inst} {
 # second stage alone.
 proc scan_units {flops} {
     lassign $::blk(scan_pairs) first second
+    # A stage name ends the register's name, or is followed only by a bit
+    # index or the synthesis suffix, so that stage1_x is no synchronizer
+    set tail {((\$_|\[).*)?$}
     set by_name [dict create]
     foreach inst $flops {
         dict set by_name [$inst getName] $inst
@@ -119,11 +122,11 @@ proc scan_units {flops} {
     set units {}
     foreach inst $flops {
         set name [$inst getName]
-        if {[regexp "^(.+\[./\])${first}(\[\$_\\\[\].*)?\$" $name -> prefix]} {
+        if {[regexp "^(.+\[./\])${first}${tail}" $name -> prefix]} {
             set partner ""
             dict for {other other_inst} $by_name {
                 if {[string first "$prefix$second" $other] == 0 &&
-                    [regexp "^[string map {. \\. [ \\[ ] \\] $ \\$} $prefix]${second}(\[\$_\\\[\].*)?\$" $other]} {
+                    [regexp "^[string map {. \\. [ \\[ ] \\] $ \\$} $prefix]${second}${tail}" $other]} {
                     set partner $other_inst
                     break
                 }
