@@ -13,7 +13,7 @@ set ::blk(aspect) 4.0
 set ::blk(core_margin_x) 10.08
 set ::blk(core_margin_y) 9.45
 set ::blk(macro_spacing) 15.0
-set ::blk(port_gap) 60.0
+set ::blk(port_gap) 100.0
 
 # Macro rows, west to east, by the wrapper instance that holds each macro
 set ::blk(north_row) {u_acc_sram0 u_acc_sram1 u_acc_sram2 GAP u_imgd_sram0 u_imgd_sram1}
@@ -64,7 +64,7 @@ set ::blk(hold_margin) 0.1
 
 # Routing. Global-route capacity is cut hardest on Metal2 and Metal3, where
 # pin access crowds the detailed router.
-set ::blk(route_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::blk(route_adjustments) {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 set ::blk(route_setup_floor) -0.15
 set ::blk(route_hold_floor) 0.0
 set ::blk(antenna_diode) sg13g2_antennanp
