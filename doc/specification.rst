@@ -264,11 +264,12 @@ Accumulator update
 
 The drain register is loaded at the end of each tile segment. Rows 0 to 6 of
 its tile column are then read on port A, one a cycle, and the registered word
-meets the drained row two cycles later in a 24-bit parallel-prefix adder
-(Brent-Kung, written out in the RTL, after the carry network in "Design of an
-nMOS Parallel Adder", section "A Variant of the Brent-Kung Parallel Adder").
-The sum is registered and written on port B three cycles after its read,
-because macro inputs come straight from flip-flops. On line 0 of
+meets the drained row two cycles later in a parallel-prefix adder (Brent-Kung,
+written out in the RTL, after the carry network in "Design of an nMOS Parallel
+Adder", section "A Variant of the Brent-Kung Parallel Adder"). Each 24-bit
+field is added in two 12-bit halves on consecutive cycles with a registered
+carry, and the sum is written on port B four cycles after its read, because
+macro inputs come straight from flip-flops. On line 0 of
 a tile row the drained sums are written without adding. On line 7 the sums go to
 the normalizer instead of the memory. A row is revisited only once a line, so no
 bypass is needed. This read, add and write is the only one-cycle loop of the

@@ -2,9 +2,10 @@
 // on port A one a cycle, added to the drained fields and written back on port B
 // (line 0 writes without reading, line 7 sends the sums to the normalizer
 // instead). Each drained row is copied out while the drain register still holds
-// it, since the next drain can replace it before the last rows are added. The
-// write comes three cycles after the read request, because the sum is registered
-// before it reaches the macro.
+// it, since the next drain can replace it before the last rows are added. Each
+// 24-bit field is added in two 12-bit halves on consecutive cycles, so the write
+// comes four cycles after the read request. A row is read again only a line
+// later, so the longer loop needs no bypass.
 module accumulator (
     input  wire         clk,
     input  wire         rst_n,
@@ -167,19 +168,76 @@ module accumulator (
         end
     end
 
-    // Field adds
+    // Field adds in two halves, the low half's carry registered between them
     wire [95:0] stored = add_first ? 96'd0 : {acc_q2, acc_q1, acc_q0};
-    wire [95:0] sum;
+    wire [51:0] low_sum;
+
+    reg        half_valid;
+    reg [2:0]  half_row;
+    reg [5:0]  half_col;
+    reg        half_last;
+    reg [1:0]  half_row3;
+    reg        half_first_row;
+    reg [51:0] half_low;
+    reg [47:0] half_data;
+    reg [47:0] half_stored;
 
     genvar field;
 
     generate
-        for (field = 0; field < 4; field = field + 1) begin : adder
-            prefix_adder #(.WIDTH(24)) u_add (
-                .a(add_data[24*field +: 24]),
-                .b(stored[24*field +: 24]),
-                .sum(sum[24*field +: 24])
+        for (field = 0; field < 4; field = field + 1) begin : low_adder
+            prefix_adder #(.WIDTH(13)) u_add (
+                .a({1'b0, add_data[24*field +: 12]}),
+                .b({1'b0, stored[24*field +: 12]}),
+                .sum(low_sum[13*field +: 13])
             );
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_valid <= 1'b0;
+            half_row <= 3'd0;
+            half_col <= 6'd0;
+            half_last <= 1'b0;
+            half_row3 <= 2'd0;
+            half_first_row <= 1'b0;
+            half_low <= 52'd0;
+            half_data <= 48'd0;
+            half_stored <= 48'd0;
+        end else begin
+            half_valid <= add_valid;
+            half_row <= add_row;
+            half_col <= add_col;
+            half_last <= add_last;
+            half_row3 <= add_row3;
+            half_first_row <= add_first_row;
+            if (add_valid) begin
+                half_low <= low_sum;
+                half_data <= {add_data[84 +: 12], add_data[60 +: 12], add_data[36 +: 12], add_data[12 +: 12]};
+                half_stored <= {stored[84 +: 12], stored[60 +: 12], stored[36 +: 12], stored[12 +: 12]};
+            end
+        end
+    end
+
+    // The carry enters both operands at bit 0, so it reaches bit 1 of the sum.
+    wire [95:0] sum;
+
+    generate
+        for (field = 0; field < 4; field = field + 1) begin : high_adder
+            wire        carry = half_low[13*field + 12];
+            // bit 0 is twice the carry's, always zero
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [12:0] high_sum;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            prefix_adder #(.WIDTH(13)) u_add (
+                .a({half_data[12*field +: 12], carry}),
+                .b({half_stored[12*field +: 12], carry}),
+                .sum(high_sum)
+            );
+
+            assign sum[24*field +: 24] = {high_sum[12:1], half_low[13*field +: 12]};
         end
     endgenerate
 
@@ -197,14 +255,14 @@ module accumulator (
             tot_first_row <= 1'b0;
             sum_reg <= 96'd0;
         end else begin
-            acc_b_en <= add_valid && !add_last;
-            acc_b_addr <= {add_col, add_row};
-            tot_valid <= add_valid && add_last;
-            tot_row <= add_row;
-            tot_col <= add_col;
-            tot_row3 <= add_row3;
-            tot_first_row <= add_first_row;
-            if (add_valid) begin
+            acc_b_en <= half_valid && !half_last;
+            acc_b_addr <= {half_col, half_row};
+            tot_valid <= half_valid && half_last;
+            tot_row <= half_row;
+            tot_col <= half_col;
+            tot_row3 <= half_row3;
+            tot_first_row <= half_first_row;
+            if (half_valid) begin
                 sum_reg <= sum;
             end
         end

@@ -11,6 +11,7 @@ module correlator #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire [2:0]   slot,
 
     input  wire         pix_valid,
@@ -41,12 +42,13 @@ module correlator #(
     output reg          drain_last,
     output reg  [1:0]   drain_row3,
     output reg          drain_first_row,
-    output reg  [671:0] drain_data
+    output wire [671:0] drain_data
 );
 
     localparam LINES = 2 * RY + 1;
     localparam SPAN_X = 2 * RX + 1;
     localparam SHIFTS = LINES * SPAN_X;
+    localparam FETCH_LINES = (LINES > 3) ? 6 : 3;
 
     // Pixel delay from input to window taps. Word 1 of a line can need two
     // slot periods plus the read latency after img_start, and the first
@@ -113,16 +115,14 @@ module correlator #(
     reg [2:0] pend_span;
 
     reg       fetch_active;
-    reg [4:0] fetch_base;
     reg [2:0] fetch_top;
     reg [2:0] fetch_span;
     reg [5:0] fetch_word;
 
     reg       req_busy;
-    reg [4:0] req_base;
+    reg [1:0] req_macro0;
     reg [2:0] req_top;
     reg [2:0] req_span;
-    reg [5:0] req_word;
 
     reg [1:0] queue_count;
     reg [1:0] queue_write;
@@ -132,6 +132,29 @@ module correlator #(
     // finishes, and the third must follow within a segment of its start.
     wire fetch_issue = fetch_active && (slot == 3'd6) && (queue_count != 2'd3);
 
+    // Word w of strip line L is at address (64L + w) div 3 of macro
+    // (L + w) mod 3. Each distinct line k (strip line base + k) keeps its
+    // address and the group keeps the macro of line 0, both stepped per word,
+    // because the division does not fit between slot 6 and the request.
+    reg [1:0]               fetch_macro0;
+    reg [9*FETCH_LINES-1:0] fetch_address;
+    reg [9*FETCH_LINES-1:0] req_address;
+
+    wire [1:0] fetch_macro0_next = (fetch_macro0 == 2'd2) ? 2'd0 : fetch_macro0 + 2'd1;
+
+    // address of word 0 of strip line (base + line) mod 24
+    function [8:0] line_address;
+        input [4:0] base;
+        input [2:0] line;
+        reg   [5:0] raised;
+        reg   [4:0] strip_line;
+        begin
+            raised = {1'b0, base} + {3'd0, line};
+            strip_line = (raised >= 6'd24) ? raised[4:0] - 5'd24 : raised[4:0];
+            line_address = {4'd0, strip_line} * 9'd21 + {4'd0, strip_line} / 9'd3;
+        end
+    endfunction
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pend_valid <= 1'b0;
@@ -139,15 +162,14 @@ module correlator #(
             pend_top <= 3'd0;
             pend_span <= 3'd0;
             fetch_active <= 1'b0;
-            fetch_base <= 5'd0;
             fetch_top <= 3'd0;
             fetch_span <= 3'd0;
             fetch_word <= 6'd0;
+            fetch_macro0 <= 2'd0;
             req_busy <= 1'b0;
-            req_base <= 5'd0;
+            req_macro0 <= 2'd0;
             req_top <= 3'd0;
             req_span <= 3'd0;
-            req_word <= 6'd0;
         end else begin
             // next line waits until the engine is free
             if (img_start) begin
@@ -161,12 +183,13 @@ module correlator #(
 
             if (pend_valid && !fetch_active) begin
                 fetch_active <= 1'b1;
-                fetch_base <= pend_base;
                 fetch_top <= pend_top;
                 fetch_span <= pend_span;
                 fetch_word <= 6'd0;
+                fetch_macro0 <= modulo3({2'd0, pend_base});
             end else if (fetch_issue) begin
                 fetch_word <= fetch_word + 6'd1;
+                fetch_macro0 <= fetch_macro0_next;
                 if (fetch_word == 6'd63) begin
                     fetch_active <= 1'b0;
                 end
@@ -175,20 +198,39 @@ module correlator #(
             // one word group in flight, slot 6 to slot 3
             if (fetch_issue) begin
                 req_busy <= 1'b1;
-                req_base <= fetch_base;
+                req_macro0 <= fetch_macro0;
                 req_top <= fetch_top;
                 req_span <= fetch_span;
-                req_word <= fetch_word;
             end else if (slot == 3'd3) begin
                 req_busy <= 1'b0;
             end
         end
     end
 
-    // Word w of strip line L is at address (64L + w) div 3 of macro
-    // (L + w) mod 3, distinct line k is strip line base + k
-    wire [6:0] req_sum = {2'd0, req_base} + {1'b0, req_word};
-    wire [1:0] req_macro0 = modulo3(req_sum);
+    genvar fetch_line;
+
+    generate
+        for (fetch_line = 0; fetch_line < FETCH_LINES; fetch_line = fetch_line + 1) begin : fetch_lines
+            localparam [2:0] LINE = fetch_line;
+            wire [1:0] macro = modulo3({5'd0, fetch_macro0} + {4'd0, LINE});
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    fetch_address[9*fetch_line +: 9] <= 9'd0;
+                    req_address[9*fetch_line +: 9] <= 9'd0;
+                end else begin
+                    if (pend_valid && !fetch_active) begin
+                        fetch_address[9*fetch_line +: 9] <= line_address(pend_base, LINE);
+                    end else if (fetch_issue && macro == 2'd2) begin
+                        fetch_address[9*fetch_line +: 9] <= fetch_address[9*fetch_line +: 9] + 9'd1;
+                    end
+                    if (fetch_issue) begin
+                        req_address[9*fetch_line +: 9] <= fetch_address[9*fetch_line +: 9];
+                    end
+                end
+            end
+        end
+    endgenerate
 
     // the remainder's upper bits are always zero
     /* verilator lint_off UNUSEDSIGNAL */
@@ -202,29 +244,29 @@ module correlator #(
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // enable and address for one macro, distinct line k sits in macro
+    // (macro0 + k) mod 3, lines 3 to 5 in the second request slot
     function [9:0] request;
         input [1:0] macro;
         input       phase;
         input [1:0] first_macro;
-        input [4:0] base;
         input [2:0] span;
-        input [5:0] word;
+        input [9*FETCH_LINES-1:0] address;
         reg   [2:0] line;
-        reg   [4:0] strip_line;
-        reg   [6:0] partial;
         begin
             line = ({1'b0, macro} + 3'd3 - {1'b0, first_macro}) % 3'd3;
             line = line + (phase ? 3'd3 : 3'd0);
-            strip_line = (base + {2'd0, line} >= 5'd24) ? base + {2'd0, line} - 5'd24 : base + {2'd0, line};
-            partial = ({2'd0, strip_line} + {1'b0, word}) / 7'd3;
-            request[9] = (line <= span);
-            request[8:0] = strip_line * 9'd21 + {2'd0, partial};
+            request = 10'd0;
+            if (line < FETCH_LINES) begin
+                request[9] = (line <= span);
+                request[8:0] = address[9*line +: 9];
+            end
         end
     endfunction
 
-    wire [9:0] next_request0 = request(2'd0, slot == 3'd0, req_macro0, req_base, req_span, req_word);
-    wire [9:0] next_request1 = request(2'd1, slot == 3'd0, req_macro0, req_base, req_span, req_word);
-    wire [9:0] next_request2 = request(2'd2, slot == 3'd0, req_macro0, req_base, req_span, req_word);
+    wire [9:0] next_request0 = request(2'd0, slot == 3'd0, req_macro0, req_span, req_address);
+    wire [9:0] next_request1 = request(2'd1, slot == 3'd0, req_macro0, req_span, req_address);
+    wire [9:0] next_request2 = request(2'd2, slot == 3'd0, req_macro0, req_span, req_address);
 
     // requests on the outputs in slots 0 and 1 only
     always @(posedge clk or negedge rst_n) begin
@@ -262,20 +304,45 @@ module correlator #(
                             : (raised - RY > req_span) ? req_span
                             : raised[2:0] - RY[2:0];
             wire [2:0] macro = ({1'b0, req_macro0} + line) % 3'd3;
-            wire       phase = (line >= 3'd3);
-            wire       load = phase ? capture_phase1 : capture_phase0;
             wire [63:0] word = (macro == 3'd0) ? ref_q0 : (macro == 3'd1) ? ref_q1 : ref_q2;
+            reg         phase;
             reg  [63:0] entry0;
             reg  [63:0] entry1;
             reg  [63:0] entry2;
 
-            always @(posedge clk) begin
+            // Registered so that the gate enables stay shallow. The request
+            // group is stable from slot 7 to slot 5, over both capture slots.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    phase <= 1'b0;
+                end else begin
+                    phase <= (line >= 3'd3);
+                end
+            end
+
+            // The loads stay beside the gates, which are open in test mode.
+            wire load = phase ? capture_phase1 : capture_phase0;
+            wire gclk0;
+            wire gclk1;
+            wire gclk2;
+
+            clock_gate u_gate0 (.clk(clk), .enable(load && queue_write == 2'd0), .test_enable(test_mode), .gclk(gclk0));
+            clock_gate u_gate1 (.clk(clk), .enable(load && queue_write == 2'd1), .test_enable(test_mode), .gclk(gclk1));
+            clock_gate u_gate2 (.clk(clk), .enable(load && queue_write == 2'd2), .test_enable(test_mode), .gclk(gclk2));
+
+            always @(posedge gclk0) begin
                 if (load && queue_write == 2'd0) begin
                     entry0 <= word;
                 end
+            end
+
+            always @(posedge gclk1) begin
                 if (load && queue_write == 2'd1) begin
                     entry1 <= word;
                 end
+            end
+
+            always @(posedge gclk2) begin
                 if (load && queue_write == 2'd2) begin
                     entry2 <= word;
                 end
@@ -432,6 +499,45 @@ module correlator #(
     end
 
     // ------------------------------------------------------------------
+    // Products, registered ahead of the sums
+
+    reg       product_valid;
+    reg       product_first;
+    reg       product_last;
+    reg [5:0] product_col;
+    reg [7:0] product_pixel;
+    reg       product_line_first;
+    reg       product_line_last;
+    reg [1:0] product_row3;
+    reg       product_first_row;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_valid <= 1'b0;
+            product_first <= 1'b0;
+            product_last <= 1'b0;
+            product_col <= 6'd0;
+            product_pixel <= 8'd0;
+            product_line_first <= 1'b0;
+            product_line_last <= 1'b0;
+            product_row3 <= 2'd0;
+            product_first_row <= 1'b0;
+        end else begin
+            product_valid <= lane_valid;
+            if (lane_valid) begin
+                product_first <= lane_first;
+                product_last <= lane_last;
+                product_col <= lane_col;
+                product_pixel <= lane_pixel;
+                product_line_first <= lane_line_first;
+                product_line_last <= lane_line_last;
+                product_row3 <= lane_row3;
+                product_first_row <= lane_first_row;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Segment sums
 
     reg [10:0] sum_pixel;
@@ -450,17 +556,44 @@ module correlator #(
     generate
         for (shift_index = 0; shift_index < SHIFTS; shift_index = shift_index + 1) begin : lane
             wire [7:0]  template_pixel = lane_template[8*shift_index +: 8];
-            wire [15:0] product = lane_pixel * template_pixel;
+            reg  [7:0]  pixel;
+            reg         first;
+            reg  [15:0] product;
+            reg         product_restart;
+            reg  [1:0]  template_low;
             reg  [18:0] cross_sum;
             reg  [1:0]  template_sum;
+
+            // own copies of the pixel and the segment start, against fan-out
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    pixel <= 8'd0;
+                    first <= 1'b0;
+                end else if (tap_valid) begin
+                    pixel <= tap_pixel;
+                    first <= (tap_u == 3'd0);
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    product <= 16'd0;
+                    product_restart <= 1'b0;
+                    template_low <= 2'd0;
+                end else if (lane_valid) begin
+                    product <= pixel * template_pixel;
+                    product_restart <= first;
+                    template_low <= template_pixel[1:0];
+                end
+            end
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     cross_sum <= 19'd0;
                     template_sum <= 2'd0;
-                end else if (lane_valid) begin
-                    cross_sum <= (lane_first ? 19'd0 : cross_sum) + {3'd0, product};
-                    template_sum <= (lane_first ? 2'd0 : template_sum) + template_pixel[1:0];
+                end else if (product_valid) begin
+                    cross_sum <= (product_restart ? 19'd0 : cross_sum) + {3'd0, product};
+                    template_sum <= (product_restart ? 2'd0 : template_sum) + template_low;
                 end
             end
 
@@ -468,7 +601,15 @@ module correlator #(
         end
     endgenerate
 
-    wire [15:0] square = lane_pixel * lane_pixel;
+    reg [15:0] square;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            square <= 16'd0;
+        end else if (lane_valid) begin
+            square <= lane_pixel * lane_pixel;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -481,23 +622,55 @@ module correlator #(
             sum_row3 <= 2'd0;
             sum_first_row <= 1'b0;
         end else begin
-            sum_done <= lane_valid && lane_last;
-            if (lane_valid) begin
-                sum_pixel <= (lane_first ? 11'd0 : sum_pixel) + {3'd0, lane_pixel};
-                sum_square <= (lane_first ? 19'd0 : sum_square) + {3'd0, square};
-                sum_col <= lane_col;
-                sum_line_first <= lane_line_first;
-                sum_line_last <= lane_line_last;
-                sum_row3 <= lane_row3;
-                sum_first_row <= lane_first_row;
+            sum_done <= product_valid && product_last;
+            if (product_valid) begin
+                sum_pixel <= (product_first ? 11'd0 : sum_pixel) + {3'd0, product_pixel};
+                sum_square <= (product_first ? 19'd0 : sum_square) + {3'd0, square};
+                sum_col <= product_col;
+                sum_line_first <= product_line_first;
+                sum_line_last <= product_line_last;
+                sum_row3 <= product_row3;
+                sum_first_row <= product_first_row;
             end
         end
     end
 
     // ------------------------------------------------------------------
-    // Drain register
+    // Drain register, fields above the last shift are zero
 
-    wire [671:0] drain_next = {{(672-48-24*SHIFTS){1'b0}}, sum_fields, 5'd0, sum_square, 13'd0, sum_pixel};
+    localparam DRAIN_BITS = 48 + 24 * SHIFTS;
+    localparam DRAIN_GROUPS = (DRAIN_BITS + 95) / 96;
+
+    wire [DRAIN_BITS-1:0]      drain_next = {sum_fields, 5'd0, sum_square, 13'd0, sum_pixel};
+    wire [96*DRAIN_GROUPS-1:0] drain_fields;
+
+    genvar group;
+
+    generate
+        for (group = 0; group < DRAIN_GROUPS; group = group + 1) begin : drain_group
+            localparam WIDTH = (96 * group + 96 > DRAIN_BITS) ? DRAIN_BITS - 96 * group : 96;
+            wire              gclk;
+            reg [WIDTH-1:0]   fields;
+
+            clock_gate u_gate (.clk(clk), .enable(sum_done), .test_enable(test_mode), .gclk(gclk));
+
+            always @(posedge gclk or negedge rst_n) begin
+                if (!rst_n) begin
+                    fields <= {WIDTH{1'b0}};
+                end else if (sum_done) begin
+                    fields <= drain_next[96*group +: WIDTH];
+                end
+            end
+
+            if (WIDTH < 96) begin : pad
+                assign drain_fields[96*group +: 96] = {{(96-WIDTH){1'b0}}, fields};
+            end else begin : full
+                assign drain_fields[96*group +: 96] = fields;
+            end
+        end
+    endgenerate
+
+    assign drain_data = {{(672-96*DRAIN_GROUPS){1'b0}}, drain_fields};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -507,7 +680,6 @@ module correlator #(
             drain_last <= 1'b0;
             drain_row3 <= 2'd0;
             drain_first_row <= 1'b0;
-            drain_data <= 672'd0;
         end else begin
             drain_valid <= sum_done;
             if (sum_done) begin
@@ -516,7 +688,6 @@ module correlator #(
                 drain_last <= sum_line_last;
                 drain_row3 <= sum_row3;
                 drain_first_row <= sum_first_row;
-                drain_data <= drain_next;
             end
         end
     end

@@ -34,7 +34,7 @@ module correlator_tb;
     logic [671:0] drain_data;
 
     correlator #(.RX(RX), .RY(RY)) dut (
-        .clk(clk), .rst_n(rst_n), .slot(slot),
+        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .slot(slot),
         .pix_valid(pix_valid), .pix_data(pix_data), .pix_x(pix_x),
         .img_start(img_start), .img_y(img_y), .img_h(img_h), .img_strip(img_strip),
         .img_row3(img_row3), .img_first_row(img_first_row),
