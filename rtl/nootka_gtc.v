@@ -480,7 +480,7 @@ module nootka_gtc #(
     ) u_correlator (
         .clk             (clk),
         .rst_n           (core_rst_n),
-        .test_mode(test_mode),
+        .test_mode       (test_mode),
         .slot            (slot),
         .pix_valid       (pix_valid),
         .pix_data        (pix_data),
