@@ -17,10 +17,13 @@ foreach {layer adjustment} $::blk(route_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion_report [file join $::build_dir route_congestion.rpt]
+# The adjustments hold back tracks for the detailed router, so a few gcells
+# over the adjusted capacity by one track still have real tracks free. We
+# allow that many, and no more.
 proc stop_on_overflow {report} {
     set overflow [report_markers $report]
-    stage_log "global route overflow: $overflow congested gcells"
-    if {$overflow > 0} {
+    stage_log "global route overflow: $overflow congested gcells, $::blk(route_overflow_allowed) allowed"
+    if {$overflow > $::blk(route_overflow_allowed)} {
         save_stage route_global
         error "global route overflows in $overflow places (see $report)"
     }

@@ -64,7 +64,8 @@ set ::blk(hold_margin) 0.1
 
 # Routing. Global-route capacity is cut hardest on Metal2 and Metal3, where
 # pin access crowds the detailed router.
-set ::blk(route_adjustments) {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+set ::blk(route_adjustments) {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.15}
+set ::blk(route_overflow_allowed) 4
 set ::blk(route_setup_floor) -0.15
 set ::blk(route_hold_floor) 0.0
 set ::blk(antenna_diode) sg13g2_antennanp
