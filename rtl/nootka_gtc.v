@@ -247,6 +247,7 @@ module nootka_gtc #(
     sram_sp_512x64 u_ref_sram0 (
         .clk   (clk),
         .rst_n (core_rst_n),
+        .test_mode (test_mode),
         .en    (ref_en0),
         .we    (ref_we0),
         .addr  (ref_addr0),
@@ -257,6 +258,7 @@ module nootka_gtc #(
     sram_sp_512x64 u_ref_sram1 (
         .clk   (clk),
         .rst_n (core_rst_n),
+        .test_mode (test_mode),
         .en    (ref_en1),
         .we    (ref_we1),
         .addr  (ref_addr1),
@@ -267,6 +269,7 @@ module nootka_gtc #(
     sram_sp_512x64 u_ref_sram2 (
         .clk   (clk),
         .rst_n (core_rst_n),
+        .test_mode (test_mode),
         .en    (ref_en2),
         .we    (ref_we2),
         .addr  (ref_addr2),
@@ -277,6 +280,7 @@ module nootka_gtc #(
     sram_sp_512x64 u_imgd_sram0 (
         .clk   (clk),
         .rst_n (core_rst_n),
+        .test_mode (test_mode),
         .en    (imgd_en0),
         .we    (imgd_we0),
         .addr  (imgd_addr),
@@ -287,6 +291,7 @@ module nootka_gtc #(
     sram_sp_512x64 u_imgd_sram1 (
         .clk   (clk),
         .rst_n (core_rst_n),
+        .test_mode (test_mode),
         .en    (imgd_en1),
         .we    (imgd_we1),
         .addr  (imgd_addr),
@@ -297,6 +302,7 @@ module nootka_gtc #(
     sram_sp_512x64 u_stats_sram (
         .clk   (clk),
         .rst_n (core_rst_n),
+        .test_mode (test_mode),
         .en    (stats_mem_en),
         .we    (stats_mem_we),
         .addr  (stats_mem_addr),
@@ -307,6 +313,7 @@ module nootka_gtc #(
     sram_tp_512x32 u_tol_sram (
         .clk    (clk),
         .rst_n  (core_rst_n),
+        .test_mode (test_mode),
         .a_en   (tol_a_en),
         .a_addr (tol_a_addr),
         .a_q    (tol_a_q),
@@ -318,6 +325,7 @@ module nootka_gtc #(
     sram_tp_512x32 u_acc_sram0 (
         .clk    (clk),
         .rst_n  (core_rst_n),
+        .test_mode (test_mode),
         .a_en   (acc_a_en),
         .a_addr (acc_a_addr),
         .a_q    (acc_q0),
@@ -329,6 +337,7 @@ module nootka_gtc #(
     sram_tp_512x32 u_acc_sram1 (
         .clk    (clk),
         .rst_n  (core_rst_n),
+        .test_mode (test_mode),
         .a_en   (acc_a_en),
         .a_addr (acc_a_addr),
         .a_q    (acc_q1),
@@ -340,6 +349,7 @@ module nootka_gtc #(
     sram_tp_512x32 u_acc_sram2 (
         .clk    (clk),
         .rst_n  (core_rst_n),
+        .test_mode (test_mode),
         .a_en   (acc_a_en),
         .a_addr (acc_a_addr),
         .a_q    (acc_q2),

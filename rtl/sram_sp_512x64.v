@@ -2,6 +2,7 @@
 module sram_sp_512x64 (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        en,
     input  wire        we,
     input  wire [8:0]  addr,
@@ -11,6 +12,7 @@ module sram_sp_512x64 (
 
     wire [63:0] macro_dout;
     reg         read_pending;
+    wire        read_clk;
 
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK      (clk),
@@ -32,16 +34,29 @@ module sram_sp_512x64 (
         .A_BIST_BM  (64'd0)
     );
 
-    // Output register
+    // Read capture
+    // The capture register sits on a clock gate rather than behind an enable
+    // multiplexer: the macro's clock-to-output leaves almost no time before
+    // the capture edge at the slow corner.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             read_pending <= 1'b0;
-            q            <= 64'd0;
-        end else begin
+        else
             read_pending <= en & ~we;
-            if (read_pending)
-                q <= macro_dout;
-        end
+    end
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (test_mode),
+        .gclk        (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n)
+            q <= 64'd0;
+        else
+            q <= macro_dout;
     end
 
 endmodule

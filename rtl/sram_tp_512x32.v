@@ -2,6 +2,7 @@
 module sram_tp_512x32 (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        a_en,
     input  wire [8:0]  a_addr,
     output reg  [31:0] a_q,
@@ -12,6 +13,7 @@ module sram_tp_512x32 (
 
     wire [31:0] macro_a_dout;
     reg         read_pending;
+    wire        read_clk;
 
     RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
         .A_CLK      (clk),
@@ -50,16 +52,29 @@ module sram_tp_512x32 (
         .B_BIST_BM  (32'd0)
     );
 
-    // Output register
+    // Read capture
+    // The capture register sits on a clock gate rather than behind an enable
+    // multiplexer: the macro's clock-to-output leaves almost no time before
+    // the capture edge at the slow corner.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             read_pending <= 1'b0;
-            a_q          <= 32'd0;
-        end else begin
+        else
             read_pending <= a_en;
-            if (read_pending)
-                a_q <= macro_a_dout;
-        end
+    end
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (test_mode),
+        .gclk        (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n)
+            a_q <= 32'd0;
+        else
+            a_q <= macro_a_dout;
     end
 
 endmodule

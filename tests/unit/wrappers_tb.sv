@@ -21,6 +21,7 @@ module wrappers_tb;
     sram_sp_512x64 u_sp (
         .clk  (clk),
         .rst_n(rst_n),
+        .test_mode (1'b0),
         .en   (sp_en),
         .we   (sp_we),
         .addr (sp_addr),
@@ -39,6 +40,7 @@ module wrappers_tb;
     sram_tp_512x32 u_tp (
         .clk   (clk),
         .rst_n (rst_n),
+        .test_mode (1'b0),
         .a_en  (tp_a_en),
         .a_addr(tp_a_addr),
         .a_q   (tp_a_q),
