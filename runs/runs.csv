@@ -1,3 +1,6 @@
 run,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc
 first_synthesis_25,synth,73618,1153036,-1.22,,,,
 first_synthesis_15,synth,63957,1027026,-1.40,,,,
+place_first,place,,,-0.91,-327,,,
+place_pipelined,place,64886,1063330,-1.22,-338,,,
+place_gated_capture,place,,,-0.56,-162,,,
