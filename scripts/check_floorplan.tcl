@@ -278,6 +278,9 @@ proc next_in_chain {net} {
 set chains [expr {$::blk(scan_chains_clk) + 1}]
 set chained [dict create]
 lassign $::blk(scan_pairs) first second
+# A stage name ends the register's name, or is followed only by a bit index
+# or the synthesis suffix
+set stage_tail {((\$_|\[).*)?$}
 for {set index 0} {$index < $chains} {incr index} {
     set expected_clock [expr {$index < $::blk(scan_chains_clk) ? $::blk(scan_clock_main) : $::blk(scan_clock_ring)}]
     set bterm [$block findBTerm scan_in\[$index\]]
@@ -301,8 +304,8 @@ for {set index 0} {$index < $chains} {incr index} {
             set end "loop at [$object getName]"
             break
         }
-        if {$last ne "" && [regexp "\[./\]${first}(\[\$_\\\[\].*)?\$" [$last getName]]} {
-            regsub "${first}(\[\$_\\\[\].*)?\$" [$last getName] $second expected
+        if {$last ne "" && [regexp "\[./\]${first}${stage_tail}" [$last getName]]} {
+            regsub "${first}${stage_tail}" [$last getName] $second expected
             if {[string first $expected [$object getName]] != 0} {
                 set pair_fault "[$last getName] is followed by [$object getName]"
             }
@@ -322,7 +325,7 @@ for {set index 0} {$index < $chains} {incr index} {
     }
     item [expr {$end eq "scan_out\[$index\]"}] "chain $index: $length flops, scan_in\[$index\] to $end"
     item [expr {$clocks eq [list $expected_clock]}] "chain $index clocks: $clocks, expected $expected_clock"
-    set ends_on_sync [expr {$last ne "" && [regexp "\[./\]${first}(\[\$_\\\[\].*)?\$" [$last getName]]}]
+    set ends_on_sync [expr {$last ne "" && [regexp "\[./\]${first}${stage_tail}" [$last getName]]}]
     item [expr {!$ends_on_sync && $pair_fault eq ""}] "chain $index keeps synchronizer stages in order and does not end on a first stage $pair_fault"
 }
 set unchained 0
