@@ -29,6 +29,23 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "resets are asserted asynchronously and released through their own synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.commit_request", "u_ring.commit_ack", "u_ring.status_request", "u_ring.status_ack"]
+reason = "four-phase commit and status handshakes between ring_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+to = ["u_ring.commit_capture"]
+reason = "shadow set held still while the commit request is high; captured under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold"]
+to = ["u_ring.status_copy"]
+reason = "status snapshot held still until the request falls; copied under the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

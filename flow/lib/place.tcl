@@ -15,6 +15,9 @@ global_placement -density $::blk(place_density) -skip_io
 scan_stitch
 global_connect
 
+# A buffer on every port, so that the port's load and drive are its own
+buffer_ports -inputs -outputs
+
 # Placement with the chains in place
 global_placement -density $::blk(place_density) -timing_driven -routability_driven
 estimate_parasitics -placement

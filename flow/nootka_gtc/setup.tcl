@@ -7,7 +7,7 @@ set ::blk(dont_use) {sg13g2_lgcp_1 sg13g2_sighold}
 # Floorplan
 # Standard-cell area at synthesis, frozen with the outline. The floorplan
 # stage prints the netlist's own area next to it.
-set ::blk(cell_area_um2) 1027026
+set ::blk(cell_area_um2) 1050534
 set ::blk(target_util) 0.52
 set ::blk(aspect) 4.0
 set ::blk(core_margin_x) 10.08
