@@ -49,8 +49,8 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Judged here, as detailed routing gains little and takes long
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
 if {$setup_slack < $::blk(route_setup_floor) || $hold_slack < $::blk(route_hold_floor)} {
     save_stage route_global
     error [format "timing at global route too far off: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]

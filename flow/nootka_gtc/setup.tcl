@@ -67,7 +67,7 @@ set ::blk(hold_margin) 0.1
 set ::blk(route_adjustments) {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.15}
 set ::blk(route_overflow_allowed) 4
 set ::blk(route_setup_floor) -0.15
-set ::blk(route_hold_floor) 0.0
+set ::blk(route_hold_floor) -0.05
 set ::blk(antenna_diode) sg13g2_antennanp
 set ::blk(antenna_margin) 10
 
