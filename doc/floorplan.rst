@@ -1,7 +1,7 @@
 Nootka-GTC floorplan, power grid and clocking
 =============================================
 
-The channel is a flat strip of about 4.1 x 1.05 mm with two rows of SRAM
+The channel is a flat strip of 4.44 x 1.13 mm with two rows of SRAM
 macros along its long edges and the logic in the channel between them. Data
 enters on the north and south edges through two port gaps, flows west to
 east through the channel and leaves at the east end as the defect stream.
@@ -23,19 +23,19 @@ counted as (standard-cell area at synthesis + macro area) / core area, on a
    * - Macro area
      - 6 x 784.48 x 191.34 + 4 x 685.49 x 219.77 = 1,503,215 um2
    * - Standard-cell area at synthesis
-     - 700,000 um2 (assumed until the first complete synthesis)
+     - 1,050,534 um2 (the frozen RTL, 15 shifts, before scan)
    * - Core area at 52%
-     - 2,203,215 / 0.52 = 4,236,952 um2
+     - 2,553,749 / 0.52 = 4,911,056 um2
    * - Core height
-     - sqrt(4,236,952 / 4) = 1029.2 um, rounded up to 273 rows of 3.78 um
-       = 1031.94 um
+     - sqrt(4,911,056 / 4) = 1108.0 um, rounded up to 294 rows of 3.78 um
+       = 1111.32 um
    * - Core width
-     - 4,236,952 / 1031.94 = 4105.8 um, rounded up to the 0.48 um site
-       = 4105.92 um
+     - 4,911,056 / 1111.32 = 4419.1 um, rounded up to the 0.48 um site
+       = 4419.36 um
    * - Core to die margin
      - 10.08 um east and west, 9.45 um north and south
    * - Die
-     - 4126.08 x 1050.84 um (4.34 mm2)
+     - 4439.52 x 1130.22 um (5.02 mm2)
 
 The standard-cell area is the one number that changes with the RTL. It is
 set once in the block settings (``cell_area_um2``) when the RTL is frozen, and
@@ -50,7 +50,7 @@ Macro placement
 The macros are found by master name and by the wrapper instance that holds
 them (``u_acc_sram0/u_macro`` and so on), so the script does not depend on
 the order of the netlist. Each row is centred in the core, with 15 um between
-neighbours and one 60 um port gap.
+neighbours and one 100 um port gap.
 
 .. list-table::
    :header-rows: 1
@@ -62,18 +62,18 @@ neighbours and one 60 um port gap.
    * - North, against the north core edge
      - R0, pins facing south
      - u_acc_sram0, u_acc_sram1, u_acc_sram2, gap, u_imgd_sram0, u_imgd_sram1
-     - 3730.43 um, 187.7 um spare at each end
+     - 3770.43 um, 324.5 um spare at each end
    * - South, against the south core edge
      - MX, pins facing north
      - u_stats_sram, u_ref_sram0, u_ref_sram1, gap, u_ref_sram2, u_tol_sram
-     - 3928.41 um, 88.7 um spare at each end
+     - 3968.41 um, 225.5 um spare at each end
 
 All SRAM pins are on one long edge, so turning both rows to face the channel
 puts every pin within reach of the logic that uses it. The order follows the
 data flow: the correlator and accumulator update sit in the west between the
 accumulator row and the statistics and first reference macros, the ring and
 smoother in the middle, and the warp and judge in the east next to the image
-delay and tolerance macros and the defect pins. The channel is at least 617 um
+delay and tolerance macros and the defect pins. The channel is at least 700 um
 high, since the taller two-port macros of the two rows never face each other.
 
 The 15 um spacing is within the 10 to 20 um the SRAMs need, since their
@@ -96,11 +96,11 @@ Pin plan
      - Layers
    * - North
      - img_*, clk, ring_clk, rst_n, ring_rst_n, ring_in_*
-     - North port gap, x = 2284.2 to 2344.2 um
+     - North port gap, 100 um wide
      - Metal2, Metal4
    * - South
      - ref_*, ring_out_*
-     - South port gap, x = 2481.8 to 2541.8 um
+     - South port gap, 100 um wide
      - Metal2, Metal4
    * - East
      - defect_*
@@ -111,8 +111,8 @@ Pin plan
      - Whole edge
      - Metal3
 
-The south gap takes 82 pins in 60 um, which fits at two tracks apart on two
-layers. Signals are routed on Metal1 to Metal5 only, and TopMetal2 is left to
+The south gap takes 82 pins. It was 60 um wide at first, and global routing
+overflowed at its mouth, so both gaps are now 100 um wide. Signals are routed on Metal1 to Metal5 only, and TopMetal2 is left to
 the chip.
 
 Power grid
