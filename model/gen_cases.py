@@ -470,14 +470,24 @@ def case_edges():
         | {(r, 63): (1, -RY) for r in range(3)} | {(r, c): (-2 if c % 2 else 2, 0) for r in range(3)
                                                   for c in range(40, 48)},
     ]
+    # Whole-pixel shifts of two pixels out of the swath at both ends, so that
+    # pixels 0, 1, 510 and 511 sample clamped template pixels with no fraction
+    shift_sets.append({(r, c): (-RX, 0) for r in range(3) for c in (0, 1)}
+                      | {(r, c): (RX, 0) for r in range(3) for c in (62, 63)})
     for number, shifts in enumerate(shift_sets):
         image = tile_shifted(template, shifts)
         result = case.frame(image, ref, s, number)
         # The true shifts must be found at both ends of the swath
         for (r, c), (dx, dy) in shifts.items():
-            if c in (0, 1, 63):
+            if c in (0, 1, 62, 63):
                 assert tuple(result.peak[r, c]) == (dx, dy), (r, c, result.peak[r, c], dx, dy)
-    case.plan = [ref] * 2
+    last = result
+    assert (last.D[:, 0:4, 0] == -8 * RX).all() and (last.D[:, 508:512, 0] == 8 * RX).all()
+    assert (last.D[..., 1] == 0).all()
+    # Template pixels 0 and 4 differ by more than the tolerance on most lines
+    near = np.abs(template[:, 0] - template[:, 4]) > 24 + s["margin"]
+    assert near.sum() >= 16 and not last.defect_mask[:, 0:2].any()
+    case.plan = [ref] * 3
     return case
 
 
