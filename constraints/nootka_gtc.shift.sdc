@@ -69,11 +69,8 @@ set_output_delay {*}$ring -max $ring_share [get_ports {scan_out[7]}]
 # In test mode the reset ports reach the flops directly. The tester holds
 # them inactive while the chains shift, so their release is bounded like an
 # asynchronous input and gets no removal check.
-set_input_delay {*}$core -min 0.0 [get_ports rst_n]
-set_input_delay {*}$core -max $core_share [get_ports rst_n]
-set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
-set_input_delay {*}$ring -max $ring_share [get_ports ring_rst_n]
-# Reset release bounded from the port, as in the functional mode
+# Reset release bounded from the port, without an input delay, since 40% of
+# the 40 ns shift period would leave nothing of the bound
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # No removal check on a reset that the tester holds during shift
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -4,3 +4,5 @@ first_synthesis_15,synth,63957,1027026,-1.40,,,,
 place_first,place,,,-0.91,-327,,,
 place_pipelined,place,64886,1063330,-1.22,-338,,,
 place_gated_capture,place,,,-0.56,-162,,,
+route_trial_f39ffe6,finish,,,-0.14,-17.0,0.05,1,0
+signoff_first,signoff,,,2.47,0,-0.038,1,1

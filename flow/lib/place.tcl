@@ -15,13 +15,26 @@ global_placement -density $::blk(place_density) -skip_io
 scan_stitch
 global_connect
 
-# A buffer on every port, so that the port's load and drive are its own
+# A buffer on every port, so that the port's load and drive are its own.
+# The short nets from the ports to their buffers are then held, because
+# timing repair would otherwise hang logic straight on a port again.
 buffer_ports -inputs -outputs
+foreach name $::blk(held_port_nets) {
+    foreach net [get_nets -quiet $name] {
+        set_dont_touch $net
+    }
+}
 
 # Placement with the chains in place
 global_placement -density $::blk(place_density) -timing_driven -routability_driven
 estimate_parasitics -placement
+
+# The test controls are constants under case analysis, and repair leaves a
+# constant net alone, yet test_mode reaches every clock gate across the die
+# and its slew is still held to the limit
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
