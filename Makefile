@@ -34,7 +34,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
 RTL_INCLUDE :=
 endif
 
-.PHONY: synth floorplan place cts route finish views signoff early equiv \
+.PHONY: synth floorplan place cts route finish views signoff early equiv trunk-report clock-report \
 	check-derates check-floorplan scan-sim xcheck model ci ci-signoff tool-versions clean FORCE
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -213,12 +213,28 @@ xcheck: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(SIM_ENV) python3 scripts/xcheck_sim.py --netlist $(PLACED_NETLIST) --work $(XCHECK)/place
 	$(call sim_cases,scripts/xcheck_sim.py,$(SYNTH_NETLIST),$(XCHECK),tests/cases/xcheck)
 
+# Clock trunk wire by layer and the rule on each trunk net, then its bad case
+trunk-report: $(BUILD)/route.odb
+	$(STAGE_ENV) STAGE_DB=$(BUILD)/route.odb $(PNR_CMD) scripts/trunk_report.tcl
+	for case in $(wildcard tests/cases/trunk/*.tcl); do \
+		if $(STAGE_ENV) STAGE_DB=$(BUILD)/route.odb TRUNK_CASE=$$case \
+			$(PNR_CMD) scripts/trunk_report.tcl > $(BUILD)/trunk_case.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		else \
+			echo "bad case $$case rejected"; \
+		fi; \
+	done
+
+# Skew, insertion delay and macro clock lead per clock
+clock-report: $(BUILD)/finish.odb
+	$(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb $(PNR_CMD) scripts/clock_report.tcl
+
 # Reference model, outside CI
 model:
 	python3 model/test_model.py
 
 # What CI runs, every step even after a failure
-CI_STEPS := ci-signoff place equiv early check-floorplan check-derates
+CI_STEPS := ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim
 
 ci:
 	@passed=0; failed=0; \

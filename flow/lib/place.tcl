@@ -15,6 +15,12 @@ global_placement -density $::blk(place_density) -skip_io
 scan_stitch
 global_connect
 
+# The test controls are constants under case analysis, and port buffering
+# and repair leave a constant net alone, yet test_mode and scan_en reach
+# every clock gate and scan flop across the die and their slew is held to
+# the limit. They are timed as plain inputs until repair is done.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 # A buffer on every port, so that the port's load and drive are its own.
 # The short nets from the ports to their buffers are then held, because
 # timing repair would otherwise hang logic straight on a port again.
@@ -28,11 +34,6 @@ foreach name $::blk(held_port_nets) {
 # Placement with the chains in place
 global_placement -density $::blk(place_density) -timing_driven -routability_driven
 estimate_parasitics -placement
-
-# The test controls are constants under case analysis, and repair leaves a
-# constant net alone, yet test_mode reaches every clock gate across the die
-# and its slew is still held to the limit
-unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
