@@ -78,5 +78,6 @@ set ::blk(antenna_margin) 10
 # Finishing
 set ::blk(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Port nets held between a port and its buffer; clock ports are left to the tree
-set ::blk(held_port_nets) {img_* ref_* defect_* ring_in_* ring_out_* scan_* test_mode rst_n ring_rst_n}
+# Port nets held between a port and its buffer. Clock ports are left to the
+# tree, and the test ports to repair, since their loads lie across the die.
+set ::blk(held_port_nets) {img_* ref_* defect_* ring_in_* ring_out_* rst_n ring_rst_n}
