@@ -34,7 +34,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
 RTL_INCLUDE :=
 endif
 
-.PHONY: synth floorplan place cts route finish views signoff early equiv trunk-report clock-report \
+.PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report \
 	check-derates check-floorplan scan-sim xcheck model ci ci-signoff tool-versions clean FORCE
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -135,7 +135,23 @@ $(EQUIV)/passed: $(STAMPS)/equiv
 equiv: $(EQUIV)/passed
 
 # Sign-off, the whole run and the early checks of the placed design
-signoff:
+# Every stage to GDS, the sign-off command, then our own checks; each step runs
+# even after a failure and the summary says which missed
+SIGNOFF_STEPS := signoff-run check-floorplan check-derates xcheck scan-sim trunk-report clock-report
+
+signoff: finish
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then \
+			echo "signoff: PASS $$step"; passed=$$((passed + 1)); \
+		else \
+			echo "signoff: FAIL $$step"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(BUILD)/finish.odb
 	signoff run $(CONFIG)
 
 early: $(BUILD)/place.def
