@@ -265,7 +265,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 clean:
 	rm -rf $(BUILD)
