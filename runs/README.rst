@@ -34,3 +34,10 @@ Table of runs
 Slacks at synthesis are the synthesis tool's own estimate with ideal clocks,
 so they do not compare with those after placement. Empty fields were not
 measured at that stage.
+
+Recorded figures
+----------------
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option from
+the sign-off of the frozen RTL (runs/signoff_freeze.rst), and is not edited by
+hand. Its check holds later runs to within 2% of these figures.
