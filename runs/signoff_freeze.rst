@@ -56,6 +56,20 @@ Figures of this run (sign-off's own extraction):
      - 1.414 mm2
    * - Signal wire
      - 4.51 m
+   * - Power of the workload, typical corner
+     - 67.7 mW
+   * - Static IR drop over the TopMetal1 pins
+     - 0.65 mV on VDD (0.05%), 0.67 mV on VSS (0.06%)
+   * - LVS
+     - 11 of 11 items passed, SRAMs as the kit's black boxes
+   * - RTL and equivalence checks
+     - passed; 345 compare points of the correlator's products rest on
+       random simulation, not proof
+   * - DRC
+     - still running when this record was written (the kit's extra rules
+       run on one core each); on the first complete run's layout, which
+       differs only by port buffers and the outline, it passed 3 of 3 items
+       after 75 minutes, with density not checked
 
 Our own checks on the same layout:
 
