@@ -66,10 +66,13 @@ Figures of this run (sign-off's own extraction):
      - passed; 345 compare points of the correlator's products rest on
        random simulation, not proof
    * - DRC
-     - still running when this record was written (the kit's extra rules
-       run on one core each); on the first complete run's layout, which
-       differs only by port buffers and the outline, it passed 3 of 3 items
-       after 75 minutes, with density not checked
+     - 3 of 3 items passed (kit deck with its extra rules; SRAMs as the kit's
+       black boxes; density not checked)
+   * - Verdict
+     - SIGNOFF FAIL: 28 checks passed, only ``record`` failed, because
+       runs/signoff.csv was written by a partial run and lacks six figures
+       (exceptions, excepted_endpoints, max_delays_ns, synth_cells,
+       timed_endpoints and one more); a whole run with --record mends it
 
 Our own checks on the same layout:
 
