@@ -94,3 +94,10 @@ max = 0
 [[goal]]
 figure = "bench_defect_latency_margin_cycles"
 min = 0
+
+# outline, fixed at RTL freeze from 52% starting utilization
+# (4439.52 x 1130.22 um)
+[[goal]]
+figure = "die_area_um2"
+min = 5010000
+max = 5020000
