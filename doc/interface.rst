@@ -385,10 +385,32 @@ record follows every other record of its frame, has ``defect_tlast`` high, and
 comes before any record of the next frame. Frames are numbered from 0 after a
 core reset.
 
-The output queue holds 16 records. A defect record that finds it full is lost.
-A tile record waits for room, and those of tile row r that have not left when
-line 8r+8 starts being judged are lost. Lost records are counted in LOST and set
-bit 29 of the frame-end record, which itself is never lost.
+The output queue holds 16 records, and the output register that drives the
+defect stream holds one more. A defect record that finds the queue full is
+lost. A tile record waits for room, and those of tile row r that have not left
+when line 8r+8 starts being judged are lost.
+
+The frame-end record waits in a holding register of its own until every tile
+record of its frame has entered the queue or been lost, and then enters the
+queue ahead of any other record as soon as there is room. If the frame-end
+record of the next frame is made while one is still waiting (``defect_tready``
+held low for about a frame or more), the waiting, older record is dropped and
+the new one takes its place. The frame-end record that leaves then has bit 29
+set, and its frame number tells how many were dropped.
+
+Bit 29 of a frame-end record is set when a record of its frame was lost or when
+an earlier frame-end record was dropped in its favour. Every lost or dropped
+record, of any kind, adds one to LOST and sets STATUS bit 4; a dropped frame-end
+record also adds one to END_LOST.
+
+So, with ``defect_tready`` held low from a time when the queue and the output
+register are empty and no frame-end record waits, records enter in the order
+they are made, frame-end records included, until 17 have entered (16 in the
+queue, one in the output register). After that every defect record is lost,
+every tile record is lost when its row is cut off, and of the frame-end records
+made only the last one is kept. When ``defect_tready`` rises, the kept records
+leave in the order they entered, and the waiting frame-end record enters ahead
+of any record made later.
 
 Latency: with ``defect_tready`` high, a defect record leaves at most 16 line
 periods plus 32 cycles after the last pixel of its run arrived, where a line
@@ -510,6 +532,11 @@ Registers
      - r
      - 0x00
      - Lost records, bits [15:8]
+   * - 0x14
+     - END_LOST
+     - r
+     - 0x00
+     - Frame-end records dropped, saturating at 255
    * - 0x19 to 0x1F
      - CTRL_C to MIN_RUN_C
      - r
@@ -530,7 +557,7 @@ pixel 0 of line 0 is taken). That copy travels with the frame: correlation and
 judging of the frame both use it, whatever is committed later. A commit that
 meets a frame start in the same cycle applies to the next frame.
 
-Status registers 0x10 to 0x13 and 0x19 to 0x1F are copies of core state that the ring side
+Status registers 0x10 to 0x14 and 0x19 to 0x1F are copies of core state that the ring side
 refreshes continuously by a handshake. A read returns a copy at most 16
 ``ring_clk`` cycles old.
 
@@ -588,7 +615,10 @@ Order of events
    * - Tile record and defect record ready together
      - Defect record first
    * - Output queue full
-     - Defect record lost, tile record waits
+     - Defect record lost, tile record waits, frame-end record waits
+   * - Frame-end record made while the previous one still waits
+     - The older one is dropped and counted in LOST and END_LOST; the newer
+       one leaves with bit 29 set
    * - Statistics writer and normalizer on the statistics memory
      - Cannot meet: room keeps them a tile row apart
    * - Image-delay write and judged read of the same word
