@@ -8,3 +8,11 @@ proc hook_after_load {args} {
 proc hook_before_place {args} {
     set_signoff_aim
 }
+
+# Trunk nets keep to the trunk layers up to the stacks into their pins. The
+# layer range of set_routing_layers -clock passes by nets that lie within a
+# gcell or two, such as a clock gate's output into the first buffer below it.
+proc hook_before_route {args} {
+    set nets [clock_trunk_nets $::blk(clock_ports)]
+    set_net_routing -layers $::blk(trunk_layers) [get_nets $nets]
+}
