@@ -169,6 +169,19 @@ trunk crosses a macro. Each macro is clocked 0.3 to 0.5 ns ahead of its
 capture flops, which gives the 7.54 ns clock-to-DOUT path that margin back.
 The ring_clk tree is small and serves the ring in the middle of the channel.
 
+The trunk rule holds for every clock net that drives only buffers and clock
+gates, down to the gates' clock pins, and each of these nets carries a layer
+range of Metal4 to Metal5 of its own into the router. The range that the
+router takes for all clock nets is not enough on its own, because a net whose
+pins lie within one or two routing cells (a gate's output into the first
+buffer of its branch, 4 um away) is routed inside those cells on the pin
+layers. The trunk report (scripts/trunk_report.tcl) accepts wire below Metal4
+only as pin access, meaning no piece longer than 5 um and no more than 5 um for
+each pin of the net. That is the landing of a via stack beside a pin on
+Metal2 or Metal3, where the cell's own Metal1 pin and the rails leave the stack
+no room directly above it, plus the step to the next free Metal4 track (0.48
+um pitch, doubled by the rule).
+
 The tree is built with the macros as ordinary sinks, so each macro gets a
 leaf buffer of its own, balanced with the registers. That buffer is then
 moved up to the nearest tree net that arrives early enough, with buffers

@@ -368,3 +368,85 @@ Size
 
 SHIFTS is set by the parameters RX and RY of the top. The count at the first
 synthesis and the choice of SHIFTS are recorded in runs/.
+
+The plan's estimate of about 33,000 cells is corrected here to the count of
+the frozen RTL at 15 shifts: 63,455 cells, the ten macros included, with
+1,050,534 um2 of standard cells at the slow corner. The table splits the
+netlist by unit. Flops, clock gates and macros belong to the unit in their
+name, and every other cell to the unit of the nearest register that it feeds
+(scripts/unit_cells.py on the synthesized netlist of the frozen RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Share of cells
+   * - Correlator
+     - 17,255
+     - 2,794
+     - 269,705
+     - 27.2%
+   * - Smoother
+     - 13,327
+     - 2,861
+     - 238,772
+     - 21.0%
+   * - Normalizer
+     - 11,980
+     - 1,470
+     - 170,490
+     - 18.9%
+   * - Warp
+     - 8,994
+     - 1,410
+     - 139,457
+     - 14.2%
+   * - Judge
+     - 4,631
+     - 985
+     - 80,821
+     - 7.3%
+   * - Accumulator
+     - 2,327
+     - 543
+     - 42,822
+     - 3.7%
+   * - Stream input
+     - 1,788
+     - 433
+     - 32,732
+     - 2.8%
+   * - Line control
+     - 1,381
+     - 347
+     - 26,191
+     - 2.2%
+   * - Ring
+     - 1,165
+     - 311
+     - 22,972
+     - 1.8%
+   * - Macro wrappers (10) and reset synchronizers
+     - 597
+     - 526
+     - 26,570
+     - 0.9%
+   * - Total
+     - 63,445 and 10 macros
+     - 11,680
+     - 1,050,534
+     - 100%
+
+Two things double the estimate. The registers alone are 11,680 flops against
+the plan's 6,500, and every flop of the kit has a reset pin and takes 49 um2,
+so they hold 54% of the cell area and one cell in five. The plan left out the
+correlator's word queue and drain register, the warp's six 24-pixel line
+windows and the judge's queue, and the smoother's row store alone is three rows
+of 64 tiles x 13 bits. The arithmetic around them is wide as well: 15 lanes of
+multiply-accumulate in the correlator and four lanes of 24-bit products in the
+normalizer, so these two units and the smoother make up two thirds of the
+cells. Fewer shifts shrink only the correlator's lanes, which is why the
+smallest allowed size (15 shifts) still has about twice the planned count.
