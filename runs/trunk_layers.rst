@@ -17,8 +17,8 @@ apart, within one or two routing cells of 3.6 um, and the layer range that the
 router gives clock nets passes by such nets: their guides stay on the pin
 layers, so the detailed router joins the pins on Metal2 and Metal3. The
 placement, the gates' pins and the Metal4 tracks above them were not the
-cause, since the same gates' input nets, which span more cells, reached Metal4
-through stacks of the allowed length.
+cause: with the fix below and nothing else changed, every one of these pins is
+reached from Metal4 by a stack within the allowance.
 
 Fix: each trunk net now gets a layer range of Metal4 to Metal5 of its own
 before global routing (the router hook, see tools/README.rst), and ways into
