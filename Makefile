@@ -250,7 +250,7 @@ model:
 	python3 model/test_model.py
 
 # What CI runs, every step even after a failure
-CI_STEPS := ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim
+CI_STEPS := model ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim
 
 ci:
 	@passed=0; failed=0; \
