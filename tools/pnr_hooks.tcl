@@ -16,3 +16,9 @@ proc hook_before_route {args} {
     set nets [clock_trunk_nets $::blk(clock_ports)]
     set_net_routing -layers $::blk(trunk_layers) [get_nets $nets]
 }
+
+# Reports read timing by the tables and derates alone, as sign-off does
+proc hook_report_timing {args} {
+    set_signoff_aim -off
+    set_signoff_aim -plain
+}
