@@ -34,7 +34,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
 RTL_INCLUDE :=
 endif
 
-.PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report \
+.PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report macro-paths \
 	check-derates check-floorplan scan-sim xcheck model ci ci-signoff tool-versions clean FORCE
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -245,7 +245,11 @@ trunk-report: $(BUILD)/route.odb
 clock-report: $(BUILD)/finish.odb
 	$(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb $(PNR_CMD) scripts/clock_report.tcl
 
-# Reference model, outside CI
+# SRAM read and write slack and the macro clock lead that timing allows
+macro-paths: $(BUILD)/finish.odb
+	$(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb $(PNR_CMD) scripts/macro_paths.tcl
+
+# Reference model
 model:
 	python3 model/test_model.py
 

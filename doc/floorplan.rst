@@ -189,9 +189,20 @@ every 400 um on a long way to keep the 0.4 ns clock slew limit, and trim
 buffers in front of the macro pins take up any lead beyond 0.45 ns. The lead
 is measured against the mean late arrival at the slow corner of the flops
 that take the macro's outputs and feed its inputs. The trim is repeated
-after timing repair, which moves the tree a little. Note that the lead is set
-on estimated wires, and routed trunks on Metal4 and Metal5 are faster than
-the estimate, so the lead shrinks once the layout is extracted.
+after timing repair, which moves the tree a little.
+
+The lead that timing needs follows from the SRAM paths. A lead L adds L to the
+setup slack of every read path (macro to capture flop) and takes L from the
+setup slack of every write path (launch flop to macro input) at the slow
+corner, and at the fast corner it takes its fast share (about a third) from
+the hold slack of the read paths. scripts/macro_paths.tcl (``make
+macro-paths``) reads these slacks on the routed and extracted layout, by the
+tables and derates alone as sign-off does, and gives the range that keeps all
+of them positive. On the layout of run trunk_layers (runs/trunk_layers.rst) the
+read paths have 0.95 to 1.14 ns of setup slack and the write paths 3.3 to 6.1
+ns, so any lead from 0 to 3.7 ns meets timing. We keep the planned 0.3 to 0.5
+ns as the check's range, which leaves the read paths about 0.6 ns of slack if
+the lead were lost, and the macro hold side over 1.9 ns at the fast corner.
 
 Scan
 ----

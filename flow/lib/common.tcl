@@ -16,7 +16,7 @@ set_thread_count $::threads
 source [file join $::block_dir setup.tcl]
 
 # Tool hooks, no-ops unless the hook file defines them
-foreach hook {hook_after_load hook_before_place hook_after_place hook_before_cts hook_after_cts hook_before_route hook_after_route hook_before_finish} {
+foreach hook {hook_after_load hook_before_place hook_after_place hook_before_cts hook_after_cts hook_before_route hook_after_route hook_before_finish hook_report_timing} {
     proc $hook {args} {}
 }
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
