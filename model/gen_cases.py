@@ -152,6 +152,8 @@ class Case:
         self.extra = {}
         self.watchdog_us = None
         self.shadow = register_values(dict(gtc.DEFAULTS))
+        self.stream = None
+        self.edges = []
 
     def reference(self, template, below, above):
         """Add a reference set: template lines, tolerance lines and statistics."""
@@ -264,6 +266,14 @@ class Case:
         ring = [(frame << 48) | (line << 40) | (op << 16) | (address << 8) | data
                 for frame, line, op, address, data in self.ring]
         dump("ring.hex", ring, 16)
+        if self.stream is not None:
+            dump("schedule.hex", self.edges, 8)
+            dump("leave.hex", self.stream.records, 8)
+            dump("leave_tiles.hex", [(segment << 32) | record for segment, record in self.stream.tiles], 16)
+            print(f"{self.name}: {len(self.edges)} defect_tready edges, {len(self.stream.records)} defect and "
+                  f"frame-end records and {len(self.stream.tiles)} tile records leave, "
+                  f"{self.stream.lost_defects} defect and {self.stream.lost_tiles} tile records lost, "
+                  f"{self.stream.end_lost} frame-end records dropped")
         print(f"{self.name}: {len(self.frames)} frames, {len(self.defects)} defect and "
               f"{len(self.tiles)} tile records, watchdog {watchdog_us} us")
 
@@ -300,20 +310,57 @@ def case_workload():
     return case
 
 
+# defect_tready schedule of the back-pressure run as (frame, image line, low).
+# Each edge comes a number of cycles after the image line starts that keeps it
+# clear of the records of the judged line 16 lines behind. The stretch from
+# frame 2 to frame 4 is longer than a frame, so frame 2's frame-end record is
+# dropped.
+BACKPRESSURE_EDGES = [
+    (0, 18, True), (0, 20, False),
+    (1, 19, True), (2, 18, False),
+    (2, 21, True), (4, 19, False),
+    (4, 22, True), (4, 23, False),
+]
+
+
+def edge_offset(defects, line):
+    for offset in range(gtc.EDGE_EARLIEST, 512):
+        if gtc.edge_is_quiet(defects, line, offset):
+            return offset
+    raise ValueError(f"judged line {line} has no room for an edge")
+
+
 def case_backpressure():
     case = Case("backpressure", 202)
     height = 24
-    s = settings_of(height_rows=3, margin=2)
+    s = settings_of(height_rows=3, margin=8)
     template = texture(case.rng, height)
     ref = case.reference(template, *bounds(height, 16, 16))
     case.program(s)
-    for number in range(3):
+    stream = []
+    for number in range(5):
+        # Spots stay off the judged lines that carry an edge, to leave a gap
+        # in their records for it
+        quiet = {line - 16 for frame, line, _ in BACKPRESSURE_EDGES if frame == number}
         u, v = smooth_shift(case.rng, height, 1.0)
         image = add_noise(case.rng, resample(template, u, v), 2)
-        image = add_spots(case.rng, image, 24 * 18, width=(1, 6))
+        image = add_spots(case.rng, image, 24 * 18, width=(1, 6),
+                          lines=[y for y in range(height) if y not in quiet])
         result = case.frame(image, ref, s, number)
         assert len(result.defects) > 200
-    case.plan = [ref] * 3
+        stream.append(gtc.StreamFrame(height, result.defects, result.tiles, result.frame_end))
+    case.plan = [ref] * 5
+
+    edges = [gtc.Edge(frame, line, edge_offset(stream[frame].defects, line - 16), not low)
+             for frame, line, low in BACKPRESSURE_EDGES]
+
+    expected = gtc.stream_records(stream, edges)
+    assert expected.end_lost >= 1 and expected.lost_defects > 0 and expected.lost_tiles > 0
+    case.stream = expected
+    case.edges = [(edge.frame << 24) | (edge.line << 16) | (int(edge.ready) << 15) | edge.offset
+                  for edge in edges]
+    case.extra.update({32: len(case.edges), 33: len(expected.records), 34: len(expected.tiles),
+                       35: expected.lost, 36: expected.end_lost, 37: expected.frames_made})
     return case
 
 

@@ -355,3 +355,231 @@ def process_frame(image, template, below, above, stats_rows, settings, frame_num
     return FrameResult(defects=defects, tiles=tiles, frame_end=frame_end,
                        SI=SI, SII=SII, X=X, r=r, score=score, peak_index=peak_index,
                        peak=peak, low=low, S=S, D=D, W=W, d=d, defect_mask=defect_mask)
+
+
+# Output queue under back-pressure
+
+QUEUE_ENTRIES = 16
+QUEUE_HOLD = QUEUE_ENTRIES + 1
+LOST_LIMIT = 0xFFFF
+END_LOST_LIMIT = 0xFF
+FRAME_END_BIT = 1 << 29
+
+
+class Unpredictable(ValueError):
+    """A defect_tready schedule whose outcome depends on exact cycle timing."""
+
+
+@dataclass
+class Edge:
+    """defect_tready changes offset cycles after image line `line` of `frame` starts."""
+    frame: int
+    line: int
+    offset: int
+    ready: bool
+
+
+@dataclass
+class StreamFrame:
+    height: int
+    defects: list
+    tiles: list
+    frame_end: int
+
+
+@dataclass
+class StreamResult:
+    records: list
+    tiles: list
+    lost: int
+    end_lost: int
+    lost_defects: int
+    lost_tiles: int
+    frames_made: int
+
+    @property
+    def lost_flag(self):
+        return self.lost > 0
+
+
+def run_last_pixel(record):
+    return ((record >> 9) & 0x1FF) + (record & 0x1FF)
+
+
+EDGE_BEFORE = 40
+EDGE_AFTER = 32
+EDGE_EARLIEST = 48
+
+
+def edge_is_quiet(defects, line, offset):
+    """No run of judged line `line` ends close enough to `offset` to meet it."""
+    if offset < EDGE_EARLIEST:
+        return False
+    for record in defects:
+        if (record >> 18) & 0xFFF == line:
+            if offset - EDGE_BEFORE <= run_last_pixel(record) < offset + EDGE_AFTER:
+                return False
+    return True
+
+
+def stream_events(frames, edges):
+    """Every event of the output side as (judged line, position, kind, frame, data).
+
+    Judged lines count across frames. A defect record sits at its run's last
+    pixel, tile rows start and are cut before any pixel of their line, and a
+    frame-end record comes after every pixel of the frame's last judged line.
+    A record reaches the queue up to 24 cycles after its last pixel, and the
+    previous line's last records and frame-end record up to 12 cycles into the
+    next line, hence the margins around an edge.
+    """
+    events = []
+    base = []
+    total = 0
+    for frame in frames:
+        base.append(total)
+        total += frame.height
+
+    for f, frame in enumerate(frames):
+        rows = frame.height // TILE
+        for record in frame.defects:
+            y = (record >> 18) & 0xFFF
+            events.append((base[f] + y, run_last_pixel(record), "defect", f, record))
+        if frame.tiles:
+            if len(frame.tiles) != rows * TILE_COLUMNS:
+                raise ValueError(f"frame {f} has {len(frame.tiles)} tile records")
+            for r in range(rows):
+                row = frame.tiles[TILE_COLUMNS * r:TILE_COLUMNS * (r + 1)]
+                events.append((base[f] + TILE * r, -1, "row", f, (r, row)))
+                # The last row is cut when the next frame's first line is judged
+                if r + 1 < rows or f + 1 < len(frames):
+                    events.append((base[f] + TILE * r + TILE, -2, "cut", f, r))
+        events.append((base[f] + frame.height - 1, LINE_PIXELS + 64, "end", f, frame.frame_end))
+
+    level = True
+    for edge in edges:
+        if edge.ready == level:
+            raise Unpredictable(f"edge {edge} does not change defect_tready")
+        level = edge.ready
+        if not 16 <= edge.line < frames[edge.frame].height:
+            raise Unpredictable(f"edge {edge} is not on an image line that starts a judged line")
+        if not edge_is_quiet(frames[edge.frame].defects, edge.line - 16, edge.offset):
+            raise Unpredictable(f"a defect record is made close to edge {edge}")
+        line = base[edge.frame] + edge.line - 16
+        events.append((line, edge.offset, "ready" if edge.ready else "stall", edge.frame, None))
+    if not level:
+        raise Unpredictable("defect_tready is left low")
+
+    order = {"cut": 0, "row": 1, "ready": 2, "stall": 2, "defect": 3, "end": 4}
+    events.sort(key=lambda event: (event[0], event[1], order[event[2]]))
+    return events
+
+
+def stream_records(frames, edges):
+    """Records that leave the defect stream for a defect_tready schedule.
+
+    defect_tready is high except between the edges. The schedule must meet
+    the rule of the interface specification: every stall starts with the
+    queue, the output register and the holding register empty, and no record
+    is made near an edge. Where tile and defect records would race for the
+    last free entries, the outcome depends on timing and Unpredictable is
+    raised.
+    """
+    ready = True
+    held = []
+    pending = None
+    waiting_row = None
+    fast_tiles_line = None
+    last_rise_line = None
+    frame_lost = [False] * len(frames)
+    records = []
+    tiles = []
+    lost_defects = lost_tiles = dropped = 0
+
+    def leave_end(end):
+        value = end["record"] | (FRAME_END_BIT if end["lost"] else 0)
+        records.append(value)
+
+    def leave_tiles(row):
+        segment = sum(1 for record in records if record >> 30 == 0b11)
+        tiles.extend((segment, record) for record in row["records"])
+
+    for line, position, kind, f, data in stream_events(frames, edges):
+        if kind == "defect":
+            if ready:
+                records.append(data)
+            elif len(held) < QUEUE_HOLD:
+                held.append(("record", data))
+            else:
+                lost_defects += 1
+                frame_lost[f] = True
+
+        elif kind == "row":
+            r, row = data
+            entry = dict(frame=f, row=r, line=line, records=list(row))
+            if ready:
+                leave_tiles(entry)
+                fast_tiles_line = line
+            elif len(held) < QUEUE_HOLD:
+                raise Unpredictable(f"tile row {r} of frame {f} starts with the queue not yet full")
+            else:
+                waiting_row = entry
+
+        elif kind == "cut":
+            if waiting_row is not None and waiting_row["frame"] == f and waiting_row["row"] == data:
+                lost_tiles += len(waiting_row["records"])
+                frame_lost[f] = True
+                waiting_row = None
+                if pending is not None and pending["frame"] == f:
+                    pending["lost"] = True
+                    pending["tiles"] = False
+
+        elif kind == "end":
+            end = dict(frame=f, record=data, lost=frame_lost[f],
+                       tiles=waiting_row is not None and waiting_row["frame"] == f)
+            if pending is not None:
+                dropped += 1
+                end["lost"] = True
+                pending = end
+            elif ready:
+                leave_end(end)
+            elif not end["tiles"] and len(held) < QUEUE_HOLD:
+                held.append(("end", end))
+            else:
+                pending = end
+
+        elif kind == "ready":
+            for what, value in held:
+                if what == "end":
+                    leave_end(value)
+                else:
+                    records.append(value)
+            held = []
+            if waiting_row is not None and line > waiting_row["line"] + TILE - 3:
+                raise Unpredictable(f"tile row {waiting_row['row']} of frame {waiting_row['frame']} "
+                                    f"may be cut before it leaves")
+            if pending is not None and pending["tiles"]:
+                leave_tiles(waiting_row)
+                leave_end(pending)
+            else:
+                if pending is not None:
+                    leave_end(pending)
+                if waiting_row is not None:
+                    leave_tiles(waiting_row)
+            if waiting_row is not None:
+                fast_tiles_line = line
+            pending = None
+            waiting_row = None
+            ready = True
+            last_rise_line = line
+
+        elif kind == "stall":
+            if last_rise_line is not None and line < last_rise_line + 2:
+                raise Unpredictable(f"stall on judged line {line} starts before the queue has drained")
+            if fast_tiles_line is not None and line < fast_tiles_line + 2:
+                raise Unpredictable(f"stall on judged line {line} meets tile records still entering")
+            ready = False
+
+    lost = lost_defects + lost_tiles + dropped
+    return StreamResult(records=records, tiles=tiles, lost=min(lost, LOST_LIMIT),
+                        end_lost=min(dropped, END_LOST_LIMIT), lost_defects=lost_defects,
+                        lost_tiles=lost_tiles, frames_made=len(frames))

@@ -441,6 +441,99 @@ def test_frame_height_is_checked():
     raise AssertionError("a frame of the wrong height was accepted")
 
 
+# Output queue under back-pressure
+
+def stream_frame(number, lines, per_line=20, tiles=False, height=H):
+    """Runs of one pixel at x = 100, 110, ... on the given judged lines."""
+    defects = [gtc.defect_record(y, 100 + 10 * k, 1) for y in lines for k in range(per_line)]
+    tile_records = []
+    if tiles:
+        tile_records = [gtc.tile_record(r, c, 0, 0, 0) for r in range(height // 8) for c in range(64)]
+    return gtc.StreamFrame(height, defects, tile_records, gtc.frame_end_record(number, len(defects), 0))
+
+
+def stall(frame, line, until_frame, until_line, offset=60):
+    return [gtc.Edge(frame, line, offset, False), gtc.Edge(until_frame, until_line, offset, True)]
+
+
+def test_queue_passes_everything_without_stalls():
+    frames = [stream_frame(0, [1, 5]), stream_frame(1, [2])]
+    result = gtc.stream_records(frames, [])
+    assert result.records == frames[0].defects + [frames[0].frame_end] + frames[1].defects + [frames[1].frame_end]
+    assert result.lost == 0 and result.end_lost == 0 and not result.lost_flag
+
+
+def test_queue_keeps_seventeen_records_in_a_stall():
+    frame = stream_frame(0, [3])
+    result = gtc.stream_records([frame], stall(0, 18, 0, 21))
+    assert result.records == frame.defects[:17] + [frame.frame_end | gtc.FRAME_END_BIT]
+    assert result.lost == 3 and result.lost_defects == 3 and result.end_lost == 0 and result.lost_flag
+
+
+def test_queue_frame_end_waits_and_leaves_first():
+    frames = [stream_frame(0, [20]), stream_frame(1, [0])]
+    result = gtc.stream_records(frames, stall(0, 35 - 16 + 16, 1, 16 + 4, offset=60)[:0]
+                                + [gtc.Edge(0, 23, 60, False), gtc.Edge(1, 19, 60, True)])
+    # Judged line 7 of frame 0 up to line 3 of frame 1: 17 records of line 20
+    # enter, 3 are lost, the frame-end record waits, frame 1's line 0 is lost
+    assert result.records == frames[0].defects[:17] + [frames[0].frame_end | gtc.FRAME_END_BIT,
+                                                       frames[1].frame_end | gtc.FRAME_END_BIT]
+    assert result.lost == 3 + 20 and result.end_lost == 0
+
+
+def test_queue_drops_the_older_frame_end_record():
+    frames = [stream_frame(0, [2]), stream_frame(1, [2]), stream_frame(2, [2]), stream_frame(3, [2])]
+    result = gtc.stream_records(frames, stall(0, 16, 3, 17))
+    # Frame 0's defects fill the queue. Frame 1's frame-end record drops frame
+    # 0's, and frame 2's drops frame 1's.
+    assert result.records == (frames[0].defects[:17] + [frames[2].frame_end | gtc.FRAME_END_BIT]
+                              + frames[3].defects + [frames[3].frame_end])
+    assert result.end_lost == 2 and result.lost == 3 + 20 + 20 + 2
+    assert (result.records[17] >> 16) & 0xFF == 2
+
+
+def test_queue_frame_end_enters_while_there_is_room():
+    frames = [stream_frame(0, [2], per_line=4), stream_frame(1, [2], per_line=4)]
+    result = gtc.stream_records(frames, stall(0, 17, 1, 20))
+    # Ten records in all, so nothing is lost and the order is the order made
+    assert result.records == frames[0].defects + [frames[0].frame_end] + frames[1].defects + [frames[1].frame_end]
+    assert result.lost == 0
+
+
+def test_queue_tile_row_cut_in_a_stall():
+    frames = [stream_frame(0, [2], tiles=True), stream_frame(1, [2], tiles=True)]
+    result = gtc.stream_records(frames, stall(0, 18, 1, 18))
+    # Rows 1 and 2 of frame 0 start with the queue full and are cut. Frame 0's
+    # frame-end record waits for row 2, then for room, and leaves ahead of
+    # frame 1's row 0.
+    tiles = frames[0].tiles[:64] + frames[1].tiles
+    assert [record for _, record in result.tiles] == tiles
+    assert [segment for segment, _ in result.tiles] == [0] * 64 + [1] * 192
+    assert result.records == (frames[0].defects[:17] + [frames[0].frame_end | gtc.FRAME_END_BIT]
+                              + frames[1].defects + [frames[1].frame_end])
+    assert result.lost_tiles == 128 and result.lost == 3 + 128 and result.end_lost == 0
+
+
+def test_queue_refuses_timing_dependent_schedules():
+    frames = [stream_frame(0, [2, 3], tiles=True), stream_frame(1, [], tiles=True)]
+    refused = [
+        # A run ends right at the edge
+        [gtc.Edge(0, 18, 100, False), gtc.Edge(0, 21, 60, True)],
+        # Tile records of row 0 still entering
+        stall(0, 17, 0, 21),
+        # Row 1 starts with the queue not yet full
+        [gtc.Edge(0, 22, 60, False), gtc.Edge(1, 18, 60, True)],
+        # Left low
+        [gtc.Edge(0, 20, 60, False)],
+    ]
+    for edges in refused:
+        try:
+            gtc.stream_records(frames, edges)
+        except gtc.Unpredictable:
+            continue
+        raise AssertionError(f"schedule {edges} was accepted")
+
+
 def main():
     tests = [(name, item) for name, item in globals().items()
              if name.startswith("test_") and callable(item)]
