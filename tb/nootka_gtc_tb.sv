@@ -11,6 +11,7 @@ module nootka_gtc_tb;
   localparam int DEF_RECS = 16384;
   localparam int TILE_RECS = 8192;
   localparam int RING_ENTRIES = 256;
+  localparam int EDGES = 64;
   localparam int MAX_SEQ = 64;
   localparam int MAX_LINES = 64;
   localparam int LINE_PERIOD = 528;
@@ -29,6 +30,7 @@ module nootka_gtc_tb;
   localparam logic [7:0] REG_FRAMES = 8'h11;
   localparam logic [7:0] REG_LOST_LO = 8'h12;
   localparam logic [7:0] REG_LOST_HI = 8'h13;
+  localparam logic [7:0] REG_END_LOST = 8'h14;
   localparam logic [7:0] REG_COPY = 8'h18;
 
   // Ports
@@ -143,6 +145,9 @@ module nootka_gtc_tb;
   logic [31:0] def_mem [DEF_RECS];
   logic [31:0] tile_mem [TILE_RECS];
   logic [63:0] ring_mem [RING_ENTRIES];
+  logic [31:0] edge_mem [EDGES];
+  logic [31:0] leave_mem [DEF_RECS];
+  logic [63:0] leave_tile_mem [TILE_RECS];
 
   function automatic int fc(input int f, input int k);
     return int'(par[64 + 16 * f + k]);
@@ -175,6 +180,14 @@ module nootka_gtc_tb;
     if (tol_mem[par[8]] !== SENTINEL72) fail("ref_tolerance.hex incomplete");
     if (sta_mem[par[9]] !== SENTINEL72) fail("ref_stats.hex incomplete");
     if (ring_mem[par[3]] !== SENTINEL64) fail("ring.hex incomplete");
+    if (test == "backpressure") begin
+      $readmemh({dir, "schedule.hex"}, edge_mem);
+      $readmemh({dir, "leave.hex"}, leave_mem);
+      $readmemh({dir, "leave_tiles.hex"}, leave_tile_mem);
+      if (par[32] == 0 || edge_mem[par[32]] !== SENTINEL32) fail("schedule.hex incomplete");
+      if (leave_mem[par[33]] !== SENTINEL32) fail("leave.hex incomplete");
+      if (leave_tile_mem[par[34]] !== SENTINEL64) fail("leave_tiles.hex incomplete");
+    end
     if (errors > 0) $fatal(1, "case data incomplete");
   endtask
 
@@ -386,29 +399,26 @@ module nootka_gtc_tb;
   // Output checker
 
   bit deadline_check = 1'b1;
-  bit loss_allowed = 1'b0;
+  bit exact_order = 1'b0;
   int min_margin = 1 << 30;
   int frame_number = 0;
   int frames_done = 0;
   int frames_since_reset = 0;
   int lost_total = 0;
-  int frame_lost = 0;
+  int end_lost_total = 0;
+  int frames_made = -1;
   int def_idx = 0;
   int tile_idx = 0;
   int unsigned tready_low_cycles = 0;
-  int unsigned deliveries [$];
   int unsigned leave_cycle [$];
   int leave_index [$];
-  int pending_loss [$];
 
   task automatic flush_expected();
     exp_q.delete();
     def_idx = 0;
     tile_idx = 0;
-    frame_lost = 0;
     leave_cycle.delete();
     leave_index.delete();
-    pending_loss.delete();
   endtask
 
   function automatic int unsigned arrival(input int seq, input logic [31:0] rec);
@@ -418,35 +428,6 @@ module nootka_gtc_tb;
     last = int'(rec[17:9]) + int'(rec[8:0]);
     return line_start[seq][y] + last;
   endfunction
-
-  // Earliest cycle a record can be made: its judged line starts with image
-  // line y+16, or on the 528-cycle timer past the frame's end
-  function automatic int unsigned judged_pixel(input int seq, input logic [31:0] rec);
-    int h;
-    int y;
-    h = fc(seq_case[seq], 1);
-    y = int'(rec[29:18]);
-    if (y + 16 <= h - 1) return line_start[seq][y + 16] + rec[17:9] + rec[8:0];
-    return line_start[seq][h - 1] + LINE_PERIOD * (y + 16 - (h - 1)) + rec[17:9] + rec[8:0];
-  endfunction
-
-  // A defect record may be lost only into a full queue. All 16 entries
-  // that filled it leave after the record was made and before the next
-  // defect record of the frame, so at least 16 records left in between.
-  task automatic check_losses(input int seq);
-    int f;
-    f = seq_case[seq];
-    foreach (pending_loss[i]) begin
-      int unsigned t;
-      int count;
-      t = judged_pixel(seq, def_mem[fc(f, 3) + pending_loss[i]]);
-      count = 0;
-      for (int j = deliveries.size() - 1; j >= 0 && deliveries[j] >= t; j--) count++;
-      if (count < 16)
-        fail($sformatf("defect record %08h lost with only %0d records leaving after its run", def_mem[fc(f, 3) + pending_loss[i]], count));
-    end
-    pending_loss.delete();
-  endtask
 
   task automatic check_deadlines(input int seq);
     int f;
@@ -472,23 +453,6 @@ module nootka_gtc_tb;
     leave_index.delete();
   endtask
 
-  // A tile record waits for room and is lost only if its row has not left
-  // by the time line 8r+8 is judged, so defect_tready must have been low
-  // since line 8r started being judged
-  int unsigned last_tready_low = 0;
-
-  task automatic check_tile_loss(input int seq, input logic [31:0] rec);
-    int h;
-    int y;
-    int unsigned start;
-    h = fc(seq_case[seq], 1);
-    y = 8 * int'(rec[29:21]);
-    if (y + 16 <= h - 1) start = line_start[seq][y + 16];
-    else start = line_start[seq][h - 1] + LINE_PERIOD * (y + 16 - (h - 1));
-    if (tready_low_cycles == 0 || last_tready_low < start)
-      fail($sformatf("tile record %08h lost with defect_tready high since its row was judged", rec));
-  endtask
-
   task automatic take_record(input logic [31:0] rec, input logic last);
     int seq;
     int f;
@@ -503,7 +467,6 @@ module nootka_gtc_tb;
       2'b01: begin
         int k;
         k = def_idx;
-        while (k < fc(f, 4) && def_mem[fc(f, 3) + k] !== rec && loss_allowed) k++;
         if (k >= fc(f, 4) || def_mem[fc(f, 3) + k] !== rec) begin
           if (def_idx < fc(f, 4))
             fail($sformatf("frame %0d: defect record %08h, expected %08h", seq, rec, def_mem[fc(f, 3) + def_idx]));
@@ -511,9 +474,6 @@ module nootka_gtc_tb;
             fail($sformatf("frame %0d: unexpected defect record %08h", seq, rec));
           def_idx++;
         end else begin
-          for (int j = def_idx; j < k; j++) pending_loss.push_back(j);
-          frame_lost += k - def_idx;
-          check_losses(seq);
           leave_cycle.push_back(cycle);
           leave_index.push_back(k);
           def_idx = k + 1;
@@ -522,7 +482,6 @@ module nootka_gtc_tb;
       2'b10: begin
         int k;
         k = tile_idx;
-        while (k < fc(f, 6) && tile_mem[fc(f, 5) + k] !== rec && loss_allowed) k++;
         if (k >= fc(f, 6) || tile_mem[fc(f, 5) + k] !== rec) begin
           if (tile_idx < fc(f, 6))
             fail($sformatf("frame %0d: tile record %08h, expected %08h", seq, rec, tile_mem[fc(f, 5) + tile_idx]));
@@ -530,8 +489,6 @@ module nootka_gtc_tb;
             fail($sformatf("frame %0d: unexpected tile record %08h", seq, rec));
           tile_idx++;
         end else begin
-          for (int j = tile_idx; j < k; j++) check_tile_loss(seq, tile_mem[fc(f, 5) + j]);
-          frame_lost += k - tile_idx;
           tile_idx = k + 1;
         end
       end
@@ -539,28 +496,64 @@ module nootka_gtc_tb;
         logic [31:0] expected;
         int missing;
         missing = (fc(f, 4) - def_idx) + (fc(f, 6) - tile_idx);
-        if (missing > 0 && !loss_allowed)
+        if (missing > 0)
           fail($sformatf("frame %0d ended with %0d defect and %0d tile records missing", seq, fc(f, 4) - def_idx, fc(f, 6) - tile_idx));
-        for (int j = def_idx; j < fc(f, 4); j++) pending_loss.push_back(j);
-        check_losses(seq);
-        for (int j = tile_idx; j < fc(f, 6); j++) check_tile_loss(seq, tile_mem[fc(f, 5) + j]);
-        frame_lost += missing;
         expected = par[64 + 16 * f + 7];
         expected[23:16] = frame_number[7:0];
-        expected[29] = frame_lost > 0;
         if (rec !== expected) fail($sformatf("frame %0d: frame-end record %08h, expected %08h", seq, rec, expected));
         check_deadlines(seq);
-        lost_total += frame_lost;
         frame_number++;
         frames_done++;
         frames_since_reset++;
         exp_q.pop_front();
         def_idx = 0;
         tile_idx = 0;
-        frame_lost = 0;
       end
       default: fail($sformatf("record %08h of unknown kind", rec));
     endcase
+  endtask
+
+  // Back-pressure: the records that leave, in the model's exact order. Tile
+  // records interleave with the others by timing, so they are compared as a
+  // sequence of their own, each with the count of frame-end records that
+  // must have left before it.
+  int leave_idx = 0;
+  int leave_tile_idx = 0;
+  int ends_taken = 0;
+
+  task automatic take_exact(input logic [31:0] rec, input logic last);
+    if (last !== (rec[31:30] == 2'b11)) fail($sformatf("defect_tlast %b on record %08h", last, rec));
+    if (rec[31:30] == 2'b10) begin
+      if (leave_tile_idx >= int'(par[34])) fail($sformatf("unexpected tile record %08h", rec));
+      else if (rec !== leave_tile_mem[leave_tile_idx][31:0])
+        fail($sformatf("tile record %0d is %08h, expected %08h", leave_tile_idx, rec, leave_tile_mem[leave_tile_idx][31:0]));
+      else if (ends_taken != int'(leave_tile_mem[leave_tile_idx][63:32]))
+        fail($sformatf("tile record %08h left after %0d frame-end records, expected %0d", rec, ends_taken,
+                       leave_tile_mem[leave_tile_idx][63:32]));
+      leave_tile_idx++;
+      return;
+    end
+    if (leave_idx >= int'(par[33])) fail($sformatf("unexpected record %08h", rec));
+    else if (rec !== leave_mem[leave_idx])
+      fail($sformatf("record %0d is %08h, expected %08h", leave_idx, rec, leave_mem[leave_idx]));
+    leave_idx++;
+
+    // A frame-end record closes its own frame and every frame whose
+    // frame-end record was dropped before it
+    if (rec[31:30] == 2'b11) begin
+      ends_taken++;
+      while (exp_q.size() > 0 && 8'(exp_q[0]) != rec[23:16]) begin
+        exp_q.pop_front();
+        frames_done++;
+        frames_since_reset++;
+      end
+      if (exp_q.size() > 0) begin
+        exp_q.pop_front();
+        frames_done++;
+        frames_since_reset++;
+      end
+      frame_number = frames_done;
+    end
   endtask
 
   bit records_on = 1'b0;
@@ -568,13 +561,10 @@ module nootka_gtc_tb;
   always @(negedge clk) begin
     #0.05;
     if (records_on && defect_tvalid === 1'b1 && defect_tready && !core_held()) begin
-      deliveries.push_back(cycle);
-      take_record(defect_tdata, defect_tlast);
+      if (exact_order) take_exact(defect_tdata, defect_tlast);
+      else take_record(defect_tdata, defect_tlast);
     end
-    if (!defect_tready) begin
-      tready_low_cycles++;
-      last_tready_low = cycle;
-    end
+    if (!defect_tready) tready_low_cycles++;
   end
 
   // No port takes a transfer while its logic is in reset
@@ -776,12 +766,14 @@ module nootka_gtc_tb;
     if (value !== {3'b000, lost, framing, 3'b100})
       fail($sformatf("STATUS reads %02h, expected %02h", value, {3'b000, lost, framing, 3'b100}));
     reg_read(REG_FRAMES, value);
-    if (value !== 8'(frames_since_reset))
-      fail($sformatf("FRAMES reads %0d, expected %0d", value, frames_since_reset));
+    if (value !== 8'(frames_made < 0 ? frames_since_reset : frames_made))
+      fail($sformatf("FRAMES reads %0d, expected %0d", value, frames_made < 0 ? frames_since_reset : frames_made));
     reg_read(REG_LOST_LO, value);
     if (value !== 8'(lost_total)) fail($sformatf("LOST_LO reads %02h, expected %02h", value, 8'(lost_total)));
     reg_read(REG_LOST_HI, value);
     if (value !== 8'(lost_total >> 8)) fail($sformatf("LOST_HI reads %02h, expected %02h", value, 8'(lost_total >> 8)));
+    reg_read(REG_END_LOST, value);
+    if (value !== 8'(end_lost_total)) fail($sformatf("END_LOST reads %02h, expected %02h", value, 8'(end_lost_total)));
   endtask
 
   // Frame numbers, FRAMES and LOST restart after a core reset
@@ -789,6 +781,7 @@ module nootka_gtc_tb;
     frame_number = 0;
     frames_since_reset = 0;
     lost_total = 0;
+    end_lost_total = 0;
   endtask
 
   task automatic wait_frames_done(input int count);
@@ -835,29 +828,46 @@ module nootka_gtc_tb;
     if (stall_cycles != 0) fail($sformatf("%0d image stall cycles", stall_cycles));
   endtask
 
-  // backpressure: defect_tready low in short and long stretches
+  // backpressure: defect_tready low over the case's schedule, each edge a
+  // given number of cycles after an image line starts
+  task automatic drive_schedule();
+    for (int i = 0; i < int'(par[32]); i++) begin
+      int frame;
+      int line;
+      bit level;
+      int unsigned target;
+      frame = int'(edge_mem[i][31:24]);
+      line = int'(edge_mem[i][23:16]);
+      level = edge_mem[i][15];
+      while (cur_seq < frame || (cur_seq == frame && cur_line < line)) @(negedge clk);
+      if (cur_seq != frame || cur_line != line) begin
+        fail($sformatf("edge %0d missed: frame %0d line %0d already started", i, frame, line));
+        continue;
+      end
+      target = line_start[frame][line] + edge_mem[i][14:0];
+      while (cycle < target) @(negedge clk);
+
+      // The model takes every stall to start with the output register empty
+      if (!level && defect_tvalid !== 1'b0) fail($sformatf("defect_tready falls at edge %0d with a record waiting", i));
+      defect_tready = level;
+    end
+  endtask
+
   task automatic run_backpressure();
     deadline_check = 1'b0;
-    loss_allowed = 1'b1;
+    exact_order = 1'b1;
     fork
-      begin
-        wait (first_pixel_taken);
-        while (frames_sent < int'(par[1])) begin
-          int pick;
-          pick = $urandom_range(0, 9);
-          defect_tready = 1'b0;
-          if (pick < 7) repeat ($urandom_range(1, 12)) @(negedge clk);
-          else if (pick < 9) repeat ($urandom_range(100, 400)) @(negedge clk);
-          else repeat ($urandom_range(2000, 4000)) @(negedge clk);
-          defect_tready = 1'b1;
-          repeat ($urandom_range(1, 60)) @(negedge clk);
-        end
-        defect_tready = 1'b1;
-      end
+      drive_schedule();
       run_frames();
     join
+    lost_total = int'(par[35]);
+    end_lost_total = int'(par[36]);
+    frames_made = int'(par[37]);
     check_status(lost_total > 0, 1'b0);
-    $display("backpressure: %0d records lost, %0d cycles with defect_tready low", lost_total, tready_low_cycles);
+    if (leave_idx != int'(par[33]) || leave_tile_idx != int'(par[34]))
+      fail($sformatf("%0d of %0d records and %0d of %0d tile records left", leave_idx, par[33], leave_tile_idx, par[34]));
+    $display("backpressure: %0d records lost, %0d frame-end records dropped, %0d cycles with defect_tready low",
+             lost_total, end_lost_total, tready_low_cycles);
     if (lost_total == 0) fail("backpressure lost no record, so the full queue was never reached");
   endtask
 
