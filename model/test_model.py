@@ -472,8 +472,7 @@ def test_queue_keeps_seventeen_records_in_a_stall():
 
 def test_queue_frame_end_waits_and_leaves_first():
     frames = [stream_frame(0, [20]), stream_frame(1, [0])]
-    result = gtc.stream_records(frames, stall(0, 35 - 16 + 16, 1, 16 + 4, offset=60)[:0]
-                                + [gtc.Edge(0, 23, 60, False), gtc.Edge(1, 19, 60, True)])
+    result = gtc.stream_records(frames, stall(0, 23, 1, 19))
     # Judged line 7 of frame 0 up to line 3 of frame 1: 17 records of line 20
     # enter, 3 are lost, the frame-end record waits, frame 1's line 0 is lost
     assert result.records == frames[0].defects[:17] + [frames[0].frame_end | gtc.FRAME_END_BIT,
