@@ -104,7 +104,16 @@ module accumulator (
     reg       add_first_row;
     reg [95:0] add_data;
 
-    wire [95:0] drain_row = drain_data[96*read_row +: 96];
+    // Row 7 does not exist and reads as zero
+    reg  [95:0] drain_row;
+    integer     drain_entry;
+
+    always @(*) begin
+        drain_row = 96'd0;
+        for (drain_entry = 0; drain_entry < 7; drain_entry = drain_entry + 1)
+            if (read_row == drain_entry)
+                drain_row = drain_data[96*drain_entry +: 96];
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -253,13 +253,16 @@ module correlator #(
         input [2:0] span;
         input [9*FETCH_LINES-1:0] address;
         reg   [2:0] line;
+        integer     entry;
         begin
             line = ({1'b0, macro} + 3'd3 - {1'b0, first_macro}) % 3'd3;
             line = line + (phase ? 3'd3 : 3'd0);
             request = 10'd0;
-            if (line < FETCH_LINES) begin
-                request[9] = (line <= span);
-                request[8:0] = address[9*line +: 9];
+            for (entry = 0; entry < FETCH_LINES; entry = entry + 1) begin
+                if (line == entry) begin
+                    request[9] = (line <= span);
+                    request[8:0] = address[9*entry +: 9];
+                end
             end
         end
     endfunction

@@ -540,6 +540,19 @@ module warp (
         end
     endfunction
 
+    // Window pixel 24 and above does not exist and reads as zero
+    function [7:0] pick_pixel;
+        input [191:0] line;
+        input [4:0]   index;
+        integer       entry;
+        begin
+            pick_pixel = 8'd0;
+            for (entry = 0; entry < 24; entry = entry + 1)
+                if (index == entry)
+                    pick_pixel = line[8*entry +: 8];
+        end
+    endfunction
+
     wire [191:0] upper_line = pick_line(window, s1_upper);
     wire [191:0] lower_line = pick_line(window, s1_lower);
 
@@ -562,10 +575,10 @@ module warp (
             s2_fy    <= 3'd0;
         end else begin
             s2_valid <= s1_valid;
-            s2_a     <= upper_line[{s1_index_a, 3'd0} +: 8];
-            s2_b     <= upper_line[{s1_index_b, 3'd0} +: 8];
-            s2_c     <= lower_line[{s1_index_a, 3'd0} +: 8];
-            s2_e     <= lower_line[{s1_index_b, 3'd0} +: 8];
+            s2_a     <= pick_pixel(upper_line, s1_index_a);
+            s2_b     <= pick_pixel(upper_line, s1_index_b);
+            s2_c     <= pick_pixel(lower_line, s1_index_a);
+            s2_e     <= pick_pixel(lower_line, s1_index_b);
             s2_fx    <= s1_fx;
             s2_fy    <= s1_fy;
         end
