@@ -57,6 +57,7 @@ module judge (
     output reg  [15:0] st_lost,
     output reg         st_lost_flag,
     output reg  [7:0]  st_frames,
+    output reg  [7:0]  st_end_lost,
     output reg         st_jdg_active,
 
     output reg         jdg_ready,
@@ -368,12 +369,15 @@ module judge (
                      (!end_pending || end_wait_tile);
     wire tile_last = tile_go && (tile_col == 6'd63);
 
+    // A frame-end record made while the last one still waits replaces it
+    wire end_drop  = end_arm && end_pending && !end_go;
+
     // Tile records cut off at the start of the next tile row
     wire       row_start  = jdg_start && (jdg_y[2:0] == 3'd0);
     wire [6:0] tile_unsent = 7'd64 - {1'b0, tile_col};
     wire [6:0] tile_cut    = (row_start && tile_busy) ? tile_unsent : 7'd0;
     wire       cut_old_frame = (jdg_y == 12'd0);
-    wire [6:0] lost_add = tile_cut + {6'd0, record_lost};
+    wire [6:0] lost_add = tile_cut + {6'd0, record_lost} + {6'd0, end_drop};
 
     // Lost records reach the status count a cycle late
     reg  [6:0] lost_pending;
@@ -560,6 +564,7 @@ module judge (
             jdg_frame_done <= 1'b0;
             st_jdg_active <= 1'b0;
             st_frames     <= 8'd0;
+            st_end_lost   <= 8'd0;
             st_lost       <= 16'd0;
             st_lost_flag  <= 1'b0;
         end else begin
@@ -571,10 +576,13 @@ module judge (
             if (record_lost || (tile_cut != 7'd0 && !cut_old_frame))
                 frame_lost <= 1'b1;
 
+            if (end_go)
+                end_pending <= 1'b0;
+
             if (end_arm) begin
                 end_pending   <= 1'b1;
                 end_wait_tile <= tile_busy;
-                end_lost      <= frame_lost || record_lost;
+                end_lost      <= frame_lost || record_lost || end_drop;
                 frame_runs    <= 16'd0;
                 frame_lost    <= 1'b0;
             end
@@ -587,10 +595,11 @@ module judge (
                     end_lost <= 1'b1;
             end
 
-            if (end_go) begin
-                end_pending <= 1'b0;
-                st_frames   <= st_frames + 8'd1;
-            end
+            if (end_go || end_drop)
+                st_frames <= st_frames + 8'd1;
+
+            if (end_drop && st_end_lost != 8'hFF)
+                st_end_lost <= st_end_lost + 8'd1;
 
             if (jdg_start)
                 st_jdg_active <= 1'b1;

@@ -78,6 +78,7 @@ module nootka_gtc #(
     wire        st_lost_flag;
     wire [7:0]  st_frames;
     wire [15:0] st_lost;
+    wire [7:0]  st_end_lost;
 
     // line control and input unit
     wire [2:0]  slot;
@@ -382,7 +383,8 @@ module nootka_gtc #(
         .st_framing     (st_framing),
         .st_lost_flag   (st_lost_flag),
         .st_frames      (st_frames),
-        .st_lost        (st_lost)
+        .st_lost        (st_lost),
+        .st_end_lost    (st_end_lost)
     );
 
     // Line control and input
@@ -669,6 +671,7 @@ module nootka_gtc #(
         .st_lost          (st_lost),
         .st_lost_flag     (st_lost_flag),
         .st_frames        (st_frames),
+        .st_end_lost      (st_end_lost),
         .st_jdg_active    (st_jdg_active),
         .jdg_ready        (jdg_ready),
         .jdg_line_done    (),

@@ -27,12 +27,13 @@ module ring (
     input  wire        st_framing,
     input  wire        st_lost_flag,
     input  wire [7:0]  st_frames,
-    input  wire [15:0] st_lost
+    input  wire [15:0] st_lost,
+    input  wire [7:0]  st_end_lost
 );
 
     // Register set layout: [1:0] CTRL, [10:2] height, [26:11] contrast, [34:27] margin, [42:35] min run
     localparam [42:0] SET_RESET  = {8'h01, 8'h00, 16'h0010, 9'h040, 2'b11};
-    localparam [71:0] COPY_RESET = {SET_RESET, 29'd0};
+    localparam [79:0] COPY_RESET = {8'd0, SET_RESET, 29'd0};
     localparam [7:0]  CHANNEL_ID = 8'h4E;
 
     // Crossings
@@ -87,8 +88,8 @@ module ring (
 
     // Register access
     reg  [42:0] shadow;
-    reg  [71:0] status_copy;
-    reg  [71:0] status_hold;
+    reg  [79:0] status_copy;
+    reg  [79:0] status_hold;
     wire [42:0] committed_copy = status_copy[71:29];
     wire        busy = commit_request | commit_ack_ring;
     wire        writable = (address >= 8'h01) & (address <= 8'h08);
@@ -110,6 +111,7 @@ module ring (
             8'h11:   read_value = status_copy[12:5];
             8'h12:   read_value = status_copy[20:13];
             8'h13:   read_value = status_copy[28:21];
+            8'h14:   read_value = status_copy[79:72];
             8'h19:   read_value = {6'd0, committed_copy[1:0]};
             8'h1A:   read_value = committed_copy[9:2];
             8'h1B:   read_value = {7'd0, committed_copy[10]};
@@ -286,7 +288,7 @@ module ring (
     // cycles after a core reset, so the ring sees it fall before the hold is reloaded.
     always @(posedge clk) begin
         if (status_load)
-            status_hold <= {committed, st_lost, st_frames, st_lost_flag, st_framing, st_aligned,
+            status_hold <= {st_end_lost, committed, st_lost, st_frames, st_lost_flag, st_framing, st_aligned,
                             st_jdg_active, st_img_active};
     end
 
