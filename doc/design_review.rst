@@ -3,7 +3,7 @@ Nootka-GTC channel: design review
 
 The plan was reviewed before design work by working concrete cases through it.
 A second set of cases (R1 to R6) came later from a reading of the plan and the
-requirements, and a few more (S1 to S5) turned up while the specification was
+requirements, and a few more (S1 to S6) turned up while the specification was
 written. Each row gives the failing case, its severity, what was changed, and
 the test or run that shows it. Severity is high where a requirement could not
 have been met and medium where rework was likely. Bench runs are named by their
@@ -270,9 +270,14 @@ Cases found while writing the specification
      - test=reset_sweep
    * - S6
      - With defect_tready held low for longer than a whole frame, the next
-       frame's frame-end record replaces the one still waiting, so a
-       frame-end record can be lost, against the interface specification.
+       frame's frame-end record replaced the one still waiting, so a
+       frame-end record could vanish with no count and no flag.
      - low
-     - None yet. The judge holds one waiting frame-end record. Listed as a
-       known weakness.
-     - Not covered: test=backpressure stalls the reader for less than a frame
+     - The older waiting frame-end record is dropped and counted in LOST and
+       in the new END_LOST register (0x14), and the newer one leaves with
+       bit 29 set.
+     - test=backpressure: a defect_tready schedule from the model, with one
+       stretch from frame 2 to frame 4 that drops frame 2's frame-end record
+       and shorter ones that lose defect and tile records. Every record that
+       leaves, LOST, END_LOST, FRAMES and STATUS must match the model. The
+       frozen RTL fails it (FRAMES 4 against 5, LOST one short, END_LOST 0).
