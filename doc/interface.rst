@@ -387,8 +387,8 @@ core reset.
 
 The output queue holds 16 records, and the output register that drives the
 defect stream holds one more. A defect record that finds the queue full is
-lost. A tile record waits for room, and those of tile row r that have not left
-when line 8r+8 starts being judged are lost.
+lost. A tile record waits for room, and those of tile row r that have not
+entered the queue when line 8r+8 starts being judged are lost.
 
 The frame-end record waits in a holding register of its own until every tile
 record of its frame has entered the queue or been lost, and then enters the
