@@ -8,3 +8,9 @@ proc hook_after_load {args} {
 proc hook_before_place {args} {
     set_signoff_aim
 }
+
+# Timing by Liberty's tables and the constraints' derates alone, which is how
+# the sign-off timer reads a layout
+proc hook_plain_timing {args} {
+    set_signoff_aim -off
+}
