@@ -35,7 +35,8 @@ RTL_INCLUDE :=
 endif
 
 .PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report \
-	check-derates check-floorplan scan-sim xcheck model ci ci-signoff tool-versions clean FORCE
+	check-derates check-floorplan scan-sim xcheck model ci ci-signoff tool-versions clean FORCE \
+	picture
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
 # changes, so a rebuilt file with the same bytes starts nothing downstream.
@@ -244,6 +245,12 @@ trunk-report: $(BUILD)/route.odb
 # Skew, insertion delay and macro clock lead per clock
 clock-report: $(BUILD)/finish.odb
 	$(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb $(PNR_CMD) scripts/clock_report.tcl
+
+# Picture of the routed layout for the README, by KLayout's Python module
+PYTHON_EXE ?= python3
+
+picture: $(BUILD)/route.odb
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD)/route.def --out runs/layout_routed.png
 
 # Reference model, outside CI
 model:
