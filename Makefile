@@ -36,7 +36,7 @@ endif
 
 .PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report \
 	check-derates check-floorplan scan-sim xcheck model ci ci-signoff tool-versions clean FORCE \
-	picture
+	picture timing-correlation
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
 # changes, so a rebuilt file with the same bytes starts nothing downstream.
@@ -251,6 +251,28 @@ PYTHON_EXE ?= python3
 
 picture: $(BUILD)/route.odb
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD)/route.def --out runs/layout_routed.png
+
+# Routed timing against sign-off's, a session for each mode and corner, on
+# the layout that a slack run of the sign-off command has timed
+CORRELATION := $(BUILD)/correlation
+SLACK_RUN ?= build/signoff/slack
+
+timing-correlation: $(BUILD)/finish.odb
+	@test -d $(SLACK_RUN)/timing || { echo "no sign-off timing in $(SLACK_RUN)"; exit 1; }
+	mkdir -p $(CORRELATION)
+	for mode in func shift; do \
+		for corner in $(CORNERS); do \
+			name=$${mode}_$${corner%%:*}; \
+			python3 scripts/signoff_worst.py $(SLACK_RUN)/timing/$$mode/$${corner%%:*}/sta.tsv \
+				> $(CORRELATION)/$$name.watch 2> $(CORRELATION)/$$name.signoff; \
+			$(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb MODE_SDC=constraints/$(BLOCK).$$mode.sdc \
+			SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$${corner%%:*} SIGNOFF_ROLE=$${corner##*:} \
+			SIGNOFF_SPEF=$(SLACK_RUN)/parasitics/$${corner%%:*}.spef WATCH_ENDPOINTS=$(CORRELATION)/$$name.watch \
+			$(PNR_CMD) scripts/timing_correlation.tcl > $(CORRELATION)/$$name.log 2>&1 \
+				|| { tail -20 $(CORRELATION)/$$name.log; exit 1; }; \
+			grep '^reading' $(CORRELATION)/$$name.log; \
+		done; \
+	done
 
 # Reference model, outside CI
 model:

@@ -66,11 +66,8 @@ set ::blk(hold_margin) 0.1
 # pin access crowds the detailed router.
 set ::blk(route_adjustments) {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.15}
 set ::blk(route_overflow_allowed) 4
-# Global-route estimates read 0.2 to 0.6 ns worse than sign-off's extraction,
-# most of it on the SRAM read paths that the early macro clocks cover: the
-# first full sign-off met setup at every corner, with 2.47 ns to spare at the
-# slow corner, on a layout that stood at -0.19 ns here
-set ::blk(route_setup_floor) -0.6
+# Global-route setup reads at least 0.9 ns below sign-off's at the same endpoints (run record "Timing correlation")
+set ::blk(route_setup_floor) -0.8
 set ::blk(route_hold_floor) -0.05
 set ::blk(antenna_diode) sg13g2_antennanp
 set ::blk(antenna_margin) 10
