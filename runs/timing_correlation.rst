@@ -23,7 +23,7 @@ the layout three ways:
 Cause
 -----
 
-The flow's timer is set to aim at sign-off (see tools/README.rst). That
+The flow's timer is set to aim at sign-off (Tools of the flow, Steps). That
 setting adds its own margins on top of the constraints' derates: late data
 delays are scaled by 1.15, and switching neighbours push late edges out and
 pull early edges in. Sign-off times by the tables and the derates of the

@@ -66,7 +66,7 @@ set ::blk(hold_margin) 0.1
 # pin access crowds the detailed router.
 set ::blk(route_adjustments) {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.15}
 set ::blk(route_overflow_allowed) 4
-# Global-route setup reads at least 0.9 ns below sign-off's at the same endpoints (run record "Timing correlation")
+# Global-route setup reads at least 0.9 ns below sign-off's at the same endpoints (run record "Timing correlation of the flow with sign-off")
 set ::blk(route_setup_floor) -0.8
 set ::blk(route_hold_floor) -0.05
 set ::blk(antenna_diode) sg13g2_antennanp
