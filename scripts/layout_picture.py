@@ -162,7 +162,7 @@ def clock_trunk(ports, components, nets, outputs):
     return trunk, cells, seen
 
 
-def unit_of_name(name, macros):
+def unit_of_name(name):
     """Unit from the first level of a hierarchical name, or None"""
     if "." not in name:
         return None
@@ -172,18 +172,18 @@ def unit_of_name(name, macros):
     return top if top in COLOURS else "other"
 
 
-def assign_units(components, nets, outputs, clock_cells, clock_nets, macros):
+def assign_units(components, nets, clock_cells, clock_nets, macros):
     """A cell without a hierarchical name takes the unit most common among
     the cells that share a small net with it. Cells next to named ones are
     settled first, then the next ring outward, until nothing changes."""
     units = {}
-    for name, (master, *_ ) in components.items():
+    for name in components:
         if name in macros:
             continue
         if name in clock_cells:
             units[name] = "clock tree"
         else:
-            unit = unit_of_name(name, macros)
+            unit = unit_of_name(name)
             if unit:
                 units[name] = unit
     neighbours = collections.defaultdict(set)
@@ -266,7 +266,7 @@ def main():
     trunk, clock_cells, clock_nets = clock_trunk(ports, components, nets, outputs)
     if not trunk:
         fail("no clock trunk nets found")
-    units = assign_units(components, nets, outputs, clock_cells, clock_nets, macros)
+    units = assign_units(components, nets, clock_cells, clock_nets, macros)
     counts = collections.Counter(units.values())
 
     # Shapes, one layer for each unit
@@ -315,7 +315,7 @@ def main():
             top.shapes(trunk_layer).insert(db.DPath([db.DPoint(x, y + swatch / 2), db.DPoint(x + swatch, y + swatch / 2)], 3 * trunk_width))
         else:
             top.shapes(layer_of[unit]).insert(box)
-        text = unit if unit in ("clock trunk",) else f"{unit} ({counts[unit]:,})"
+        text = unit if unit == "clock trunk" else f"{unit} ({counts[unit]:,})"
         label = db.DText(text, db.DTrans(db.DVector(x + 1.5 * swatch, y + swatch / 2)))
         label.valign = db.VAlign.VAlignCenter
         top.shapes(text_layer).insert(label)
