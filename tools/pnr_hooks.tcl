@@ -17,8 +17,8 @@ proc hook_before_route {args} {
     set_net_routing -layers $::blk(trunk_layers) [get_nets $nets]
 }
 
-# Reports read timing by the tables and derates alone, as sign-off does
+# Timing by Liberty's tables and the constraints' derates alone, which is how
+# the sign-off timer reads a layout
 proc hook_report_timing {args} {
     set_signoff_aim -off
-    set_signoff_aim -plain
 }
