@@ -23,6 +23,7 @@ source [file join $::block_dir floorplan.tcl]
 # Scan flops replace the plain ones before placement
 source [file join $::block_dir scan.tcl]
 scan_swap_flops
+scan_gate_test_enables
 global_connect
 
 if {[llength $::sdc_misses] > 0} {

@@ -60,6 +60,43 @@ proc scan_swap_flops {} {
     stage_log "scan: $swapped flops swapped, $kept already scan flops"
 }
 
+# Clock gates that synthesis adds come with their test enable tied low, and
+# would stop their registers in shift. They take test_mode like the RTL's own.
+proc scan_gate_test_enables {} {
+    set block [ord::get_db_block]
+    set test_mode [port_net test_mode]
+    set tied 0
+    foreach inst [$block getInsts] {
+        if {![clock_gate_cell $inst]} {
+            continue
+        }
+        set enable [$inst findITerm SCE]
+        set net [$enable getNet]
+        if {$net eq $test_mode} {
+            continue
+        }
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                    set driver [$iterm getInst]
+                }
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_tie(lo|hi)$} [[$driver getMaster] getName]]} {
+            error "scan: test enable of [$inst getName] is neither test_mode nor tied"
+        }
+        $enable disconnect
+        $enable connect $test_mode
+        incr tied
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+    }
+    stage_log "scan: $tied clock gates from synthesis take test_mode"
+}
+
 # Clock port that reaches a clock pin, through buffers, inverters and gates
 proc clock_source {iterm} {
     set net [$iterm getNet]
