@@ -88,6 +88,10 @@ placement figures are the placer's at the slow corner in func mode. The
      - -0.56 / -191.8
      - not placed
      - -0.74 / -185.6
+   * - Worst / total slack after finishing (ns)
+     - not run
+     - not run
+     - -0.19 / -20.2
    * - Scan shift (8 chains)
      - 8 of 8 passed
      - not run
@@ -113,8 +117,10 @@ so cells are the synthesis tool resolving the same logic differently.
      - 8 of 8 outputs passed on each, bad case rejected
    * - Scan shift of the placed netlist
      - FAILED, chain 6 has 256 of 256 bits wrong
-   * - Sign-off RTL-to-netlist check
-     - see below
+   * - Routing (global overflow, router violations)
+     - 0 congested gcells, 0 violations
+   * - Sign-off RTL-to-netlist check on the finished layout
+     - passed (7 of 7 items, 340 s)
 
 The scan failure comes from synthesis, not from the RTL change itself. With
 the new logic the synthesis tool inferred two clock gates of its own
@@ -133,4 +139,9 @@ Not run or unchecked
 The testbench does not yet drive a frame-end drop, so the new path is checked
 only by review and by the equivalence of netlist and RTL. The model and
 testbench for it are being written from the same specification. Routing,
-the full sign-off and the scan bad cases after the failure were not run.
+The sign-off RTL check compared with ``scan_en`` and ``test_mode`` low, and
+337 of its 38,112 compare points rest on random cycles only (correlator
+products). The full sign-off was not run, nor the scan bad cases, which
+``make scan-sim`` skips after a failing chain. The finished layout's slack
+comes from the flow's own timing, and the freeze layout was not rebuilt to
+compare with it.
