@@ -87,24 +87,73 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # Views of the finished block
+# Each part and each corner is written in a session of its own, since a
+# session with several corners gives every model the slow clock-to-output
 VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
 CORNERS := slow_1p08V_125C:slow typ_1p20V_25C:typical fast_1p32V_m40C:fast
+MODES := func shift
+VIEWS_ENV = $(STAGE_ENV) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
+
+.PHONY: check-views update-views
+
+VIEWS_COMMITTED := $(BLOCK).lef $(foreach corner,$(CORNERS),$(BLOCK).$(firstword $(subst :, ,$(corner))).lib)
 
 $(STAMPS)/views: $(BUILD)/finish.odb FORCE
-	$(call stamp,$(BUILD)/finish.odb scripts/write_views.tcl scripts/merge_gds.py $(CONSTRAINTS),$(CORNERS))
+	$(call stamp,$(BUILD)/finish.odb scripts/write_views.tcl scripts/merge_gds.py flow/lib/gds_pins.py $(CONSTRAINTS),$(CORNERS) $(MODES))
 
 $(VIEWS)/$(BLOCK).gds: $(STAMPS)/views
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS) $(LOGS)
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK) $(LOGS)
+	$(VIEWS_ENV) VIEWS_PART=physical $(PNR_CMD) scripts/write_views.tcl > $(LOGS)/views_physical.log 2>&1 \
+		|| { tail -30 $(LOGS)/views_physical.log; exit 1; }
+	for mode in $(MODES); do \
+		$(VIEWS_ENV) VIEWS_PART=sdc SIGNOFF_MODE=$$mode $(PNR_CMD) scripts/write_views.tcl \
+			> $(LOGS)/views_sdc_$$mode.log 2>&1 || { tail -30 $(LOGS)/views_sdc_$$mode.log; exit 1; }; \
+	done
 	for corner in $(CORNERS); do \
-		$(STAGE_ENV) VIEWS_DIR=$(VIEWS) SIGNOFF_CORNER=$${corner%%:*} SIGNOFF_ROLE=$${corner##*:} \
+		$(VIEWS_ENV) VIEWS_PART=timing SIGNOFF_CORNER=$${corner%%:*} SIGNOFF_ROLE=$${corner##*:} \
 		$(PNR_CMD) scripts/write_views.tcl > $(LOGS)/views_$${corner%%:*}.log 2>&1 \
 			|| { tail -30 $(LOGS)/views_$${corner%%:*}.log; exit 1; }; \
+		grep '^views: insertion' $(LOGS)/views_$${corner%%:*}.log; \
 	done
-	klayout -zz -rd in_def=$(BUILD)/finish.def -rd top=$(BLOCK) -rd out=$(VIEWS)/$(BLOCK).gds \
+	cp constraints/longlife.tcl $(VIEWS)/longlife.tcl
+	klayout -zz -rd in_def=$(BUILD)/finish.def -rd top=$(BLOCK) -rd out=$(VIEWS_WORK)/$(BLOCK).gds \
 		-r scripts/merge_gds.py > $(LOGS)/merge_gds.log 2>&1 || { tail -30 $(LOGS)/merge_gds.log; exit 1; }
+	klayout -zz -rd gds=$(VIEWS_WORK)/$(BLOCK).gds -rd top=$(BLOCK) -r flow/lib/gds_pins.py \
+		>> $(LOGS)/merge_gds.log 2>&1 || { tail -30 $(LOGS)/merge_gds.log; exit 1; }
+	python3 scripts/check_views.py --views $(VIEWS) --gds $(VIEWS_WORK)/$(BLOCK).gds
+	mv $(VIEWS_WORK)/$(BLOCK).gds $@
 
 views: $(VIEWS)/$(BLOCK).gds
+
+# The views check on its bad inputs, then the committed views refreshed
+check-views: $(VIEWS)/$(BLOCK).gds
+	python3 scripts/check_views.py --views $(VIEWS) --gds $(VIEWS)/$(BLOCK).gds
+	for case in tests/cases/views/*; do \
+		work=$(VIEWS_WORK)/cases/$$(basename $$case); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		target=$$(sed -n 's/^# target: //p' $$case); \
+		rm -rf $$work; mkdir -p $$work; \
+		for file in $(VIEWS)/*; do ln -s $$(realpath $$file) $$work/; done; \
+		rm $$work/$$target; \
+		if [[ $$case == *.sed ]]; then \
+			sed -f $$case $(VIEWS)/$$target > $$work/$$target; \
+		else \
+			python3 $$case $(VIEWS)/$$target $$work/$$target; \
+		fi; \
+		if python3 scripts/check_views.py --views $$work --gds $$work/$(BLOCK).gds > $$work/check.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -q "$$expect" $$work/check.log; then \
+			tail -20 $$work/check.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
+		else \
+			echo "bad case $$case rejected ($$expect)"; \
+		fi; \
+	done
+
+update-views: $(VIEWS)/$(BLOCK).gds
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
 
 # Equivalence of the placed netlist, scan inserted, with the RTL
 EQUIV := $(BUILD)/equiv
