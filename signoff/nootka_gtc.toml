@@ -55,3 +55,12 @@ reason = "scan flops are swapped and stitched after the floorplan"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# hand-off views committed for the chip team, written by make views
+[[rebuilt]]
+committed = "views/nootka_gtc.lef"
+built = "build/nootka_gtc/views/nootka_gtc.lef"
+
+[[rebuilt]]
+committed = "views/nootka_gtc.*.lib"
+built = "build/nootka_gtc/views/nootka_gtc.*.lib"
