@@ -32,12 +32,22 @@ proc longlife_kit_max_transition {corner} {
 }
 
 # Corner of this session
-foreach name {SIGNOFF_ROLE SIGNOFF_CORNER} {
+# The role follows from the kit's corner name. A session that names both
+# must agree, because a slow role on the fast corner would hide hold.
+foreach name {PDK_ROOT SIGNOFF_CORNER} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "longlife: $name is not set"
     }
 }
-set longlife_role $::env(SIGNOFF_ROLE)
+set longlife_roles {slow slow typ typical fast fast}
+set longlife_prefix [lindex [split $::env(SIGNOFF_CORNER) _] 0]
+if {![dict exists $longlife_roles $longlife_prefix]} {
+    error "longlife: no role for corner $::env(SIGNOFF_CORNER)"
+}
+set longlife_role [dict get $longlife_roles $longlife_prefix]
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne "" && $::env(SIGNOFF_ROLE) ne $longlife_role} {
+    error "longlife: SIGNOFF_ROLE $::env(SIGNOFF_ROLE) does not fit corner $::env(SIGNOFF_CORNER)"
+}
 set longlife_kit_slew [longlife_kit_max_transition $::env(SIGNOFF_CORNER)]
 
 # Derates
@@ -62,9 +72,6 @@ switch -- $longlife_role {
         set capture [expr {(1.0 + $longlife_ocv) * (1.0 + $longlife_hold_capture)}]
         set_timing_derate -late -clock -cell_delay $capture
         set_timing_derate -late -clock -net_delay $capture
-    }
-    default {
-        error "longlife: unknown SIGNOFF_ROLE '$longlife_role'"
     }
 }
 
