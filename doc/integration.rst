@@ -1,0 +1,431 @@
+Nootka-GTC channel: integration notes
+=====================================
+
+Nootka-GTC is one channel of the web print inspection processor, delivered
+as a hard block ``nootka_gtc`` on IHP SG13G2. It is flat, with ten SRAM
+macros inside, two clocks (clk at 8.695 ns and ring_clk at 40 ns) and one
+supply pair. These notes are for the chip team that places it, feeds its
+power, balances its clocks and connects its scan chains. The figures were
+measured on the layout of the frozen RTL and will be measured again on the
+release layout, which is built from the same scripts.
+
+Two runs are quoted. The sign-off run is the one recorded as "Sign-off of the
+frozen RTL", and the views run the one recorded as "Hand-off views", both among
+the project's runs. Each table says which of the two made its figures.
+
+Delivered views
+---------------
+
+``make views`` writes every view from the routed database into
+``build/nootka_gtc/views``. The LEF and the three Liberty models are also
+committed under ``views/`` and the sign-off command holds them equal to the
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - nootka_gtc.gds
+     - Routed layout merged with the kit's cell and SRAM layouts, nothing on
+       TopMetal2, no metal fill
+   * - nootka_gtc.v
+     - Final netlist without physical cells (fill and antenna diodes)
+   * - nootka_gtc.physical.v
+     - Final netlist with every cell and the supply connections
+   * - nootka_gtc.lef
+     - Abstract: size, signal pins, supply pins on TopMetal1, obstructions on
+       Metal1 to TopMetal1
+   * - nootka_gtc.slow_1p08V_125C.lib, .typ_1p20V_25C.lib, .fast_1p32V_m40C.lib
+     - Timing model of each corner, each written in a session with that corner
+       alone
+   * - nootka_gtc.func.sdc, nootka_gtc.shift.sdc
+     - Constraints of each mode, as plain SDC on the final netlist
+   * - longlife.tcl
+     - Derates and transition limits of the fifteen-year grade
+   * - nootka_gtc.nominal.spef
+     - Parasitics extracted with the nominal rules
+
+The SDC of each mode reads alone in a fresh timing session on nootka_gtc.v
+with the kit's Liberty of any corner, and sources nothing. ``make
+check-views`` proves this at every corner, and also checks the LEF and the
+GDS. longlife.tcl is sourced after the SDC, once the kit's Liberty is read,
+with ``PDK_ROOT`` and ``SIGNOFF_CORNER`` (the kit's corner name) set in the
+environment:
+
+.. code-block:: tcl
+
+   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   # SRAM Liberty of the same corner, netlist, link_design
+   read_sdc views/nootka_gtc.func.sdc
+   source views/longlife.tcl      ;# SIGNOFF_CORNER=slow_1p08V_125C
+
+longlife.tcl takes the role of the corner from its name (slow, typ, fast) and
+stops with a message when a given ``SIGNOFF_ROLE`` does not fit the corner,
+or when the kit lacks the cell or SRAM Liberty of that corner. It only ever
+tightens the kit: a transition limit is the smaller of the grade's and the
+Liberty's ``default_max_transition``, and the clock trunk rule is twice the
+technology LEF's minimum width and spacing.
+
+Outline and orientation
+-----------------------
+
+The block is a strip of 4439.52 x 1130.22 um (5.02 mm2), placed R0 with the
+long side east-west. Its core is inset 10.08 um on the east and west edges
+and 9.45 um on the north and south edges. The SRAMs lie along the north and
+south edges and the logic in the channel between them (see "Nootka-GTC floorplan, power grid and
+clocking", section "Macro placement"). Turning the block is
+possible, but the TopMetal1 straps then run east-west and the chip's
+TopMetal2 straps must cross them north-south.
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.2 x 0.72 um on the die edge. The
+positions below are those of the views run and follow the pin plan of
+"Nootka-GTC floorplan, power grid and clocking". The LEF gives each pin's box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Position along the edge (um from the west or south corner)
+   * - North
+     - clk
+     - Metal2
+     - 2423.04
+   * - North
+     - rst_n
+     - Metal2
+     - 2435.52
+   * - North
+     - img_tdata[7:0], img_tvalid, img_tlast, img_tuser, img_tready
+     - Metal2, Metal4
+     - 2504.6 to 2518.1
+   * - North
+     - ring_clk, ring_rst_n, ring_in_valid, ring_in_data[7:0]
+     - Metal2, Metal4
+     - 2511.4 to 2516.2
+   * - South
+     - ref_tdata[63:0], ref_tvalid, ref_tlast, ref_tuser[2:0], ref_tready,
+       ref_room[2:0]
+     - Metal2, Metal4
+     - 2620.8 to 2715.8
+   * - South
+     - ring_out_valid, ring_out_data[7:0]
+     - Metal2, Metal4
+     - 2622.7 to 2710.1
+   * - East
+     - defect_tdata[31:0], defect_tvalid, defect_tlast, defect_tready
+     - Metal3
+     - 409.1 to 478.0
+   * - West
+     - test_mode, scan_out[7:0]
+     - Metal3
+     - 557.8 to 569.5
+   * - West
+     - scan_en, scan_in[5:0]
+     - Metal3
+     - 1118.9 to 1128.1
+   * - West
+     - scan_in[7:6]
+     - Metal3
+     - 1.7 to 2.5
+   * - Top
+     - VDD, VSS
+     - TopMetal1
+     - 44 straps each (see Power)
+
+Ports that run to the same neighbour should be routed on the layer of their
+pin, so that no via is needed at the block edge.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps. They run north-south over
+the whole core, 4.0 um wide, from y = 11.1 to 1119.1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - First strap (left edge)
+     - Pitch
+   * - VDD
+     - 44
+     - x = 83.08 um
+     - 100 um
+   * - VSS
+     - 44
+     - x = 33.08 um
+     - 100 um
+
+The chip connects its grid by TopMetal2 straps that run east-west across the
+block, with TopVia2 arrays wherever a chip strap crosses a block strap of its
+own net. TopMetal2 may cross the block anywhere, because the block draws
+nothing on it. Every layer from Metal1 to TopMetal1 is obstructed over the
+whole die in the LEF, so no chip wire, strap or via below TopVia2 may enter
+the outline. Inside the block the straps feed the Metal1 rails and the
+Metal5 straps over each SRAM through via stacks (see the floorplan document,
+section "Power grid").
+
+Keep-out and halo
+-----------------
+
+The block has no seal ring and needs none. Its own cells stay inside the core,
+10.08 and 9.45 um from the die edge, and its pins lie on the die edge. We
+suggest a placement halo of 10 um around the block for the chip's cells, so
+that the chip's rows end clear of the pins and the router can reach them
+straight. This halo is not checked by any run.
+
+Fill
+----
+
+The block is delivered without metal or active fill. Its rows are filled with
+the kit's filler cells (sg13g2_fill_1 to sg13g2_fill_8), but no density fill
+is drawn, and the sign-off DRC left density unchecked. The chip's fill and
+density rules must cover the block's area, on every layer up to TopMetal1,
+when the chip is filled.
+
+Clocks
+------
+
+clk and ring_clk enter on the north edge in the port gap (see Pins). Each pin
+drives one buffer tree inside the block, and the tree reaches every register
+and SRAM clock pin. The chip's tree should treat each pin as one sink whose
+insertion delay is given below, or take the delay from the Liberty model,
+whose clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs.
+
+The insertion delay below is the clock arrival at the register clock pins
+(SRAMs left out) with the clock at the pin at time 0, from a session with one
+corner, the nominal SPEF and that corner's derates (views run). The early
+figures include the 5% early derate, and the late figures the late derate of
+the corner (12.35% at the slow corner, 5% at the typical corner, 9.2% on the
+clock at the fast corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk early, min to max (ns)
+     - clk late, min to max (ns)
+     - ring_clk early (ns)
+     - ring_clk late (ns)
+   * - slow_1p08V_125C
+     - 0.946 to 1.398
+     - 1.139 to 1.694
+     - 0.546 to 0.553
+     - 0.657 to 0.665
+   * - typ_1p20V_25C
+     - 0.611 to 0.889
+     - 0.692 to 1.013
+     - 0.352 to 0.357
+     - 0.399 to 0.404
+   * - fast_1p32V_m40C
+     - 0.413 to 0.590
+     - 0.490 to 0.703
+     - 0.241 to 0.244
+     - 0.285 to 0.288
+
+clk reaches 11,550 register clock pins and ring_clk 144. The SRAM clock
+pins are clocked ahead of their capture flops on purpose (see the floorplan
+document, section "Clocking", and the open items below).
+
+clk and ring_clk are asynchronous to each other. Every crossing inside the
+block goes through a synchronizer or a handshake, so the chip needs no
+relation between the two clocks.
+
+Port budgets
+------------
+
+Each budget is the external delay that the chip may spend, counted from the
+mean clock arrival at the block's registers. The SDC keeps that arrival as
+a ``-reference_pin`` on a register clock pin near the mean, chosen at the
+slow corner. The block meets every budget at every corner with the driver and
+load given, in both modes (sign-off run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, min / max (ns)
+     - Output, min / max (ns)
+     - Load (fF)
+   * - img_*
+     - clk
+     - 0 / 3.5
+     - 0 / 3.5
+     - 5
+   * - ref_*
+     - clk
+     - 0 / 3.9
+     - 0 / 3.9
+     - 10
+   * - defect_*
+     - clk
+     - 0 / 4.35
+     - 0 / 4.35
+     - 20
+   * - ring_in_*, ring_out_*
+     - ring_clk
+     - 0 / 16.0
+     - 0 / 16.0
+     - 10
+   * - test_mode, scan_en, scan_in[6:0], scan_out[6:0]
+     - clk
+     - 0 / 40% of the period
+     - 0 / 40% of the period
+     - 10
+   * - scan_in[7], scan_out[7]
+     - ring_clk
+     - 0 / 16.0
+     - 0 / 16.0
+     - 10
+
+Every input is driven by sg13g2_buf_4 in the SDC. In the func mode clk has
+its 8.695 ns period, so 40% is 3.478 ns. In the shift mode both clocks run at
+40 ns and the scan budget is 16 ns. The stream budgets are the same in both
+modes.
+
+Resets and test controls
+------------------------
+
+rst_n and ring_rst_n are active low, asserted asynchronously and released
+through a two-stage synchronizer in their own clock domain. Each must stay
+asserted for two cycles of its own clock with the clock running (17.4 ns and
+80 ns). In the SDC the path from each pin to its synchronizer is bounded by
+``set_max_delay 8.695`` and has no removal check. The chip must deliver each
+reset free of glitches, and its release may come at any time to either clock.
+
+test_mode and scan_en are static inputs. In functional use both are held at
+0. For shift both are 1: the resets then reach the flops directly, bypassing
+their synchronizers, and the clock gates are open. The tester must hold both
+resets inactive while the chains shift.
+
+Scan
+----
+
+Every flop is a scan flop. There are eight chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Input, output
+   * - 0 to 6
+     - clk
+     - 1648 each
+     - scan_in[k], scan_out[k]
+   * - 7
+     - ring_clk
+     - 144
+     - scan_in[7], scan_out[7]
+
+The lengths are those of the sign-off run, where every chain was shifted in
+simulation. Chains shift on the rising edge of their own clock, at 40 ns in
+the shift mode, with scan_en and test_mode high. Both clocks may run together
+during shift, since no chain mixes them.
+
+Power and IR drop
+-----------------
+
+The workload figures are from the sign-off run, at the typical corner in the
+func mode with clk at 8.695 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Power of the workload
+     - 67.7 mW
+   * - Static IR drop inside the block, fed at the TopMetal1 pins
+     - 0.65 mV on VDD (0.05%), 0.67 mV on VSS (0.06%)
+
+The drop is the block's own, from its pins to its cells. The chip's drop
+down to the TopMetal1 straps comes on top, and the specification's limit of
+2% per rail applies to the sum.
+
+Corners and derates
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty (cells, SRAMs)
+     - RC at sign-off
+     - Derates from longlife.tcl
+   * - slow_1p08V_125C
+     - slow_1p08V_125C, slow_1p08V_125C
+     - maximum
+     - early 0.95, late nets 1.05, late cells 1.1235 (5% on-chip variation
+       and 7% end of life)
+   * - typ_1p20V_25C
+     - typ_1p20V_25C, typ_1p20V_25C
+     - nominal
+     - early 0.95, late 1.05
+   * - fast_1p32V_m40C
+     - fast_1p32V_m40C, fast_1p32V_m55C
+     - minimum
+     - early 0.95, late 1.05, late clock 1.092 (4% more on the capture clock
+       for hold)
+
+Transitions are limited to 0.8 ns on data and 0.4 ns on clocks.
+
+The kit ships one set of extraction rules, the typical one. The SPEF is
+therefore delivered once, extracted with the nominal rules, and named so. The
+sign-off command times the slow corner with the resistance and capacitance
+about 11% above these nominal figures and the fast corner about 11% below.
+A chip timing run that reads the nominal SPEF at every corner is thus
+optimistic inside the block at the slow corner. The block's own slack covers
+this (+0.887 ns setup and +0.095 ns hold at sign-off).
+
+The Liberty models are timed on the nominal SPEF in each corner's own session
+with the derates of that corner. In the slow model the end-of-life derate is
+included in the setup and hold checks of the inputs, the minimum period and
+the pulse width, which come from paths inside the block. It is not included
+in the clock-to-output arcs or the clock tree arcs, which are plain delays, so
+the chip must source longlife.tcl, whose derates then scale those arcs as they
+scale any cell. The models leave out the block's crossing exceptions between
+clk and ring_clk, which touch no port.
+
+Known weaknesses and open items
+-------------------------------
+
+Open items of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Clock trunk wire
+     - 250 of 970 trunk nets have short pieces on Metal2 and Metal3, up to
+       29 um a net, against the rule of Metal4 and Metal5 only
+   * - SRAM clock lead
+     - 0.23 to 0.29 ns at the slow corner, against 0.3 to 0.5 ns planned;
+       setup and hold pass
+   * - Recorded sign-off figures
+     - runs/signoff.csv lacks six figures, so the record check fails until a
+       whole run records it
+
+Known weaknesses:
+
+* The cell count is about twice the planned 33,000.
+* With defect_tready held low for longer than a whole frame, a waiting
+  frame-end record is replaced by the next one. Such losses are counted in
+  the status registers.
+* The equivalence proof takes the RTL's unknowns as don't-care, and 345
+  compare points of the correlator's products rest on random simulation.
+* The SPEF is nominal only (see Corners and derates).
+* The insertion delays and port budgets count from a reference pin chosen at
+  the slow corner. At the other corners that pin lies within the spread of
+  the table in Clocks, not exactly at the mean.
