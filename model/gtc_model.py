@@ -460,11 +460,14 @@ def stream_events(frames, edges):
         if edge.ready == level:
             raise Unpredictable(f"edge {edge} does not change defect_tready")
         level = edge.ready
-        if not 16 <= edge.line < frames[edge.frame].height:
-            raise Unpredictable(f"edge {edge} is not on an image line that starts a judged line")
-        if not edge_is_quiet(frames[edge.frame].defects, edge.line - 16, edge.offset):
-            raise Unpredictable(f"a defect record is made close to edge {edge}")
+        if not 0 <= edge.line < frames[edge.frame].height:
+            raise Unpredictable(f"edge {edge} is not on an image line of its frame")
+        # Below line 16 the edge meets a judged line of the previous frame,
+        # or none at all before the first frame's line 16
         line = base[edge.frame] + edge.line - 16
+        owner = max((f for f in range(len(frames)) if base[f] <= line), default=None)
+        if owner is not None and not edge_is_quiet(frames[owner].defects, line - base[owner], edge.offset):
+            raise Unpredictable(f"a defect record is made close to edge {edge}")
         events.append((line, edge.offset, "ready" if edge.ready else "stall", edge.frame, None))
     if not level:
         raise Unpredictable("defect_tready is left low")

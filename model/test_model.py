@@ -513,6 +513,28 @@ def test_queue_tile_row_cut_in_a_stall():
     assert result.lost_tiles == 128 and result.lost == 3 + 128 and result.end_lost == 0
 
 
+def test_queue_end_lost_saturates():
+    count = 300
+    frames = [stream_frame(0, [2])] + [stream_frame(n, []) for n in range(1, count)]
+    result = gtc.stream_records(frames, stall(0, 2, count - 1, 8))
+    # Frame 0's runs fill the queue and its frame-end record waits. Each of
+    # frames 1 to count - 3 drops the one before it, and frame count - 3's
+    # own record is the one kept.
+    dropped = count - 3
+    assert result.records == (frames[0].defects[:17] + [frames[count - 3].frame_end | gtc.FRAME_END_BIT]
+                              + [frames[count - 2].frame_end, frames[count - 1].frame_end])
+    assert result.end_lost == 255 and result.lost == 3 + dropped
+    assert result.frames_made == count
+
+
+def test_queue_lost_saturates():
+    count = 80
+    frames = [stream_frame(n, list(range(H)), per_line=40) for n in range(count)]
+    result = gtc.stream_records(frames, stall(0, 2, count - 1, 8))
+    assert result.lost_defects > gtc.LOST_LIMIT and result.lost == gtc.LOST_LIMIT
+    assert result.end_lost == count - 3
+
+
 def test_queue_refuses_timing_dependent_schedules():
     frames = [stream_frame(0, [2, 3], tiles=True), stream_frame(1, [], tiles=True)]
     refused = [
