@@ -64,7 +64,8 @@
       "+test=frame_end",
       "+test=settings",
       "+test=edges",
-      "+test=numerics"
+      "+test=numerics",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",

@@ -267,7 +267,7 @@ class Case:
                 for frame, line, op, address, data in self.ring]
         dump("ring.hex", ring, 16)
         if self.stream is not None:
-            dump("schedule.hex", self.edges, 8)
+            dump("schedule.hex", self.edges, 16)
             dump("leave.hex", self.stream.records, 8)
             dump("leave_tiles.hex", [(segment << 32) | record for segment, record in self.stream.tiles], 16)
             print(f"{self.name}: {len(self.edges)} defect_tready edges, {len(self.stream.records)} defect and "
@@ -323,6 +323,11 @@ BACKPRESSURE_EDGES = [
 ]
 
 
+def schedule_words(edges):
+    return [(edge.frame << 32) | (edge.line << 16) | (int(edge.ready) << 15) | edge.offset
+            for edge in edges]
+
+
 def edge_offset(defects, line):
     for offset in range(gtc.EDGE_EARLIEST, 512):
         if gtc.edge_is_quiet(defects, line, offset):
@@ -357,8 +362,7 @@ def case_backpressure():
     expected = gtc.stream_records(stream, edges)
     assert expected.end_lost >= 1 and expected.lost_defects > 0 and expected.lost_tiles > 0
     case.stream = expected
-    case.edges = [(edge.frame << 24) | (edge.line << 16) | (int(edge.ready) << 15) | edge.offset
-                  for edge in edges]
+    case.edges = schedule_words(edges)
     case.extra.update({32: len(case.edges), 33: len(expected.records), 34: len(expected.tiles),
                        35: expected.lost, 36: expected.end_lost, 37: expected.frames_made})
     return case
@@ -574,6 +578,53 @@ def case_numerics():
     return case
 
 
+# Frames of the saturation run. Frame 0's runs fill the queue at once, so
+# every later frame-end record made in the stall drops the one before it.
+# Release on image line 8 of frame SATURATION_RELEASE, in step with judged
+# line 8 of the frame before, when frames 0 to SATURATION_RELEASE - 2 have
+# made their frame-end records.
+SATURATION_FRAMES = 261
+SATURATION_RELEASE = 259
+
+
+def case_saturation():
+    case = Case("saturation", 1111)
+    height = 16
+    s = settings_of(height_rows=2, tile_en=0, margin=8)
+    template = texture(case.rng, height)
+    ref = case.reference(template, *bounds(height, 16, 16))
+    case.program(s)
+
+    # Three kinds of frame: runs on lines 4 and 5, a clean one repeated
+    # through the stall, and runs on every line to close the run
+    spots = template.copy()
+    spots[4:6, 40:440:20] = np.where(spots[4:6, 40:440:20] < 128, 255, 0)
+    closing = template.copy()
+    closing[:, 100:500:50] = np.where(closing[:, 100:500:50] < 128, 255, 0)
+    kinds = [case.frame(image, ref, s, 0) for image in (spots, template, closing)]
+    assert len(kinds[0].defects) > 17 and not kinds[1].defects and len(kinds[2].defects) >= 4 * height
+    case.plan = [ref]
+    case.plan_repeat = 1
+
+    sequence = [0] + [1] * (SATURATION_FRAMES - 2) + [2]
+    stream = [gtc.StreamFrame(height, kinds[kind].defects, [],
+                              gtc.frame_end_record(number, len(kinds[kind].defects), 0))
+              for number, kind in enumerate(sequence)]
+    edges = [gtc.Edge(0, 2, 100, False), gtc.Edge(SATURATION_RELEASE, 8, 100, True)]
+    expected = gtc.stream_records(stream, edges)
+    assert expected.end_lost == gtc.END_LOST_LIMIT and expected.lost < gtc.LOST_LIMIT
+    case.stream = expected
+    case.edges = schedule_words(edges)
+    case.extra.update({32: len(case.edges), 33: len(expected.records), 34: len(expected.tiles),
+                       35: expected.lost, 36: expected.end_lost, 37: expected.frames_made,
+                       38: SATURATION_FRAMES})
+    lines = SATURATION_FRAMES * (height + 1) + 16
+    case.watchdog_us = int(3 * lines * LINE_PERIOD * PERIOD_NS / 1000)
+    print(f"saturation: {SATURATION_FRAMES} frames, {expected.end_lost} frame-end records counted "
+          f"as dropped, LOST {expected.lost}")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -585,6 +636,7 @@ CASES = {
     "settings": case_settings,
     "edges": case_edges,
     "numerics": case_numerics,
+    "saturation": case_saturation,
 }
 
 

@@ -145,7 +145,7 @@ module nootka_gtc_tb;
   logic [31:0] def_mem [DEF_RECS];
   logic [31:0] tile_mem [TILE_RECS];
   logic [63:0] ring_mem [RING_ENTRIES];
-  logic [31:0] edge_mem [EDGES];
+  logic [63:0] edge_mem [EDGES];
   logic [31:0] leave_mem [DEF_RECS];
   logic [63:0] leave_tile_mem [TILE_RECS];
 
@@ -180,11 +180,11 @@ module nootka_gtc_tb;
     if (tol_mem[par[8]] !== SENTINEL72) fail("ref_tolerance.hex incomplete");
     if (sta_mem[par[9]] !== SENTINEL72) fail("ref_stats.hex incomplete");
     if (ring_mem[par[3]] !== SENTINEL64) fail("ring.hex incomplete");
-    if (test == "backpressure") begin
+    if (test == "backpressure" || test == "saturation") begin
       $readmemh({dir, "schedule.hex"}, edge_mem);
       $readmemh({dir, "leave.hex"}, leave_mem);
       $readmemh({dir, "leave_tiles.hex"}, leave_tile_mem);
-      if (par[32] == 0 || edge_mem[par[32]] !== SENTINEL32) fail("schedule.hex incomplete");
+      if (par[32] == 0 || edge_mem[par[32]] !== SENTINEL64) fail("schedule.hex incomplete");
       if (leave_mem[par[33]] !== SENTINEL32) fail("leave.hex incomplete");
       if (leave_tile_mem[par[34]] !== SENTINEL64) fail("leave_tiles.hex incomplete");
     end
@@ -222,6 +222,7 @@ module nootka_gtc_tb;
   int unsigned stall_cycles = 0;
   bit abort_frame = 1'b0;
   int frames_sent = 0;
+  int last_sent = -1;
 
   // Expected frames in flight, oldest first
   int exp_q [$];
@@ -243,7 +244,7 @@ module nootka_gtc_tb;
     gap = fc(f, 9);
     seq = seq_count;
     seq_count++;
-    seq_case[seq] = f;
+    seq_case[seq % MAX_SEQ] = f;
     exp_q.push_back(seq);
     aborted = 1'b0;
     for (int y = 0; y < h && !aborted; y++) begin
@@ -266,7 +267,7 @@ module nootka_gtc_tb;
           end
           if (img_tready === 1'b1) begin
             if (x == 0) begin
-              line_start[seq][y] = cycle;
+              line_start[seq % MAX_SEQ][y] = cycle;
               cur_seq = seq;
               cur_line = y;
               first_pixel_taken = 1'b1;
@@ -280,7 +281,10 @@ module nootka_gtc_tb;
       end
     end
     image_idle();
-    if (!aborted) frames_sent++;
+    if (!aborted) begin
+      frames_sent++;
+      last_sent = seq;
+    end
   endtask
 
   always @(negedge clk) begin
@@ -426,13 +430,13 @@ module nootka_gtc_tb;
     int last;
     y = int'(rec[29:18]);
     last = int'(rec[17:9]) + int'(rec[8:0]);
-    return line_start[seq][y] + last;
+    return line_start[seq % MAX_SEQ][y] + last;
   endfunction
 
   task automatic check_deadlines(input int seq);
     int f;
     int h;
-    f = seq_case[seq];
+    f = seq_case[seq % MAX_SEQ];
     h = fc(f, 1);
     foreach (leave_index[i]) begin
       logic [31:0] rec;
@@ -441,8 +445,8 @@ module nootka_gtc_tb;
       int margin;
       rec = def_mem[fc(f, 3) + leave_index[i]];
       y = int'(rec[29:18]);
-      if (y + 16 <= h - 1) periods = int'(line_start[seq][y + 16] - line_start[seq][y]);
-      else periods = int'(line_start[seq][h - 1] - line_start[seq][y]) + LINE_PERIOD * (y + 16 - (h - 1));
+      if (y + 16 <= h - 1) periods = int'(line_start[seq % MAX_SEQ][y + 16] - line_start[seq % MAX_SEQ][y]);
+      else periods = int'(line_start[seq % MAX_SEQ][h - 1] - line_start[seq % MAX_SEQ][y]) + LINE_PERIOD * (y + 16 - (h - 1));
       margin = periods + 32 - int'(leave_cycle[i] - arrival(seq, rec));
       if (margin < min_margin) min_margin = margin;
       if (deadline_check && margin < 0)
@@ -461,7 +465,7 @@ module nootka_gtc_tb;
       return;
     end
     seq = exp_q[0];
-    f = seq_case[seq];
+    f = seq_case[seq % MAX_SEQ];
     if (last !== (rec[31:30] == 2'b11)) fail($sformatf("defect_tlast %b on record %08h", last, rec));
     case (rec[31:30])
       2'b01: begin
@@ -539,15 +543,16 @@ module nootka_gtc_tb;
     leave_idx++;
 
     // A frame-end record closes its own frame and every frame whose
-    // frame-end record was dropped before it
+    // frame-end record was dropped before it. Its own frame is the latest
+    // frame whose image has been sent with that number, since more than 256
+    // frames can be in the queue of expected frames
     if (rec[31:30] == 2'b11) begin
+      int target;
       ends_taken++;
-      while (exp_q.size() > 0 && 8'(exp_q[0]) != rec[23:16]) begin
-        exp_q.pop_front();
-        frames_done++;
-        frames_since_reset++;
-      end
-      if (exp_q.size() > 0) begin
+      target = -1;
+      foreach (exp_q[i]) if (8'(exp_q[i]) == rec[23:16] && exp_q[i] <= last_sent) target = exp_q[i];
+      if (target < 0) fail($sformatf("frame-end record %08h of no frame sent", rec));
+      while (exp_q.size() > 0 && exp_q[0] <= target) begin
         exp_q.pop_front();
         frames_done++;
         frames_since_reset++;
@@ -836,15 +841,15 @@ module nootka_gtc_tb;
       int line;
       bit level;
       int unsigned target;
-      frame = int'(edge_mem[i][31:24]);
-      line = int'(edge_mem[i][23:16]);
+      frame = int'(edge_mem[i][63:32]);
+      line = int'(edge_mem[i][31:16]);
       level = edge_mem[i][15];
       while (cur_seq < frame || (cur_seq == frame && cur_line < line)) @(negedge clk);
       if (cur_seq != frame || cur_line != line) begin
         fail($sformatf("edge %0d missed: frame %0d line %0d already started", i, frame, line));
         continue;
       end
-      target = line_start[frame][line] + edge_mem[i][14:0];
+      target = line_start[frame % MAX_SEQ][line] + 32'(edge_mem[i][14:0]);
       while (cycle < target) @(negedge clk);
 
       // The model takes every stall to start with the output register empty
@@ -869,6 +874,64 @@ module nootka_gtc_tb;
     $display("backpressure: %0d records lost, %0d frame-end records dropped, %0d cycles with defect_tready low",
              lost_total, end_lost_total, tready_low_cycles);
     if (lost_total == 0) fail("backpressure lost no record, so the full queue was never reached");
+  endtask
+
+  // saturation: defect_tready low while more than 256 frames pass. The
+  // case's frame 0 opens the run, frame 1 is repeated and frame 2 closes it.
+  int end_lost_reads = 0;
+  int end_lost_full_reads = 0;
+
+  task automatic send_saturation_frames();
+    int count;
+    count = int'(par[38]);
+    while (ring_done < ring_gate(0)) @(negedge clk);
+    for (int seq = 0; seq < count; seq++) begin
+      int f;
+      f = seq == 0 ? 0 : (seq == count - 1 ? 2 : 1);
+      send_frame(f, seq == 0 ? int'(par[10]) : fc(f, 8));
+    end
+  endtask
+
+  // END_LOST may only climb to 255 and stay there
+  task automatic watch_end_lost();
+    logic [7:0] value;
+    logic [7:0] previous;
+    previous = 8'd0;
+    while (frames_sent < int'(par[38])) begin
+      wait_ring(100);
+      reg_read(REG_END_LOST, value);
+      end_lost_reads++;
+      if (value === 8'hFF) end_lost_full_reads++;
+      if ($isunknown(value) || value < previous || value > 8'(par[36]))
+        fail($sformatf("END_LOST reads %0d after %0d", value, previous));
+      else previous = value;
+    end
+  endtask
+
+  task automatic run_saturation();
+    deadline_check = 1'b0;
+    exact_order = 1'b1;
+    power_on_reset();
+    start_stream();
+    fork
+      drive_schedule();
+      begin
+        run_ring_program();
+        watch_end_lost();
+      end
+      send_saturation_frames();
+    join
+    wait_frames_done(int'(par[38]));
+    lost_total = int'(par[35]);
+    end_lost_total = int'(par[36]);
+    frames_made = int'(par[37]);
+    check_status(1'b1, 1'b0);
+    if (leave_idx != int'(par[33]) || leave_tile_idx != int'(par[34]))
+      fail($sformatf("%0d of %0d records and %0d of %0d tile records left", leave_idx, par[33], leave_tile_idx, par[34]));
+    if (end_lost_total != 255) fail($sformatf("the case predicts END_LOST %0d, not saturated", end_lost_total));
+    if (end_lost_full_reads < 2) fail($sformatf("END_LOST read 255 only %0d times in the stall", end_lost_full_reads));
+    $display("saturation: %0d frames, LOST %0d, END_LOST %0d, %0d reads of END_LOST with %0d at 255, %0d cycles with defect_tready low",
+             frames_done, lost_total, end_lost_total, end_lost_reads, end_lost_full_reads, tready_low_cycles);
   endtask
 
   // ring: every register through the ring while frames run
@@ -1283,6 +1346,7 @@ module nootka_gtc_tb;
     case (test)
       "workload": run_workload();
       "backpressure": run_backpressure();
+      "saturation": run_saturation();
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
