@@ -281,3 +281,8 @@ Cases found while writing the specification
        and shorter ones that lose defect and tile records. Every record that
        leaves, LOST, END_LOST, FRAMES and STATUS must match the model. The
        frozen RTL fails it (FRAMES 4 against 5, LOST one short, END_LOST 0).
+       test=saturation: defect_tready low while 259 frames of 16 lines pass,
+       which drops 257 frame-end records. END_LOST must climb to 255 and
+       stay there, and LOST (280), FRAMES, STATUS and the records that leave
+       must match the model. With the saturation taken out of a copy of
+       judge.v, END_LOST read 0 after 255 and the run failed.
