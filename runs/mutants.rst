@@ -2,11 +2,24 @@ Mutant survivors
 ================
 
 The sign-off command's mutant check passes its bars (26 of 30 over all
-modules, 14 of 20 in control logic), with three survivors at 15 shifts. A
-better test was looked for in each case. Each survivor was traced in the
-mutated netlist and found to change no output for any input at this size, so
-no test can catch it. A monitor run through all ten bench runs confirmed the
-three conditions below.
+modules, 14 of 20 in control logic). The latest run with eleven bench runs
+caught 29 of 30 over all modules and 18 of 20 in control logic, with three
+equivalent mutants over all modules and two in control logic proved and
+redrawn, and one control mutant set aside by the RAM rule.
+
+The saturation condition of END_LOST in the judge (``st_end_lost != 8'hFF``
+stuck at 1) used to survive, because no run dropped more than 255 frame-end
+records. The saturation run now holds defect_tready low while 259 frames of
+16 lines pass, which drops 257 of them, and catches it: END_LOST wraps to 0
+where 255 is expected. On a copy of the judge with the condition removed, the
+run stops with ``END_LOST reads 0 after 255``.
+
+The three survivors below remain at 15 shifts. A better test was looked for
+in each case. Each survivor was traced in the mutated netlist and found to
+change no output for any input at this size, so no test can catch it. A
+monitor run through the ten bench runs of the time confirmed the three
+conditions below. The saturation run adds nothing to them, since it runs
+clean frames of the same shifts.
 
 .. list-table::
    :header-rows: 1
