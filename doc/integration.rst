@@ -237,7 +237,8 @@ document, section "Clocking", and the open items below).
 
 clk and ring_clk are asynchronous to each other. Every crossing inside the
 block goes through a synchronizer or a handshake, so the chip needs no
-relation between the two clocks.
+relation between the two clocks. In the SDC each crossing is bounded by
+``set_max_delay 8.695 -ignore_clock_latency`` and has no hold check.
 
 Port budgets
 ------------
@@ -246,7 +247,9 @@ Each budget is the external delay that the chip may spend, counted from the
 mean clock arrival at the block's registers. The SDC keeps that arrival as
 a ``-reference_pin`` on a register clock pin near the mean, chosen at the
 slow corner. The block meets every budget at every corner with the driver and
-load given, in both modes (sign-off run).
+load given, in both modes (sign-off run, and the timing checks of the
+sign-off command on the views run's layout: +0.887 ns setup, +0.095 ns
+hold).
 
 .. list-table::
    :header-rows: 1
@@ -381,12 +384,13 @@ Corners and derates
 Transitions are limited to 0.8 ns on data and 0.4 ns on clocks.
 
 The kit ships one set of extraction rules, the typical one. The SPEF is
-therefore delivered once, extracted with the nominal rules, and named so. The
-sign-off command times the slow corner with the resistance and capacitance
-about 11% above these nominal figures and the fast corner about 11% below.
-A chip timing run that reads the nominal SPEF at every corner is thus
-optimistic inside the block at the slow corner. The block's own slack covers
-this (+0.887 ns setup and +0.095 ns hold at sign-off).
+therefore delivered once, extracted with the nominal rules, and named so.
+Sign-off derives its corners from the same rules: the slow corner takes every
+capacitance times 1.12 and the fast corner times 0.88, with the resistance
+unchanged. To time the block flat at those corners, scale the SPEF's
+capacitances by these factors. A chip timing run that reads the nominal SPEF
+at the slow corner is optimistic inside the block, which its sign-off slack
+covers (+0.887 ns setup and +0.095 ns hold).
 
 The Liberty models are timed on the nominal SPEF in each corner's own session
 with the derates of that corner. In the slow model the end-of-life derate is
@@ -394,8 +398,18 @@ included in the setup and hold checks of the inputs, the minimum period and
 the pulse width, which come from paths inside the block. It is not included
 in the clock-to-output arcs or the clock tree arcs, which are plain delays, so
 the chip must source longlife.tcl, whose derates then scale those arcs as they
-scale any cell. The models leave out the block's crossing exceptions between
-clk and ring_clk, which touch no port.
+scale any cell. Each arc is given twice, once for late and once for early
+timing, and the early group carries an ``sdf_cond``. The models leave out the
+block's crossing exceptions between clk and ring_clk, which touch no port.
+
+Note that the slow model gives clk a minimum period of 8.882 ns, above the
+8.695 ns period, so a chip timing run will flag the clk pin. The period comes
+from the read paths of u_acc_sram2 into its capture flops, which the views
+session at the slow corner (nominal SPEF, end-of-life derate) reads at
+-0.186 ns. Sign-off reads the same path on the same layout at +0.944 ns
+(sign-off of the timing checks on the views run's layout). Until the cause is
+found, the chip team should waive the minimum period of clk on the slow model
+and rely on the block's sign-off.
 
 Known weaknesses and open items
 -------------------------------
@@ -426,6 +440,8 @@ Known weaknesses:
 * The equivalence proof takes the RTL's unknowns as don't-care, and 345
   compare points of the correlator's products rest on random simulation.
 * The SPEF is nominal only (see Corners and derates).
+* The slow model's minimum period of clk is above the period (see Corners
+  and derates).
 * The insertion delays and port budgets count from a reference pin chosen at
   the slow corner. At the other corners that pin lies within the spread of
   the table in Clocks, not exactly at the mean.

@@ -93,7 +93,14 @@ minimum period and pulse width differ (img_tvalid setup 3.334 against
 3.059 ns, clk minimum period 8.882 against 8.283 ns). Clock-to-output and
 clock tree arcs are equal, so the chip's own derates apply to those.
 
+The sign-off command's slack, parasitics and corners checks on this layout
+(``--only slack,parasitics,corners -j 4``, 3 min 39 s) passed: setup
++0.887 ns and hold +0.095 ns, the same as the sign-off of the frozen RTL. Its
+note gives the corner RC as the nominal rules' capacitance times 1.12 (slow)
+and 0.88 (fast).
+
 Not settled by this run: the slow model's minimum period of clk is 8.882 ns,
 above the 8.695 ns period. A session at the slow corner alone with the
-nominal SPEF and the end-of-life derate shows -0.19 ns at the SRAM read paths
-into u_acc_sram2's capture flops. This layout has not had a sign-off run.
+nominal SPEF and the end-of-life derate reads -0.186 ns on the path from
+u_acc_sram2's A_DOUT[6] to its capture flop (clock-to-DOUT 8.522 ns with the
+derate), where sign-off reads +0.944 ns. The cause was not found.
