@@ -147,6 +147,10 @@ switch -- $part {
         write_file $model_sdc $text
         read_sdc $model_sdc
 
+        # The layout keeps the flow's sign-off aim, whose 1.15 on late data
+        # would put the SRAM read paths 1.2 ns slower than sign-off reads them
+        hook_report_timing
+
         # Clock insertion at the register clock pins of this corner
         foreach clock {clk ring_clk} {
             set late {}
