@@ -101,7 +101,7 @@ VIEWS_ENV = $(STAGE_ENV) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
 VIEWS_COMMITTED := $(BLOCK).lef $(foreach corner,$(CORNERS),$(BLOCK).$(firstword $(subst :, ,$(corner))).lib)
 
 $(STAMPS)/views: $(BUILD)/finish.odb FORCE
-	$(call stamp,$(BUILD)/finish.odb scripts/write_views.tcl scripts/check_views.py scripts/merge_gds.py flow/lib/gds_pins.py $(CONSTRAINTS),$(CORNERS) $(MODES))
+	$(call stamp,$(BUILD)/finish.odb scripts/write_views.tcl $(PNR_HOOKS) scripts/check_views.py scripts/merge_gds.py flow/lib/gds_pins.py $(CONSTRAINTS),$(CORNERS) $(MODES))
 
 $(VIEWS)/$(BLOCK).gds: $(STAMPS)/views
 	rm -rf $(VIEWS) $(VIEWS_WORK)

@@ -18,6 +18,10 @@ set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set spef [file join $views $block.nominal.spef]
 file mkdir $views $work
+if {![info exists ::env(PNR_HOOKS)] || ![file exists $::env(PNR_HOOKS)]} {
+    error "the tool hooks (PNR_HOOKS) are missing"
+}
+source $::env(PNR_HOOKS)
 
 # A written file starts with a line naming this script in place of the
 # writer's own, so that the committed views say where they come from
