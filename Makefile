@@ -241,9 +241,12 @@ trunk-report: $(BUILD)/route.odb
 		fi; \
 	done
 
-# Skew, insertion delay and macro clock lead per clock
-clock-report: $(BUILD)/finish.odb
-	$(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb $(PNR_CMD) scripts/clock_report.tcl
+# Flops behind clock gates by unit, then skew, insertion delay and macro
+# clock lead per clock, of the finished layout unless CLOCK_DB names a stage
+CLOCK_DB ?= $(BUILD)/finish.odb
+
+clock-report: $(CLOCK_DB)
+	$(STAGE_ENV) STAGE_DB=$(CLOCK_DB) $(PNR_CMD) scripts/clock_report.tcl
 
 # Reference model, outside CI
 model:

@@ -14,6 +14,91 @@ if {![file exists $::env(STAGE_DB)]} {
     error "stage database $::env(STAGE_DB) is missing"
 }
 read_db $::env(STAGE_DB)
+
+# Flops behind a clock gate, by unit (the first level of the instance name).
+# A clock net is followed back through buffers and inverters to a gate, a port
+# or another driver.
+proc clock_gate_master {master} {
+    return [string match sg13g2_*lgcp_* [$master getName]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc behind_gate {net} {
+    set key [$net getName]
+    if {[info exists ::gated_net($key)]} {
+        return $::gated_net($key)
+    }
+    set result 0
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[clock_gate_master $master]} {
+            set result 1
+        } elseif {![$master isSequential]} {
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend inputs [$iterm getNet]
+                }
+            }
+            if {[llength $inputs] == 1} {
+                set result [behind_gate [lindex $inputs 0]]
+            }
+        }
+    }
+    set ::gated_net($key) $result
+    return $result
+}
+
+set units {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [clock_gate_master $master]} {
+        continue
+    }
+    set clock_pin NULL
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+            set clock_pin $iterm
+            break
+        }
+    }
+    set name [$inst getName]
+    set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
+    if {![dict exists $units $unit]} {
+        dict set units $unit {0 0}
+    }
+    lassign [dict get $units $unit] flops gated
+    incr flops
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [behind_gate [$clock_pin getNet]]} {
+        incr gated
+    }
+    dict set units $unit [list $flops $gated]
+}
+if {[dict size $units] == 0} {
+    error "clock report: no flops in $::env(STAGE_DB)"
+}
+
+puts [format "%-20s %8s %8s %7s" unit flops gated share]
+set total_flops 0
+set total_gated 0
+foreach unit [lsort [dict keys $units]] {
+    lassign [dict get $units $unit] flops gated
+    puts [format "%-20s %8d %8d %6.1f%%" $unit $flops $gated [expr {100.0 * $gated / $flops}]]
+    incr total_flops $flops
+    incr total_gated $gated
+}
+puts [format "%-20s %8d %8d %6.1f%%" total $total_flops $total_gated [expr {100.0 * $total_gated / $total_flops}]]
+puts ""
 set ::clock_tree_built 1
 read_mode_sdc $::env(SDC_FUNC)
 load_parasitics_model
