@@ -9,6 +9,7 @@ module line_control #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     output reg  [2:0]  slot,
 
@@ -205,28 +206,8 @@ module line_control #(
     // image line starts
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            image_next <= 12'd0;
-            image_y_next <= 12'd0;
-            image_left <= 12'd0;
-            image_strip_next <= 5'd0;
-            image_row3_next <= 2'd0;
             image_gap <= LINE_CYCLES;
-            img_cont <= 1'b0;
-            frame_count <= 8'd0;
-            iset_h <= 12'd16;
-            iset_warp_en <= 1'b0;
-            iset_tile_en <= 1'b0;
-            iset_margin <= 8'd0;
-            iset_min_run <= 8'd0;
-            iset_frame <= 8'd0;
             img_start <= 1'b0;
-            img_y <= 12'd0;
-            img_h <= 12'd16;
-            img_strip <= 5'd0;
-            img_dline <= 4'd0;
-            img_contrast <= 16'd0;
-            img_row3 <= 2'd0;
-            img_first_row <= 1'b0;
         end else begin
             img_start <= line_take;
 
@@ -235,7 +216,42 @@ module line_control #(
             end else if (image_gap < LINE_CYCLES) begin
                 image_gap <= image_gap + 10'd1;
             end
+        end
+    end
 
+    // Image line counts and settings, loaded once a line
+    wire image_clk;
+
+    clock_gate u_image_gate (
+        .clk         (clk),
+        .enable      (line_take || frame_take),
+        .test_enable (test_mode),
+        .gclk        (image_clk)
+    );
+
+    always @(posedge image_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            image_next <= 12'd0;
+            image_y_next <= 12'd0;
+            image_left <= 12'd0;
+            image_strip_next <= 5'd0;
+            image_row3_next <= 2'd0;
+            img_cont <= 1'b0;
+            frame_count <= 8'd0;
+            iset_h <= 12'd16;
+            iset_warp_en <= 1'b0;
+            iset_tile_en <= 1'b0;
+            iset_margin <= 8'd0;
+            iset_min_run <= 8'd0;
+            iset_frame <= 8'd0;
+            img_y <= 12'd0;
+            img_h <= 12'd16;
+            img_strip <= 5'd0;
+            img_dline <= 4'd0;
+            img_contrast <= 16'd0;
+            img_row3 <= 2'd0;
+            img_first_row <= 1'b0;
+        end else begin
             if (frame_take) begin
                 iset_h <= cfg_h;
                 iset_warp_en <= cfg_warp_en;
@@ -292,20 +308,45 @@ module line_control #(
     // judged line starts
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            judged_gap <= LINE_CYCLES;
+            jdg_start <= 1'b0;
+        end else begin
+            jdg_start <= judged_take;
+
+            // H = 16 has no lock-step line, so the frame's first judged line
+            // also waits 528 cycles after the frame's last image line.
+            if (judged_take || image_last) begin
+                judged_gap <= 10'd1;
+            end else if (judged_gap < LINE_CYCLES) begin
+                judged_gap <= judged_gap + 10'd1;
+            end
+        end
+    end
+
+    // Judged line counts and settings, loaded once a line
+    wire judged_clk;
+
+    clock_gate u_judged_gate (
+        .clk         (clk),
+        .enable      (judged_take || judged_new_frame),
+        .test_enable (test_mode),
+        .gclk        (judged_clk)
+    );
+
+    always @(posedge judged_clk or negedge rst_n) begin
+        if (!rst_n) begin
             judged_next <= 12'd0;
             judged_cont <= 1'b0;
             judged_y_next <= 12'd0;
             judged_left <= 12'd0;
             judged_strip_next <= 5'd0;
             judged_row3_next <= 2'd0;
-            judged_gap <= LINE_CYCLES;
             jset_h <= 12'd16;
             jset_warp_en <= 1'b0;
             jset_tile_en <= 1'b0;
             jset_margin <= 8'd0;
             jset_min_run <= 8'd0;
             jset_frame <= 8'd0;
-            jdg_start <= 1'b0;
             jdg_y <= 12'd0;
             jdg_h <= 12'd16;
             jdg_strip <= 5'd0;
@@ -318,16 +359,6 @@ module line_control #(
             jdg_margin <= 8'd0;
             jdg_min_run <= 8'd0;
         end else begin
-            jdg_start <= judged_take;
-
-            // H = 16 has no lock-step line, so the frame's first judged line
-            // also waits 528 cycles after the frame's last image line.
-            if (judged_take || image_last) begin
-                judged_gap <= 10'd1;
-            end else if (judged_gap < LINE_CYCLES) begin
-                judged_gap <= judged_gap + 10'd1;
-            end
-
             if (judged_new_frame) begin
                 jset_h <= iset_h;
                 jset_warp_en <= iset_warp_en;

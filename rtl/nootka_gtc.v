@@ -392,6 +392,7 @@ module nootka_gtc #(
     ) u_line_control (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .slot             (slot),
         .cfg_warp_en      (cfg_warp_en),
         .cfg_tile_en      (cfg_tile_en),
@@ -442,6 +443,7 @@ module nootka_gtc #(
     stream_in u_stream_in (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
         .slot           (slot),
         .img_tdata      (img_tdata),
         .img_tvalid     (img_tvalid),
@@ -490,7 +492,7 @@ module nootka_gtc #(
     ) u_correlator (
         .clk             (clk),
         .rst_n           (core_rst_n),
-        .test_mode       (test_mode),
+        .test_mode        (test_mode),
         .slot            (slot),
         .pix_valid       (pix_valid),
         .pix_data        (pix_data),
@@ -549,6 +551,7 @@ module nootka_gtc #(
     ) u_normalizer (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
         .tot_valid      (tot_valid),
         .tot_row        (tot_row),
         .tot_col        (tot_col),

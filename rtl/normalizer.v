@@ -11,6 +11,7 @@ module normalizer #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
 
     input  wire         tot_valid,
     input  wire [2:0]   tot_row,
@@ -65,7 +66,6 @@ module normalizer #(
             stats_en <= 1'b0;
             stats_addr <= 9'd0;
             reads_left <= 3'd0;
-            contrast <= 16'd0;
         end else begin
             // words 3 to 7 of this tile, then 0 to 2 of the next
             if (start_tile) begin
@@ -83,11 +83,24 @@ module normalizer #(
             end else begin
                 stats_en <= 1'b0;
             end
+        end
+    end
 
-            // held for the whole tile row, the next line may start first
-            if (start_prefetch) begin
-                contrast <= img_contrast;
-            end
+    // Contrast, held for the whole tile row since the next line may start first
+    wire contrast_clk;
+
+    clock_gate u_contrast_gate (
+        .clk         (clk),
+        .enable      (start_prefetch),
+        .test_enable (test_mode),
+        .gclk        (contrast_clk)
+    );
+
+    always @(posedge contrast_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            contrast <= 16'd0;
+        end else if (start_prefetch) begin
+            contrast <= img_contrast;
         end
     end
 
@@ -112,7 +125,6 @@ module normalizer #(
     end
 
     // Word slots, the word on q is used in the cycle it arrives
-    reg  [63:0]  word_slot [0:3];
     wire [255:0] stats_view;
 
     genvar slot_index;
@@ -120,14 +132,23 @@ module normalizer #(
     generate
         for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin : slots
             wire arriving = return_valid2 && (return_word2 == slot_index);
+            wire slot_clk;
+            reg [63:0] word;
 
-            always @(posedge clk) begin
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (arriving),
+                .test_enable (test_mode),
+                .gclk        (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
                 if (arriving) begin
-                    word_slot[slot_index] <= stats_q;
+                    word <= stats_q;
                 end
             end
 
-            assign stats_view[64*slot_index +: 64] = arriving ? stats_q : word_slot[slot_index];
+            assign stats_view[64*slot_index +: 64] = arriving ? stats_q : word;
         end
     endgenerate
 
@@ -148,24 +169,38 @@ module normalizer #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row_valid <= 1'b0;
+            tile_sum <= 14'd0;
+        end else begin
+            row_valid <= tot_valid;
+            if (row_valid && row_index == 3'd0) begin
+                tile_sum <= row_data[13:0];
+            end
+        end
+    end
+
+    // Total row, loaded only on line 7
+    wire row_clk;
+
+    clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (tot_valid),
+        .test_enable (test_mode),
+        .gclk        (row_clk)
+    );
+
+    always @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n) begin
             row_index <= 3'd0;
             row_col <= 6'd0;
             row_row3 <= 2'd0;
             row_first_row <= 1'b0;
             row_data <= 96'd0;
-            tile_sum <= 14'd0;
-        end else begin
-            row_valid <= tot_valid;
-            if (tot_valid) begin
-                row_index <= tot_row;
-                row_col <= tot_col;
-                row_row3 <= tot_row3;
-                row_first_row <= tot_first_row;
-                row_data <= tot_data;
-            end
-            if (row_valid && row_index == 3'd0) begin
-                tile_sum <= row_data[13:0];
-            end
+        end else if (tot_valid) begin
+            row_index <= tot_row;
+            row_col <= tot_col;
+            row_row3 <= tot_row3;
+            row_first_row <= tot_first_row;
+            row_data <= tot_data;
         end
     end
 
@@ -185,6 +220,14 @@ module normalizer #(
     reg [87:0] lane_cross;
     reg [19:0] lane_mantissa;
     reg [11:0] lane_exponent;
+    wire       lane_clk;
+
+    clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (row_valid),
+        .test_enable (test_mode),
+        .gclk        (lane_clk)
+    );
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : operand
@@ -208,12 +251,18 @@ module normalizer #(
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     lane_valid[lane] <= 1'b0;
+                end else begin
+                    lane_valid[lane] <= scored;
+                end
+            end
+
+            always @(posedge lane_clk or negedge rst_n) begin
+                if (!rst_n) begin
                     lane_mean[14*lane +: 14] <= 14'd0;
                     lane_cross[22*lane +: 22] <= 22'd0;
                     lane_mantissa[5*lane +: 5] <= 5'd0;
                     lane_exponent[3*lane +: 3] <= 3'd0;
                 end else begin
-                    lane_valid[lane] <= scored;
                     if (row_valid) begin
                         if (lane == 0 && row_zero) begin
                             lane_mean[14*lane +: 14] <= row_data[13:0];
@@ -234,17 +283,21 @@ module normalizer #(
         if (!rst_n) begin
             lane_first <= 1'b0;
             lane_last <= 1'b0;
-            lane_row <= 3'd0;
             lane_variance <= 1'b0;
-            lane_sum <= 14'd0;
         end else begin
             lane_first <= row_valid && row_zero;
             lane_last <= row_valid && (row_index == 3'd6);
             lane_variance <= row_valid && row_zero;
-            if (row_valid) begin
-                lane_row <= row_index;
-                lane_sum <= row_sum;
-            end
+        end
+    end
+
+    always @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_row <= 3'd0;
+            lane_sum <= 14'd0;
+        end else if (row_valid) begin
+            lane_row <= row_index;
+            lane_sum <= row_sum;
         end
     end
 

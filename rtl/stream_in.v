@@ -11,6 +11,7 @@
 module stream_in (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire [2:0]  slot,
 
     // image port
@@ -114,19 +115,10 @@ module stream_in (
         if (!rst_n) begin
             assembly <= 56'd0;
             imgd_pending <= 1'b0;
-            imgd_macro <= 1'b0;
             imgd_wr_en <= 2'b00;
-            imgd_wr_addr <= 9'd0;
-            imgd_wr_data <= 64'd0;
         end else begin
             if (pix_valid)
                 assembly <= {pix_data, assembly[55:8]};
-
-            if (group_done) begin
-                imgd_wr_data <= {pix_data, assembly};
-                imgd_wr_addr <= {img_dline[2:0], pix_x[8:3]};
-                imgd_macro <= img_dline[3];
-            end
 
             if (slot == 3'd7) begin
                 if (group_done) begin
@@ -140,6 +132,28 @@ module stream_in (
                 if (group_done)
                     imgd_pending <= 1'b1;
             end
+        end
+    end
+
+    // Image delay word, loaded every eighth pixel
+    wire word_clk;
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (group_done),
+        .test_enable (test_mode),
+        .gclk        (word_clk)
+    );
+
+    always @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            imgd_macro <= 1'b0;
+            imgd_wr_addr <= 9'd0;
+            imgd_wr_data <= 64'd0;
+        end else if (group_done) begin
+            imgd_wr_data <= {pix_data, assembly};
+            imgd_wr_addr <= {img_dline[2:0], pix_x[8:3]};
+            imgd_macro <= img_dline[3];
         end
     end
 
