@@ -241,22 +241,52 @@ module stream_in (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry0 <= 67'd0;
-            entry1 <= 67'd0;
             fill <= 2'd0;
             ref_tready <= 1'b0;
         end else begin
             fill <= fill_next;
             ref_tready <= (fill_next != 2'd2);
+        end
+    end
+
+    // Queue entries, each on a gate that opens for every push or pop that
+    // can load it
+    wire entry0_clk;
+    wire entry1_clk;
+
+    clock_gate u_entry0_gate (
+        .clk         (clk),
+        .enable      (push || pop),
+        .test_enable (test_mode),
+        .gclk        (entry0_clk)
+    );
+
+    clock_gate u_entry1_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (test_mode),
+        .gclk        (entry1_clk)
+    );
+
+    always @(posedge entry0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry0 <= 67'd0;
+        end else if (pop) begin
+            entry0 <= (fill == 2'd2) ? entry1 : beat_in;
+        end else if (push && fill == 2'd0) begin
+            entry0 <= beat_in;
+        end
+    end
+
+    always @(posedge entry1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry1 <= 67'd0;
+        end else begin
             if (pop) begin
-                entry0 <= (fill == 2'd2) ? entry1 : beat_in;
                 if (push && fill == 2'd2)
                     entry1 <= beat_in;
-            end else if (push) begin
-                if (fill == 2'd0)
-                    entry0 <= beat_in;
-                else
-                    entry1 <= beat_in;
+            end else if (push && fill != 2'd0) begin
+                entry1 <= beat_in;
             end
         end
     end
@@ -303,8 +333,6 @@ module stream_in (
             ref_wr_en <= 3'b000;
             tol_wr_en <= 1'b0;
             stats_wr_en <= 1'b0;
-            wr_addr <= 9'd0;
-            wr_data <= 64'd0;
             tmpl_done <= 1'b0;
             tol_done <= 1'b0;
             stats_row_done <= 1'b0;
@@ -320,8 +348,6 @@ module stream_in (
             if (tmpl_pop) begin
                 if (beat < 8'd64) begin
                     ref_wr_en <= (word_remainder == 2'd0) ? 3'b001 : (word_remainder == 2'd1) ? 3'b010 : 3'b100;
-                    wr_addr <= word_quotient;
-                    wr_data <= head_data;
                 end
                 if (word_remainder == 2'd2) begin
                     word_quotient <= word_quotient + 9'd1;
@@ -354,8 +380,6 @@ module stream_in (
                 tol_half <= !tol_half;
                 if (beat < 8'd128) begin
                     tol_wr_en <= 1'b1;
-                    wr_addr <= {tol_parity, beat[6:0], tol_half};
-                    wr_data <= tol_half ? {32'd0, head_data[63:32]} : head_data;
                 end
                 if (tol_half) begin
                     beat <= beat_next;
@@ -371,8 +395,6 @@ module stream_in (
             if (head_stats) begin
                 if (beat < 8'd64) begin
                     stats_wr_en <= 1'b1;
-                    wr_addr <= {stats_packet, beat[5:0]};
-                    wr_data <= head_data;
                 end
                 beat <= beat_next;
                 if (head_last) begin
@@ -380,6 +402,36 @@ module stream_in (
                     stats_packet <= stats_packet + 3'd1;
                     stats_row_done <= (stats_packet == 3'd7);
                 end
+            end
+        end
+    end
+
+    // Memory write word, on a gate that opens for every beat at the head
+    wire write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (tmpl_pop || head_tol || head_stats),
+        .test_enable (test_mode),
+        .gclk        (write_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_addr <= 9'd0;
+            wr_data <= 64'd0;
+        end else begin
+            if (tmpl_pop && beat < 8'd64) begin
+                wr_addr <= word_quotient;
+                wr_data <= head_data;
+            end
+            if (head_tol && beat < 8'd128) begin
+                wr_addr <= {tol_parity, beat[6:0], tol_half};
+                wr_data <= tol_half ? {32'd0, head_data[63:32]} : head_data;
+            end
+            if (head_stats && beat < 8'd64) begin
+                wr_addr <= {stats_packet, beat[5:0]};
+                wr_data <= head_data;
             end
         end
     end
