@@ -27,10 +27,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Clock gating on the kit's gate with a test enable, which its Liberty marks
-# dont_use although the RTL instantiates it too
+# The kit's gate with a test enable, which its Liberty marks dont_use, stays
+# free for the RTL's clock_gate instances. Nothing is inferred: under the
+# register policy at most a few dozen bits qualify, and inferred gates get
+# their test enable tied low, which leaves their flops out of scan shift.
 unset_dont_use sg13g2_slgcp_1
-set_clock_gating -cells sg13g2_slgcp_1
 
 # Design
 set include_dirs {}
