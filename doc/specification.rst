@@ -337,6 +337,78 @@ registers keep their own load enables where the function needs them. The
 smoother prepares its read-port controls a cycle ahead, which relies on judged
 lines starting at least 516 cycles apart; they start at least 528 apart.
 
+Banks that hold their value for most cycles are gated on their load enable.
+The rates below are fractions of all cycles in the workload testbench, in
+which image pixels arrive in 77% of cycles and a line starts every 528.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated bank
+     - Gate enable
+     - Loads
+   * - line_control
+     - Image and judged line counts, frame settings, line parameters
+     - Line or frame start on each side
+     - 0.15%
+   * - stream_in
+     - Image-delay write word and address
+     - Eighth pixel of a word
+     - 9.6%
+   * - stream_in
+     - Reference queue entries, memory write word and address
+     - Push or pop, beat at the queue head
+     - 30 to 40%
+   * - normalizer
+     - Four statistics word slots, one gate each
+     - Word returned for that slot
+     - 2.4% each
+   * - normalizer
+     - Total row, lane operands
+     - Total row valid, row valid
+     - 8.4%
+   * - normalizer
+     - Contrast of the tile row
+     - Prefetch at the start of line 7
+     - 0.02%
+
+Some banks stay on the free clock because they load in most cycles or because
+their enable comes too late in the cycle for a gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bank
+     - Reason
+   * - correlator
+     - Pixel delay line, line windows, template taps, lane pixels, products
+       and cross sums
+     - Load on every pixel (77%), the delay line in every cycle
+   * - accumulator
+     - Read, add and sum registers of the update loop
+     - Load in 7 of 8 cycles of an image line (67%)
+   * - normalizer
+     - Score stages between the lanes and the comparator
+     - Free-running pipeline without a load enable, valid on line 7 only
+   * - normalizer
+     - Running best score and shift
+     - The enable is the result of the score compare, at the end of the cycle
+   * - stream_in
+     - Pixel assembly
+     - Loads on every pixel
+   * - smoother, warp, judge
+     - Interpolation, resampling and judging stages
+     - Load on every judged pixel
+   * - any
+     - Counters, flags and addresses under about 16 bits
+     - A gate would cost about what the saved multiplexers do
+
+The ring node's shadow set and status copies and the judge's record and
+output registers load rarely but are not gated yet. The changes are listed in
+the run record of clock gating.
+
 Clocks, resets and modes
 ------------------------
 
