@@ -112,7 +112,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file [file join $::platform IHP_rcx_patterns.rules]
+    extract_parasitics -for_timing -ext_model_file [file join $::platform IHP_rcx_patterns.rules]
 } else {
     estimate_parasitics -placement
 }
