@@ -11,3 +11,5 @@ trunk_layers,route,,,-0.34,-58.4,0.10,1,0
 timing_correlation,finish,,,-0.264,-39.5,0.032,2,0
 rtl_fixes,finish,63985,1054244,-0.19,-20.2,,0,0
 handoff_views,finish,,,-0.26,-39.47,0.03,,0
+flow_plain_aim,finish,,,0.744,0,0.067,2,0
+flow_plain_aim_slew10,finish,,,0.701,0,0.038,2,0

@@ -358,11 +358,45 @@ corner).
      - -0.6 ns
      - -0.8 ns
 
+Flow without the aim
+--------------------
+
+We then ran the whole flow with the aim at its plain setting (tables and
+derates alone, port budgets still following the tree), on the RTL with the
+SV-276 and S6 fixes, and timed each layout with the sign-off command's slack
+and electrical checks. Setup at global route read +0.71 ns, so repair stopped
+sooner and the cell area fell by 1.3%. Sign-off agreed on setup, but the
+layout lost its slew margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow timing
+     - Sign-off setup
+     - Sign-off hold
+     - Slew over 0.8 ns
+   * - Aim as built (1.15 on late data)
+     - +0.887 ns
+     - +0.095 ns
+     - none
+   * - Plain
+     - +0.744 ns
+     - +0.067 ns
+     - 2 pins, worst 0.859 ns
+   * - Plain, repair with 10% slew and load margin
+     - +0.701 ns
+     - +0.038 ns
+     - 8 pins, worst 0.876 ns
+
+The aim also sharpens slow edges in repair, which the plain reading gives up,
+and a 10% margin in the flow's slew repair did not replace it. The flow keeps
+the aim, and the -0.8 ns floor above stands with it. Reports that must read
+like sign-off (the views' timing models and the macro path report) take the
+aim off through the report hook.
+
 Not checked
 -----------
 
 The offsets come from one layout. The floor was not tried on a layout near
-it, and no layout was routed with the new floor. The plain reading on
-sign-off's fast-corner SPEF reads hold 0.03 ns below sign-off (0.066 against
-0.095 ns), which we did not explain. Whether the flow should time without the
-aim, which would let repair stop sooner, was not tried.
+it. The plain reading on sign-off's fast-corner SPEF reads hold 0.03 ns below
+sign-off (0.066 against 0.095 ns), which we did not explain.
