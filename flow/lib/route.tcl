@@ -67,6 +67,36 @@ stop_on_overflow $congestion_report
 
 set drc_report [file join $::build_dir route_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+save_stage route_detailed
+
+# Routed ECO on extracted wires. Hold repair at global route can leave a
+# delay cell on a long net, which then breaks a macro pin's slew limit.
+set rules [file join $::platform IHP_rcx_patterns.rules]
+set eco_spef [file join $::build_dir route_eco.spef]
+extract_parasitics -ext_model_file $rules
+write_spef $eco_spef
+read_spef $eco_spef
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+stage_log "routed: $slew_violations slew and $cap_violations load violations"
+if {$slew_violations > 0 || $cap_violations > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+    stop_on_overflow $congestion_report
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    extract_parasitics -ext_model_file $rules
+    write_spef $eco_spef
+    read_spef $eco_spef
+    report_check_types -max_slew -max_capacitance -violators
+    report_worst_slack -max
+    report_worst_slack -min
+    stage_log [format "after the routed ECO: %d slew and %d load violations" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
 set antenna_count [check_antennas -report_file [file join $::build_dir route_antenna.rpt]]
 
 save_stage route
