@@ -7,3 +7,4 @@ place_gated_capture,place,,,-0.56,-162,,,
 route_trial_f39ffe6,finish,,,-0.14,-17.0,0.05,1,0
 signoff_first,signoff,,,2.47,0,-0.038,1,1
 signoff_freeze,signoff,63455,1050534,0.887,0,0.095,1,0
+clock_gating,finish,63428,1051410,0.844,0,0.084,1,0
