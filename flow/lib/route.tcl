@@ -79,24 +79,24 @@ read_spef $eco_spef
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 stage_log "routed: $slew_violations slew and $cap_violations load violations"
-if {$slew_violations > 0 || $cap_violations > 0} {
-    report_check_types -max_slew -max_capacitance -violators
-    global_route -start_incremental
-    repair_design
-    detailed_placement
-    global_connect
-    global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
-    stop_on_overflow $congestion_report
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-    extract_parasitics -ext_model_file $rules
-    write_spef $eco_spef
-    read_spef $eco_spef
-    report_check_types -max_slew -max_capacitance -violators
-    report_worst_slack -max
-    report_worst_slack -min
-    stage_log [format "after the routed ECO: %d slew and %d load violations" \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
+# The margin covers sign-off's slow corner, which takes 1.12 times the
+# nominal capacitance that this extraction gives
+report_check_types -max_slew -max_capacitance -violators
+global_route -start_incremental
+repair_design -slew_margin $::blk(eco_slew_margin) -cap_margin $::blk(eco_cap_margin)
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+stop_on_overflow $congestion_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+extract_parasitics -ext_model_file $rules
+write_spef $eco_spef
+read_spef $eco_spef
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+stage_log [format "after the routed ECO: %d slew and %d load violations" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 set antenna_count [check_antennas -report_file [file join $::build_dir route_antenna.rpt]]
 
 save_stage route

@@ -69,6 +69,9 @@ set ::blk(route_overflow_allowed) 4
 # Global-route setup reads at least 0.9 ns below sign-off's at the same endpoints (run record "Timing correlation of the flow with sign-off")
 set ::blk(route_setup_floor) -0.8
 set ::blk(route_hold_floor) -0.05
+# Routed ECO: slew and load repaired with a margin (%) on nominal extracted wires
+set ::blk(eco_slew_margin) 15
+set ::blk(eco_cap_margin) 15
 set ::blk(antenna_diode) sg13g2_antennanp
 set ::blk(antenna_margin) 10
 
