@@ -34,7 +34,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
 RTL_INCLUDE :=
 endif
 
-.PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report macro-paths \
+.PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report macro-paths equiv-final \
 	check-derates check-floorplan scan-sim xcheck model ci ci-signoff tool-versions clean FORCE \
 	picture timing-correlation
 
@@ -157,13 +157,14 @@ update-views: $(VIEWS)/$(BLOCK).gds
 	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
 
 # Equivalence of the placed netlist, scan inserted, with the RTL
-EQUIV := $(BUILD)/equiv
+EQUIV_NAME ?= equiv
+EQUIV := $(BUILD)/$(EQUIV_NAME)
 EQUIV_NETLIST ?= $(BUILD)/place.odb
 
-$(STAMPS)/equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
+$(STAMPS)/$(EQUIV_NAME): $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_JOB) scripts/export_netlist.tcl,$(shell $(EQUIV_VERSION) 2>&1 | head -1))
 
-$(EQUIV)/passed: $(STAMPS)/equiv
+$(EQUIV)/passed: $(STAMPS)/$(EQUIV_NAME)
 	rm -rf $(EQUIV)
 	mkdir -p $(EQUIV)/in
 	$(REF_CMD) -o $(EQUIV)/in/ref.v --findings $(EQUIV)/in/ref.findings $(RTL_FILES) \
@@ -184,10 +185,14 @@ $(EQUIV)/passed: $(STAMPS)/equiv
 
 equiv: $(EQUIV)/passed
 
+# The same proof on the finished netlist, fill and antenna cells included
+equiv-final: $(BUILD)/finish.odb
+	$(MAKE) --no-print-directory equiv EQUIV_NAME=equiv_final EQUIV_NETLIST=$(BUILD)/finish.odb
+
 # Sign-off, the whole run and the early checks of the placed design
 # Every stage to GDS, the sign-off command, then our own checks; each step runs
 # even after a failure and the summary says which missed
-SIGNOFF_STEPS := signoff-run check-floorplan check-derates xcheck scan-sim trunk-report clock-report
+SIGNOFF_STEPS := signoff-run equiv-final check-floorplan check-derates xcheck scan-sim trunk-report clock-report macro-paths check-views
 
 signoff: finish
 	@passed=0; failed=0; \
@@ -201,8 +206,10 @@ signoff: finish
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-run: $(BUILD)/finish.odb
-	signoff run $(CONFIG)
+# The views come first, since the sign-off holds the committed ones to them
+SIGNOFF_FLAGS ?=
+signoff-run: $(BUILD)/finish.odb $(VIEWS)/$(BLOCK).gds
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 early: $(BUILD)/place.def
 	signoff run $(CONFIG) --early $(BUILD)/place.def --out $(BUILD)/signoff/early
