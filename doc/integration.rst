@@ -6,12 +6,20 @@ as a hard block ``nootka_gtc`` on IHP SG13G2. It is flat, with ten SRAM
 macros inside, two clocks (clk at 8.695 ns and ring_clk at 40 ns) and one
 supply pair. These notes are for the chip team that places it, feeds its
 power, balances its clocks and connects its scan chains. The figures were
-measured on the layout of the frozen RTL and will be measured again on the
-release layout, which is built from the same scripts.
+measured on the closing layout, the one to be released. It is built from the
+same scripts as the earlier layout of the frozen RTL, with the later RTL
+fixes, clock gates in more units, clock trunks on Metal4 and Metal5 only and a
+routed repair step for slew.
 
-Two runs are quoted. The sign-off run is the one recorded as "Sign-off of the
-frozen RTL", and the views run the one recorded as "Hand-off views", both among
-the project's runs. Each table says which of the two made its figures.
+Two runs are quoted. The closing views run wrote the views from the closing
+layout, and its LEF and Liberty models are the ones committed under
+``views/`` (commit 79b3a03). The closing sign-off run is a whole run of the
+sign-off command, with recording, on the same layout. That run was still in
+progress when these notes were written, so the setup and hold slacks, the
+workload power and the IR drop below are still those of the earlier layout,
+from the run recorded as "Sign-off of the frozen RTL" and from the sign-off
+command's timing checks on the views of that layout. Each table says which
+run made its figures.
 
 Delivered views
 ---------------
@@ -72,18 +80,20 @@ Outline and orientation
 
 The block is a strip of 4439.52 x 1130.22 um (5.02 mm2), placed R0 with the
 long side east-west. Its core is inset 10.08 um on the east and west edges
-and 9.45 um on the north and south edges. The SRAMs lie along the north and
-south edges and the logic in the channel between them (see "Nootka-GTC floorplan, power grid and
-clocking", section "Macro placement"). Turning the block is
-possible, but the TopMetal1 straps then run east-west and the chip's
-TopMetal2 straps must cross them north-south.
+and 11.34 um on the north and south edges, where the rows snap to the site
+grid. The SRAMs lie along the north and south edges and the logic in the
+channel between them (see "Nootka-GTC floorplan, power grid and clocking",
+section "Macro placement"). Turning the block is possible, but the TopMetal1
+straps then run east-west and the chip's TopMetal2 straps must cross them
+north-south.
 
 Pins
 ----
 
 Every signal pin is a rectangle of 0.2 x 0.72 um on the die edge. The
-positions below are those of the views run and follow the pin plan of
-"Nootka-GTC floorplan, power grid and clocking". The LEF gives each pin's box.
+positions below are those of the closing views run and follow the pin plan
+of "Nootka-GTC floorplan, power grid and clocking". The LEF gives each pin's
+box.
 
 .. list-table::
    :header-rows: 1
@@ -103,28 +113,28 @@ positions below are those of the views run and follow the pin plan of
    * - North
      - img_tdata[7:0], img_tvalid, img_tlast, img_tuser, img_tready
      - Metal2, Metal4
-     - 2504.6 to 2518.1
+     - 2509.4 to 2518.1
    * - North
      - ring_clk, ring_rst_n, ring_in_valid, ring_in_data[7:0]
      - Metal2, Metal4
-     - 2511.4 to 2516.2
+     - 2507.5 to 2515.2
    * - South
      - ref_tdata[63:0], ref_tvalid, ref_tlast, ref_tuser[2:0], ref_tready,
        ref_room[2:0]
      - Metal2, Metal4
-     - 2620.8 to 2715.8
+     - 2636.2 to 2712.0
    * - South
      - ring_out_valid, ring_out_data[7:0]
      - Metal2, Metal4
-     - 2622.7 to 2710.1
+     - 2676.5 to 2715.8
    * - East
      - defect_tdata[31:0], defect_tvalid, defect_tlast, defect_tready
      - Metal3
-     - 409.1 to 478.0
+     - 363.7 to 434.3
    * - West
      - test_mode, scan_out[7:0]
      - Metal3
-     - 557.8 to 569.5
+     - 564.5 to 574.6
    * - West
      - scan_en, scan_in[5:0]
      - Metal3
@@ -176,7 +186,7 @@ Keep-out and halo
 -----------------
 
 The block has no seal ring and needs none. Its own cells stay inside the core,
-10.08 and 9.45 um from the die edge, and its pins lie on the die edge. We
+10.08 and 11.34 um from the die edge, and its pins lie on the die edge. We
 suggest a placement halo of 10 um around the block for the chip's cells, so
 that the chip's rows end clear of the pins and the router can reach them
 straight. This halo is not checked by any run.
@@ -202,10 +212,10 @@ arcs.
 
 The insertion delay below is the clock arrival at the register clock pins
 (SRAMs left out) with the clock at the pin at time 0, from a session with one
-corner, the nominal SPEF and that corner's derates (views run). The early
-figures include the 5% early derate, and the late figures the late derate of
-the corner (12.35% at the slow corner, 5% at the typical corner, 9.2% on the
-clock at the fast corner).
+corner, the nominal SPEF and that corner's derates (closing views run). The
+early figures include the 5% early derate, and the late figures the late
+derate of the corner (12.35% at the slow corner, 5% at the typical corner,
+9.2% on the clock at the fast corner).
 
 .. list-table::
    :header-rows: 1
@@ -216,24 +226,30 @@ clock at the fast corner).
      - ring_clk early (ns)
      - ring_clk late (ns)
    * - slow_1p08V_125C
-     - 0.946 to 1.398
-     - 1.139 to 1.694
-     - 0.546 to 0.553
-     - 0.657 to 0.665
+     - 1.179 to 1.665
+     - 1.408 to 2.008
+     - 0.579 to 0.586
+     - 0.698 to 0.707
    * - typ_1p20V_25C
-     - 0.611 to 0.889
-     - 0.692 to 1.013
-     - 0.352 to 0.357
-     - 0.399 to 0.404
+     - 0.756 to 1.064
+     - 0.848 to 1.206
+     - 0.373 to 0.377
+     - 0.423 to 0.428
    * - fast_1p32V_m40C
-     - 0.413 to 0.590
-     - 0.490 to 0.703
-     - 0.241 to 0.244
-     - 0.285 to 0.288
+     - 0.506 to 0.712
+     - 0.591 to 0.843
+     - 0.254 to 0.257
+     - 0.301 to 0.304
 
-clk reaches 11,550 register clock pins and ring_clk 144. The SRAM clock
-pins are clocked ahead of their capture flops on purpose (see the floorplan
-document, section "Clocking", and the open items below).
+clk reaches 11,566 register clock pins and ring_clk 152. In the final
+netlist of the closing views run, 7,278 of the 11,704 flops (62.2%) are
+clocked through one of 275 clock gates.
+
+The SRAM clock pins are clocked ahead of their capture flops on purpose (see
+the floorplan document, section "Clocking"). On the closing layout, with the
+extracted wires in the clock timing, the ten macros lead by 0.339 to 0.458 ns
+at the slow corner, all within the planned 0.3 to 0.5 ns. The SRAM read paths
+allow any lead from 0 to 3.745 ns.
 
 clk and ring_clk are asynchronous to each other. Every crossing inside the
 block goes through a synchronizer or a handshake, so the chip needs no
@@ -247,9 +263,10 @@ Each budget is the external delay that the chip may spend, counted from the
 mean clock arrival at the block's registers. The SDC keeps that arrival as
 a ``-reference_pin`` on a register clock pin near the mean, chosen at the
 slow corner. The block meets every budget at every corner with the driver and
-load given, in both modes (sign-off run, and the timing checks of the
-sign-off command on the views run's layout: +0.887 ns setup, +0.095 ns
-hold).
+load given, in both modes. On the earlier layout the timing checks of the
+sign-off command gave +0.887 ns setup and +0.095 ns hold. The closing
+sign-off run passed its slack check (39 of 39 items), but its slacks were not
+yet reported when these notes were written.
 
 .. list-table::
    :header-rows: 1
@@ -324,23 +341,28 @@ Every flop is a scan flop. There are eight chains.
      - Input, output
    * - 0 to 6
      - clk
-     - 1648 each
+     - 1650 each, 1651 in chains 3 and 6
      - scan_in[k], scan_out[k]
    * - 7
      - ring_clk
-     - 144
+     - 152
      - scan_in[7], scan_out[7]
 
-The lengths are those of the sign-off run, where every chain was shifted in
-simulation. Chains shift on the rising edge of their own clock, at 40 ns in
+The lengths are those stitched at placement of the closing layout, and the
+11,704 flops of the closing views run's netlist are all on a chain. Every
+chain was shifted in simulation in the sign-off of the frozen RTL. For these
+notes the chains of the closing layout were counted but not shifted again.
+Chains shift on the rising edge of their own clock, at 40 ns in
 the shift mode, with scan_en and test_mode high. Both clocks may run together
 during shift, since no chain mixes them.
 
 Power and IR drop
 -----------------
 
-The workload figures are from the sign-off run, at the typical corner in the
-func mode with clk at 8.695 ns.
+The workload figures are from the sign-off of the frozen RTL, on the earlier
+layout, at the typical corner in the func mode with clk at 8.695 ns. The
+power and IR checks passed in the closing sign-off run, whose figures were
+not yet reported when these notes were written.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +412,7 @@ capacitance times 1.12 and the fast corner times 0.88, with the resistance
 unchanged. To time the block flat at those corners, scale the SPEF's
 capacitances by these factors. A chip timing run that reads the nominal SPEF
 at the slow corner is optimistic inside the block, which its sign-off slack
-covers (+0.887 ns setup and +0.095 ns hold).
+covers (+0.887 ns setup and +0.095 ns hold on the earlier layout).
 
 The Liberty models are timed on the nominal SPEF in each corner's own session
 with the derates of that corner. In the slow model the end-of-life derate is
@@ -402,14 +424,12 @@ scale any cell. Each arc is given twice, once for late and once for early
 timing, and the early group carries an ``sdf_cond``. The models leave out the
 block's crossing exceptions between clk and ring_clk, which touch no port.
 
-Note that the slow model gives clk a minimum period of 8.882 ns, above the
-8.695 ns period, so a chip timing run will flag the clk pin. The period comes
-from the read paths of u_acc_sram2 into its capture flops, which the views
-session at the slow corner (nominal SPEF, end-of-life derate) reads at
--0.186 ns. Sign-off reads the same path on the same layout at +0.944 ns
-(sign-off of the timing checks on the views run's layout). Until the cause is
-found, the chip team should waive the minimum period of clk on the slow model
-and rely on the block's sign-off.
+The models are written with the flow's own timing margin taken off, so they
+read the SRAM read paths as sign-off does. The slow model of the closing
+views run gives clk a minimum period of 7.80 ns, below its 8.695 ns period,
+and ring_clk 4.78 ns. A chip timing run therefore needs no waiver on either
+clock pin. Note that views of the earlier layout, which kept that margin,
+gave clk 8.882 ns and should be replaced.
 
 Known weaknesses and open items
 -------------------------------
@@ -422,14 +442,16 @@ Open items of the block:
    * - Item
      - State
    * - Clock trunk wire
-     - 250 of 970 trunk nets have short pieces on Metal2 and Metal3, up to
-       29 um a net, against the rule of Metal4 and Metal5 only
+     - Closed. The trunk report of the closing layout finds 0 of 1,257 trunk
+       nets with wire off Metal4 and Metal5.
    * - SRAM clock lead
-     - 0.23 to 0.29 ns at the slow corner, against 0.3 to 0.5 ns planned;
-       setup and hold pass
+     - Closed. The clock report of the closing layout, with extracted wires,
+       gives 0.339 to 0.458 ns at the slow corner for all ten macros, within
+       the 0.3 to 0.5 ns planned.
    * - Recorded sign-off figures
-     - runs/signoff.csv lacks six figures, so the record check fails until a
-       whole run records it
+     - Open. The record of the sign-off figures closes once the figures of
+       the closing sign-off run are committed, and that run was still in
+       progress when these notes were written.
 
 Known weaknesses:
 
@@ -437,11 +459,13 @@ Known weaknesses:
 * With defect_tready held low for longer than a whole frame, a waiting
   frame-end record is replaced by the next one. Such losses are counted in
   the status registers.
-* The equivalence proof takes the RTL's unknowns as don't-care, and 345
-  compare points of the correlator's products rest on random simulation.
-* The SPEF is nominal only (see Corners and derates).
-* The slow model's minimum period of clk is above the period (see Corners
-  and derates).
+* The equivalence proof no longer takes the RTL's unknowns as don't-care,
+  but 335 of its 38,112 compare points (products of the correlator's lanes)
+  still rest on 20,000 random cycles rather than proof (rtl check of the
+  closing sign-off run).
+* The SPEF is delivered once, extracted with the nominal rules. The slow and
+  fast corners scale its capacitances by 1.12 and 0.88 (see Corners and
+  derates).
 * The insertion delays and port budgets count from a reference pin chosen at
   the slow corner. At the other corners that pin lies within the spread of
   the table in Clocks, not exactly at the mean.
