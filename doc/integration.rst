@@ -14,12 +14,9 @@ routed repair step for slew.
 Two runs are quoted. The closing views run wrote the views from the closing
 layout, and its LEF and Liberty models are the ones committed under
 ``views/`` (commit 79b3a03). The closing sign-off run is a whole run of the
-sign-off command, with recording, on the same layout. That run was still in
-progress when these notes were written, so the setup and hold slacks, the
-workload power and the IR drop below are still those of the earlier layout,
-from the run recorded as "Sign-off of the frozen RTL" and from the sign-off
-command's timing checks on the views of that layout. Each table says which
-run made its figures.
+sign-off command, with recording, on the same layout, and the release run is the whole run without recording
+from a clean checkout at release 1.0 (commit 53eb6e8), which gave SIGNOFF PASS
+with the same figures. Each table says which run made its figures.
 
 Delivered views
 ---------------
@@ -263,10 +260,9 @@ Each budget is the external delay that the chip may spend, counted from the
 mean clock arrival at the block's registers. The SDC keeps that arrival as
 a ``-reference_pin`` on a register clock pin near the mean, chosen at the
 slow corner. The block meets every budget at every corner with the driver and
-load given, in both modes. On the earlier layout the timing checks of the
-sign-off command gave +0.887 ns setup and +0.095 ns hold. The closing
-sign-off run passed its slack check (39 of 39 items), but its slacks were not
-yet reported when these notes were written.
+load given, in both modes. The closing sign-off run and the release run gave
++0.869 ns setup and +0.089 ns hold, worst over both modes and all corners
+(39 of 39 slack items).
 
 .. list-table::
    :header-rows: 1
@@ -359,10 +355,8 @@ during shift, since no chain mixes them.
 Power and IR drop
 -----------------
 
-The workload figures are from the sign-off of the frozen RTL, on the earlier
-layout, at the typical corner in the func mode with clk at 8.695 ns. The
-power and IR checks passed in the closing sign-off run, whose figures were
-not yet reported when these notes were written.
+The workload figures are from the closing sign-off run, at the typical corner
+in the func mode with clk at 8.695 ns.
 
 .. list-table::
    :header-rows: 1
@@ -370,9 +364,9 @@ not yet reported when these notes were written.
    * - Item
      - Figure
    * - Power of the workload
-     - 67.7 mW
+     - 63.4 mW (clock network 10.9 mW, macros 16.7 mW)
    * - Static IR drop inside the block, fed at the TopMetal1 pins
-     - 0.65 mV on VDD (0.05%), 0.67 mV on VSS (0.06%)
+     - 0.63 mV on VDD (0.05%), 0.96 mV on VSS (0.08%)
 
 The drop is the block's own, from its pins to its cells. The chip's drop
 down to the TopMetal1 straps comes on top, and the specification's limit of
@@ -412,7 +406,7 @@ capacitance times 1.12 and the fast corner times 0.88, with the resistance
 unchanged. To time the block flat at those corners, scale the SPEF's
 capacitances by these factors. A chip timing run that reads the nominal SPEF
 at the slow corner is optimistic inside the block, which its sign-off slack
-covers (+0.887 ns setup and +0.095 ns hold on the earlier layout).
+covers (+0.869 ns setup and +0.089 ns hold in the closing sign-off run).
 
 The Liberty models are timed on the nominal SPEF in each corner's own session
 with the derates of that corner. In the slow model the end-of-life derate is
@@ -449,16 +443,15 @@ Open items of the block:
        gives 0.339 to 0.458 ns at the slow corner for all ten macros, within
        the 0.3 to 0.5 ns planned.
    * - Recorded sign-off figures
-     - Open. The record of the sign-off figures closes once the figures of
-       the closing sign-off run are committed, and that run was still in
-       progress when these notes were written.
+     - Closed. The closing sign-off run wrote runs/signoff.csv, and the
+       release run held its figures to it (record, 17 of 17 items).
 
 Known weaknesses:
 
 * The cell count is about twice the planned 33,000.
-* With defect_tready held low for longer than a whole frame, a waiting
-  frame-end record is replaced by the next one. Such losses are counted in
-  the status registers.
+* With defect_tready held low for longer than a whole frame, the older
+  waiting frame-end record is dropped in favour of the newer one, which
+  leaves with bit 29 set. Drops are counted in LOST and END_LOST.
 * The equivalence proof no longer takes the RTL's unknowns as don't-care,
   but 335 of its 38,112 compare points (products of the correlator's lanes)
   still rest on 20,000 random cycles rather than proof (rtl check of the

@@ -15,3 +15,4 @@ flow_plain_aim,finish,,,0.744,0,0.067,2,0
 flow_plain_aim_slew10,finish,,,0.701,0,0.038,2,0
 clock_gating,finish,63428,1051410,0.844,0,0.084,1,0
 signoff_closing,signoff,63699,,0.869,0,0.089,1,0
+release_1.0,signoff,63699,,0.869,0,0.089,1,0

@@ -133,3 +133,23 @@ chip's fill covers it. The SRAM macros are black boxes to DRC and LVS. Glitch
 power is left out of the power figure, because the activity comes from a
 simulation without cell delays. The mutant check passes with the three
 survivors of runs/mutants.rst.
+
+Release run
+-----------
+
+At commit 53eb6e8, with runs/signoff.csv committed and signoff/pending
+empty, ``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean
+checkout at eight threads: synthesis and every layout stage, the views, the
+whole sign-off with its release bars, then our own checks. It took 22
+minutes.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 957 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS nootka_gtc: 31 passed; not applicable: frozen, levels, faults
+   signoff: 10 passed, 0 failed
+
+The clean build rebuilt the committed views byte for byte, and every figure
+equals that of the recorded run.
