@@ -147,9 +147,12 @@ minutes.
 
    PASS  rebuilt      4 of 4 items passed, 1 s
    PASS  drc          3 of 3 items passed, 957 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS nootka_gtc: 31 passed; not applicable: frozen, levels, faults
    signoff: 10 passed, 0 failed
 
 The clean build rebuilt the committed views byte for byte, and every figure
-equals that of the recorded run.
+equals that of the recorded run. The release run's DRC left out the kit's
+extra rules, which the recorded run had passed on the same layout (4,675 s of
+its 78 minutes).
