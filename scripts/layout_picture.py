@@ -1,6 +1,6 @@
 """Picture of a placed or routed layout: macros, cells by unit and the clock trunk
 
-$PYTHON_EXE scripts/layout_picture.py --def LAYOUT.def --out PICTURE.png
+$PYTHON_EXE scripts/layout_picture.py --def LAYOUT.def --out PICTURE.png [--mark CHANGES --window X0,Y0,X1,Y1]
 """
 import argparse
 import collections
@@ -242,6 +242,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mark", help="ECO change list; its added cells are drawn in red and framed")
+    parser.add_argument("--window", help="x0,y0,x1,y1 in um, or 'marked' for the marked cells and "
+                        "30 um round them: draw only this part of the die")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
@@ -263,6 +266,15 @@ def main():
         fail(f"no LEF size for {sorted(missing)[:5]}")
 
     macros = {name for name, (master, *_) in components.items() if master.startswith("RM_IHPSG13")}
+    marked = set()
+    if args.mark:
+        if not os.path.exists(args.mark):
+            fail(f"missing input {args.mark}")
+        with open(args.mark) as changes:
+            marked = {line.split()[1] for line in changes if line.startswith("added ")}
+        missing = marked - set(components)
+        if not marked or missing:
+            fail(f"{len(missing)} of {len(marked)} marked cells are not in the layout")
     trunk, clock_cells, clock_nets = clock_trunk(ports, components, nets, outputs)
     if not trunk:
         fail("no clock trunk nets found")
@@ -278,6 +290,8 @@ def main():
     macro_layer = layout.layer(101, 0)
     trunk_layer = layout.layer(102, 0)
     text_layer = layout.layer(103, 0)
+    mark_layer = layout.layer(104, 0)
+    frame_layer = layout.layer(105, 0)
 
     width, height = die[2] - die[0], die[3] - die[1]
     top.shapes(die_layer).insert(db.DBox(*die))
@@ -293,8 +307,22 @@ def main():
             top.shapes(text_layer).insert(label)
         else:
             top.shapes(layer_of[units[name]]).insert(box)
+        if name in marked:
+            top.shapes(mark_layer).insert(box)
 
-    trunk_width = 0.0011 * width
+    drawn_width = width
+    if args.window == "marked":
+        area = db.DBox()
+        for shape in top.shapes(mark_layer).each():
+            area += shape.dbox
+        if area.empty():
+            fail("no marked cells to frame the window")
+        x0, y0, x1, y1 = area.left - 30, area.bottom - 30, area.right + 30, area.top + 30
+        drawn_width = x1 - x0
+    elif args.window:
+        x0, y0, x1, y1 = (float(value) for value in args.window.split(","))
+        drawn_width = x1 - x0
+    trunk_width = 0.0011 * drawn_width
     pieces = 0
     for net in trunk:
         for layer, start, end in trunk_segments(wires.get(net, []), dbu):
@@ -302,6 +330,18 @@ def main():
             pieces += 1
     if pieces == 0:
         fail("the clock trunk has no wire on " + " or ".join(TRUNK_LAYERS))
+
+    # Frame around the changed cells, large enough to see on the whole die
+    if marked:
+        area = db.DBox()
+        for shape in top.shapes(mark_layer).each():
+            area += shape.dbox
+        margin = 0.01 * drawn_width
+        frame = area.enlarged(margin, margin)
+        top.shapes(frame_layer).insert(db.DPath([frame.p1, db.DPoint(frame.right, frame.bottom), frame.p2,
+                                                 db.DPoint(frame.left, frame.top), frame.p1], 0.002 * drawn_width))
+        label = db.DText(f"ECO ({len(marked)} cells)", db.DTrans(db.DVector(frame.right, frame.top)))
+        top.shapes(text_layer).insert(label)
 
     # Legend under the die, two rows
     swatch = 0.012 * width
@@ -349,12 +389,16 @@ def main():
     for unit, colour in UNITS:
         show(layer_of[unit], colour, colour)
     show(trunk_layer, "#000000", "#000000")
+    show(mark_layer, "#ff0000", "#ff0000")
+    show(frame_layer, "#ff0000", "#ff0000")
     show(text_layer, None, "#000000", pattern=1)
 
     view.max_hier()
     full = top.dbbox()
-    view.zoom_box(full.enlarged(0.01 * width, 0.01 * width))
-    height_px = int(WIDTH_PX * (full.height() + 0.02 * width) / (full.width() + 0.02 * width))
+    if args.window:
+        full = db.DBox(x0, y0, x1, y1)
+    view.zoom_box(full.enlarged(0.01 * drawn_width, 0.01 * drawn_width))
+    height_px = int(WIDTH_PX * (full.height() + 0.02 * drawn_width) / (full.width() + 0.02 * drawn_width))
     view.save_image(args.out, WIDTH_PX, height_px)
     if not os.path.exists(args.out) or os.path.getsize(args.out) == 0:
         fail(f"no picture written to {args.out}")
