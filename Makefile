@@ -22,10 +22,14 @@ CONFIG := signoff/$(BLOCK).toml
 
 include tools/tools.mk
 
+# Python for every script of the flow: numpy for the model, KLayout's
+# module for the views check and the picture
+PYTHON_EXE ?= python3
+
 # RTL sources, from design.json once it exists
 ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
 ifeq ($(strip $(RTL_FILES)),)
 $(error design.json lists no RTL files)
 endif
@@ -63,7 +67,8 @@ synth: $(SYNTH_NETLIST)
 
 # Layout stages, each in its own session on the previous stage's database
 STAGES := floorplan place cts route finish
-LAYOUT_SCRIPTS = flow/lib/common.tcl $(wildcard flow/$(BLOCK)/*.tcl) $(wildcard $(PNR_HOOKS))
+LAYOUT_SCRIPTS = flow/lib/common.tcl $(filter-out $(ECO_SCRIPT),$(wildcard flow/$(BLOCK)/*.tcl)) $(wildcard $(PNR_HOOKS))
+ECO_SCRIPT := flow/$(BLOCK)/eco.tcl
 STAGE_ENV = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) FLOW_DIR=flow NETLIST=$(SYNTH_NETLIST) \
 	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
 	SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
@@ -94,7 +99,6 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 CORNERS := slow_1p08V_125C:slow typ_1p20V_25C:typical fast_1p32V_m40C:fast
 MODES := func shift
-VIEWS_ENV = $(STAGE_ENV) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
 
 .PHONY: check-views update-views
 
@@ -103,34 +107,39 @@ VIEWS_COMMITTED := $(BLOCK).lef $(foreach corner,$(CORNERS),$(BLOCK).$(firstword
 $(STAMPS)/views: $(BUILD)/finish.odb FORCE
 	$(call stamp,$(BUILD)/finish.odb scripts/write_views.tcl $(PNR_HOOKS) scripts/check_views.py scripts/merge_gds.py flow/lib/gds_pins.py $(CONSTRAINTS),$(CORNERS) $(MODES))
 
-$(VIEWS)/$(BLOCK).gds: $(STAMPS)/views
-	rm -rf $(VIEWS) $(VIEWS_WORK)
-	mkdir -p $(VIEWS) $(VIEWS_WORK) $(LOGS)
-	$(VIEWS_ENV) VIEWS_PART=physical $(PNR_CMD) scripts/write_views.tcl > $(LOGS)/views_physical.log 2>&1 \
-		|| { tail -30 $(LOGS)/views_physical.log; exit 1; }
+# $(1) build folder with finish.odb and finish.def, $(2) views, $(3) work folder
+define write_views
+	rm -rf $(2) $(3)
+	mkdir -p $(2) $(3) $(1)/logs
+	$(STAGE_ENV) BUILD_DIR=$(1) VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_PART=physical $(PNR_CMD) scripts/write_views.tcl > $(1)/logs/views_physical.log 2>&1 \
+		|| { tail -30 $(1)/logs/views_physical.log; exit 1; }
 	for mode in $(MODES); do \
-		$(VIEWS_ENV) VIEWS_PART=sdc SIGNOFF_MODE=$$mode $(PNR_CMD) scripts/write_views.tcl \
-			> $(LOGS)/views_sdc_$$mode.log 2>&1 || { tail -30 $(LOGS)/views_sdc_$$mode.log; exit 1; }; \
+		$(STAGE_ENV) BUILD_DIR=$(1) VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_PART=sdc SIGNOFF_MODE=$$mode $(PNR_CMD) scripts/write_views.tcl \
+			> $(1)/logs/views_sdc_$$mode.log 2>&1 || { tail -30 $(1)/logs/views_sdc_$$mode.log; exit 1; }; \
 	done
 	for corner in $(CORNERS); do \
-		$(VIEWS_ENV) VIEWS_PART=timing SIGNOFF_CORNER=$${corner%%:*} SIGNOFF_ROLE=$${corner##*:} \
-		$(PNR_CMD) scripts/write_views.tcl > $(LOGS)/views_$${corner%%:*}.log 2>&1 \
-			|| { tail -30 $(LOGS)/views_$${corner%%:*}.log; exit 1; }; \
-		grep '^views: insertion' $(LOGS)/views_$${corner%%:*}.log; \
+		$(STAGE_ENV) BUILD_DIR=$(1) VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_PART=timing SIGNOFF_CORNER=$${corner%%:*} SIGNOFF_ROLE=$${corner##*:} \
+		$(PNR_CMD) scripts/write_views.tcl > $(1)/logs/views_$${corner%%:*}.log 2>&1 \
+			|| { tail -30 $(1)/logs/views_$${corner%%:*}.log; exit 1; }; \
+		grep '^views: insertion' $(1)/logs/views_$${corner%%:*}.log; \
 	done
-	cp constraints/longlife.tcl $(VIEWS)/longlife.tcl
-	klayout -zz -rd in_def=$(BUILD)/finish.def -rd top=$(BLOCK) -rd out=$(VIEWS_WORK)/$(BLOCK).gds \
-		-r scripts/merge_gds.py > $(LOGS)/merge_gds.log 2>&1 || { tail -30 $(LOGS)/merge_gds.log; exit 1; }
-	klayout -zz -rd gds=$(VIEWS_WORK)/$(BLOCK).gds -rd top=$(BLOCK) -r flow/lib/gds_pins.py \
-		>> $(LOGS)/merge_gds.log 2>&1 || { tail -30 $(LOGS)/merge_gds.log; exit 1; }
-	python3 scripts/check_views.py --views $(VIEWS) --gds $(VIEWS_WORK)/$(BLOCK).gds
-	mv $(VIEWS_WORK)/$(BLOCK).gds $@
+	cp constraints/longlife.tcl $(2)/longlife.tcl
+	klayout -zz -rd in_def=$(1)/finish.def -rd top=$(BLOCK) -rd out=$(3)/$(BLOCK).gds \
+		-r scripts/merge_gds.py > $(1)/logs/merge_gds.log 2>&1 || { tail -30 $(1)/logs/merge_gds.log; exit 1; }
+	klayout -zz -rd gds=$(3)/$(BLOCK).gds -rd top=$(BLOCK) -r flow/lib/gds_pins.py \
+		>> $(1)/logs/merge_gds.log 2>&1 || { tail -30 $(1)/logs/merge_gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/check_views.py --views $(2) --gds $(3)/$(BLOCK).gds
+	mv $(3)/$(BLOCK).gds $(2)/$(BLOCK).gds
+endef
+
+$(VIEWS)/$(BLOCK).gds: $(STAMPS)/views
+	$(call write_views,$(BUILD),$(VIEWS),$(VIEWS_WORK))
 
 views: $(VIEWS)/$(BLOCK).gds
 
 # The views check on its bad inputs, then the committed views refreshed
 check-views: $(VIEWS)/$(BLOCK).gds
-	python3 scripts/check_views.py --views $(VIEWS) --gds $(VIEWS)/$(BLOCK).gds
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS) --gds $(VIEWS)/$(BLOCK).gds
 	for case in tests/cases/views/*; do \
 		work=$(VIEWS_WORK)/cases/$$(basename $$case); \
 		expect=$$(sed -n 's/^# expect: //p' $$case); \
@@ -141,9 +150,9 @@ check-views: $(VIEWS)/$(BLOCK).gds
 		if [[ $$case == *.sed ]]; then \
 			sed -f $$case $(VIEWS)/$$target > $$work/$$target; \
 		else \
-			python3 $$case $(VIEWS)/$$target $$work/$$target; \
+			$(PYTHON_EXE) $$case $(VIEWS)/$$target $$work/$$target; \
 		fi; \
-		if python3 scripts/check_views.py --views $$work --gds $$work/$(BLOCK).gds > $$work/check.log 2>&1; then \
+		if $(PYTHON_EXE) scripts/check_views.py --views $$work --gds $$work/$(BLOCK).gds > $$work/check.log 2>&1; then \
 			echo "bad case $$case was accepted"; exit 1; \
 		elif ! grep -q "$$expect" $$work/check.log; then \
 			tail -20 $$work/check.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
@@ -164,24 +173,30 @@ EQUIV_NETLIST ?= $(BUILD)/place.odb
 $(STAMPS)/$(EQUIV_NAME): $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_JOB) scripts/export_netlist.tcl,$(shell $(EQUIV_VERSION) 2>&1 | head -1))
 
-$(EQUIV)/passed: $(STAMPS)/$(EQUIV_NAME)
-	rm -rf $(EQUIV)
-	mkdir -p $(EQUIV)/in
-	$(REF_CMD) -o $(EQUIV)/in/ref.v --findings $(EQUIV)/in/ref.findings $(RTL_FILES) \
-		> $(EQUIV)/ref.log 2>&1 || { tail -20 $(EQUIV)/ref.log; exit 1; }
-	if [[ "$(EQUIV_NETLIST)" == *.odb ]]; then \
-		$(STAGE_ENV) STAGE_DB=$(EQUIV_NETLIST) NETLIST_OUT=$(EQUIV)/in/netlist.v DROP_PORTS="$(SCAN_OUTPUTS)" \
-		$(PNR_CMD) scripts/export_netlist.tcl > $(EQUIV)/export.log 2>&1 || { tail -20 $(EQUIV)/export.log; exit 1; }; \
+# Equivalence of a layout's netlist with RTL: $(1) work folder, $(2) database
+# or netlist, $(3) RTL files, $(4) synthesis hints
+define prove_equal
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(REF_CMD) -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(3) \
+		> $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	if [[ "$(2)" == *.odb ]]; then \
+		$(STAGE_ENV) STAGE_DB=$(2) NETLIST_OUT=$(1)/in/netlist.v DROP_PORTS="$(SCAN_OUTPUTS)" \
+		$(PNR_CMD) scripts/export_netlist.tcl > $(1)/export.log 2>&1 || { tail -20 $(1)/export.log; exit 1; }; \
 	else \
-		python3 scripts/drop_ports.py $(EQUIV_NETLIST) $(EQUIV)/in/netlist.v $(SCAN_OUTPUTS); \
+		$(PYTHON_EXE) scripts/drop_ports.py $(2) $(1)/in/netlist.v $(SCAN_OUTPUTS); \
 	fi
-	cp -r $(SYNTH_DIR)/hints $(EQUIV)/in/hints
+	cp -r $(4) $(1)/in/hints
 	sed -e 's|@TOP@|$(BLOCK)|' -e 's|@THREADS@|$(THREADS)|' \
 		-e "s|@LIBS@|$(foreach lib,sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib),'$(KIT_LIB)/$(lib)',)|" \
-		-e 's|,\]|]|' $(EQUIV_JOB) > $(EQUIV)/job.yml
-	cd $$(realpath $(EQUIV)) && $(EQUIV_CMD) job.yml > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	grep -i verdict $(EQUIV)/run.log | tail -1
-	touch $@
+		-e 's|,\]|]|' $(EQUIV_JOB) > $(1)/job.yml
+	cd $$(realpath $(1)) && $(EQUIV_CMD) job.yml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	grep -i verdict $(1)/run.log | tail -1
+	touch $(1)/passed
+endef
+
+$(EQUIV)/passed: $(STAMPS)/$(EQUIV_NAME)
+	$(call prove_equal,$(EQUIV),$(EQUIV_NETLIST),$(RTL_FILES),$(SYNTH_DIR)/hints)
 
 equiv: $(EQUIV)/passed
 
@@ -218,10 +233,10 @@ $(BUILD)/place.def: $(BUILD)/place.odb
 
 # Checks of our own
 check-derates: $(SYNTH_NETLIST)
-	python3 scripts/check_derates.py --netlist $(SYNTH_NETLIST)
+	$(PYTHON_EXE) scripts/check_derates.py --netlist $(SYNTH_NETLIST)
 	for case in tests/cases/derates/*.sdc; do \
 		expect=$$(sed -n 's/^# expect: //p' $$case); \
-		if python3 scripts/check_derates.py --netlist $(SYNTH_NETLIST) --sdc $$case > $(BUILD)/derates_case.log 2>&1; then \
+		if $(PYTHON_EXE) scripts/check_derates.py --netlist $(SYNTH_NETLIST) --sdc $$case > $(BUILD)/derates_case.log 2>&1; then \
 			echo "bad case $$case was accepted"; exit 1; \
 		elif ! grep -q "$$expect" $(BUILD)/derates_case.log; then \
 			cat $(BUILD)/derates_case.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
@@ -266,7 +281,7 @@ define sim_cases
 		sed -f $$case $(2) > $$work/netlist.v; \
 		if cmp -s $(2) $$work/netlist.v; then \
 			echo "bad case $$case changed nothing"; exit 1; \
-		elif $(SIM_ENV) python3 $(1) --netlist $$work/netlist.v --work $$work \
+		elif $(SIM_ENV) $(PYTHON_EXE) $(1) --netlist $$work/netlist.v --work $$work \
 			> $$work/check.log 2>&1; then \
 			echo "bad case $$case was accepted"; exit 1; \
 		elif ! grep -q "$$expect" $$work/check.log; then \
@@ -278,12 +293,12 @@ define sim_cases
 endef
 
 scan-sim: $(PLACED_NETLIST)
-	$(SIM_ENV) python3 scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --work $(SCAN_SIM)/place
+	$(SIM_ENV) $(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --work $(SCAN_SIM)/place
 	$(call sim_cases,scripts/scan_shift_sim.py,$(PLACED_NETLIST),$(SCAN_SIM),tests/cases/scan)
 
 xcheck: $(SYNTH_NETLIST) $(PLACED_NETLIST)
-	$(SIM_ENV) python3 scripts/xcheck_sim.py --netlist $(SYNTH_NETLIST) --work $(XCHECK)/synth
-	$(SIM_ENV) python3 scripts/xcheck_sim.py --netlist $(PLACED_NETLIST) --work $(XCHECK)/place
+	$(SIM_ENV) $(PYTHON_EXE) scripts/xcheck_sim.py --netlist $(SYNTH_NETLIST) --work $(XCHECK)/synth
+	$(SIM_ENV) $(PYTHON_EXE) scripts/xcheck_sim.py --netlist $(PLACED_NETLIST) --work $(XCHECK)/place
 	$(call sim_cases,scripts/xcheck_sim.py,$(SYNTH_NETLIST),$(XCHECK),tests/cases/xcheck)
 
 # Clock trunk wire by layer and the rule on each trunk net, then its bad case
@@ -310,8 +325,6 @@ macro-paths: $(BUILD)/finish.odb
 	$(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb $(PNR_CMD) scripts/macro_paths.tcl
 
 # Picture of the routed layout for the README, by KLayout's Python module
-PYTHON_EXE ?= python3
-
 picture: $(BUILD)/route.odb
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD)/route.def --out runs/layout_routed.png
 
@@ -326,7 +339,7 @@ timing-correlation: $(BUILD)/finish.odb
 	for mode in func shift; do \
 		for corner in $(CORNERS); do \
 			name=$${mode}_$${corner%%:*}; \
-			python3 scripts/signoff_worst.py $(SLACK_RUN)/timing/$$mode/$${corner%%:*}/sta.tsv \
+			$(PYTHON_EXE) scripts/signoff_worst.py $(SLACK_RUN)/timing/$$mode/$${corner%%:*}/sta.tsv \
 				> $(CORRELATION)/$$name.watch 2> $(CORRELATION)/$$name.signoff; \
 			$(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb MODE_SDC=constraints/$(BLOCK).$$mode.sdc \
 			SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$${corner%%:*} SIGNOFF_ROLE=$${corner##*:} \
@@ -337,9 +350,128 @@ timing-correlation: $(BUILD)/finish.odb
 		done; \
 	done
 
+# Release 1.1: the functional ECO on the routed 1.0 layout. The patched
+# RTL comes from eco-sources; the ECO's layout step starts from 1.0's
+# finished database and writes its result as a stage named finish, so that
+# the views and reports take it as they take 1.0's.
+ECO := build/$(BLOCK)_eco
+ECO_STAMPS := $(ECO)/stamps
+ECO_CONFIG := signoff/$(BLOCK)_eco.toml
+ECO_NETLIST := $(ECO)/synth/$(BLOCK).v
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_VIEWS := $(ECO)/views
+ECO_ENV = $(STAGE_ENV) BUILD_DIR=$(ECO) START_DB=$(BUILD)/finish.odb ECO_EDITS=$(ECO)/cones.tcl
+SLOW_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_VIEWS_COMMITTED := views/1.1
+
+.PHONY: eco eco-synth eco-views eco-signoff eco-signoff-run eco-equiv eco-scan-sim eco-xcheck \
+	eco-trunk-report eco-clock-report eco-macro-paths eco-check-views update-eco-views eco-picture
+
+$(ECO_STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(ECO_PATCHES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(shell $(SYNTH_VERSION) 2>&1 | head -1))
+
+$(ECO_NETLIST): $(ECO_STAMPS)/synth
+	$(MAKE) --no-print-directory eco-sources
+	rm -rf $(ECO)/synth
+	mkdir -p $(ECO)/synth
+	BLOCK=$(BLOCK) SYNTH_DIR=$(ECO)/synth THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) \
+	RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" \
+	$(SYNTH_CMD) > $(ECO)/synth/synth.log 2>&1 || { tail -30 $(ECO)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/synth/results.rpt
+
+eco-synth: $(ECO_NETLIST)
+
+# The changed registers' cones, from 1.0's final netlist and the patched one
+$(ECO_STAMPS)/cones: $(ECO_NETLIST) $(BUILD)/finish.odb FORCE
+	$(call stamp,$(ECO_NETLIST) $(BUILD)/final/$(BLOCK).v scripts/eco_cones.py,)
+
+$(ECO)/cones.tcl: $(ECO_STAMPS)/cones
+	$(PYTHON_EXE) scripts/eco_cones.py --start $(BUILD)/final/$(BLOCK).v --patched $(ECO_NETLIST) \
+		--liberty $(SLOW_LIBERTY) --out $@.new | tee $(ECO)/cones.log
+	mv $@.new $@
+
+$(ECO_STAMPS)/layout: $(ECO)/cones.tcl $(BUILD)/finish.odb FORCE
+	$(call stamp,$(ECO)/cones.tcl $(BUILD)/finish.odb $(ECO_SCRIPT) $(LAYOUT_SCRIPTS) $(CONSTRAINTS),$(shell $(PNR_VERSION) 2>&1 | head -1))
+
+$(ECO)/finish.odb: $(ECO_STAMPS)/layout
+	mkdir -p $(ECO)/logs
+	$(ECO_ENV) $(PNR_CMD) $(ECO_SCRIPT) > $(ECO)/logs/eco.log 2>&1 || { tail -40 $(ECO)/logs/eco.log; exit 1; }
+	grep '^== ECO' $(ECO)/logs/eco.log
+
+eco: $(ECO)/finish.odb
+
+# 1.1's views, and the committed LEF and Liberty refreshed
+$(ECO_STAMPS)/views: $(ECO)/finish.odb FORCE
+	$(call stamp,$(ECO)/finish.odb scripts/write_views.tcl $(PNR_HOOKS) scripts/check_views.py scripts/merge_gds.py flow/lib/gds_pins.py $(CONSTRAINTS),$(CORNERS) $(MODES))
+
+$(ECO_VIEWS)/$(BLOCK).gds: $(ECO_STAMPS)/views
+	$(call write_views,$(ECO),$(ECO_VIEWS),$(ECO)/views_work)
+
+eco-views: $(ECO_VIEWS)/$(BLOCK).gds
+
+eco-check-views: $(ECO_VIEWS)/$(BLOCK).gds
+	$(PYTHON_EXE) scripts/check_views.py --views $(ECO_VIEWS) --gds $(ECO_VIEWS)/$(BLOCK).gds
+
+update-eco-views: $(ECO_VIEWS)/$(BLOCK).gds
+	mkdir -p $(ECO_VIEWS_COMMITTED)
+	cp $(addprefix $(ECO_VIEWS)/,$(VIEWS_COMMITTED)) $(ECO_VIEWS_COMMITTED)/
+
+# Our own checks on the ECO layout
+$(ECO)/final.v: $(ECO)/finish.odb scripts/export_netlist.tcl
+	$(STAGE_ENV) STAGE_DB=$(ECO)/finish.odb NETLIST_OUT=$@ \
+		$(PNR_CMD) scripts/export_netlist.tcl > $(ECO)/logs/export_final.log 2>&1 \
+		|| { tail -20 $(ECO)/logs/export_final.log; exit 1; }
+
+eco-equiv: $(ECO)/finish.odb $(ECO_NETLIST)
+	$(MAKE) --no-print-directory $(ECO)/equiv/passed
+
+$(ECO_STAMPS)/equiv: $(ECO)/finish.odb $(ECO_NETLIST) FORCE
+	$(call stamp,$(ECO)/finish.odb $(ECO_NETLIST) $(ECO_RTL_FILES) $(EQUIV_JOB) scripts/export_netlist.tcl,$(shell $(EQUIV_VERSION) 2>&1 | head -1))
+
+$(ECO)/equiv/passed: $(ECO_STAMPS)/equiv
+	$(call prove_equal,$(ECO)/equiv,$(ECO)/finish.odb,$(ECO_RTL_FILES),$(ECO)/synth/hints)
+
+eco-scan-sim: $(ECO)/final.v
+	$(SIM_ENV) $(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(ECO)/final.v --work $(ECO)/scan_sim
+
+eco-xcheck: $(ECO_NETLIST) $(ECO)/final.v
+	$(SIM_ENV) $(PYTHON_EXE) scripts/xcheck_sim.py --netlist $(ECO_NETLIST) --work $(ECO)/xcheck/synth
+	$(SIM_ENV) $(PYTHON_EXE) scripts/xcheck_sim.py --netlist $(ECO)/final.v --work $(ECO)/xcheck/final
+
+eco-trunk-report: $(ECO)/finish.odb
+	$(STAGE_ENV) STAGE_DB=$(ECO)/finish.odb $(PNR_CMD) scripts/trunk_report.tcl
+
+eco-clock-report: $(ECO)/finish.odb
+	$(STAGE_ENV) STAGE_DB=$(ECO)/finish.odb $(PNR_CMD) scripts/clock_report.tcl
+
+eco-macro-paths: $(ECO)/finish.odb
+	$(STAGE_ENV) STAGE_DB=$(ECO)/finish.odb $(PNR_CMD) scripts/macro_paths.tcl
+
+eco-picture: $(ECO)/finish.odb
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(ECO)/finish.def --out runs/layout_eco.png \
+		--mark $(ECO)/eco_changes.txt
+
+# The ECO's sign-off and our checks, each run even after a failure
+ECO_SIGNOFF_STEPS := eco-signoff-run eco-equiv eco-xcheck eco-scan-sim eco-trunk-report eco-clock-report eco-macro-paths eco-check-views
+
+eco-signoff: eco
+	@passed=0; failed=0; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then \
+			echo "eco-signoff: PASS $$step"; passed=$$((passed + 1)); \
+		else \
+			echo "eco-signoff: FAIL $$step"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "eco-signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco-signoff-run: $(ECO)/finish.odb $(ECO_VIEWS)/$(BLOCK).gds
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+
 # Reference model
 model:
-	python3 model/test_model.py
+	$(PYTHON_EXE) model/test_model.py
 
 # What CI runs, every step even after a failure
 CI_STEPS := model ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim
