@@ -34,7 +34,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
 RTL_INCLUDE :=
 endif
 
-.PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report macro-paths equiv-final \
+.PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report macro-paths unit-buses equiv-final \
 	check-derates check-floorplan scan-sim xcheck model ci ci-signoff tool-versions clean FORCE \
 	picture timing-correlation
 
@@ -308,6 +308,28 @@ clock-report: $(CLOCK_DB)
 # SRAM read and write slack and the macro clock lead that timing allows
 macro-paths: $(BUILD)/finish.odb
 	$(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb $(PNR_CMD) scripts/macro_paths.tcl
+
+# Where each unit's cells sit and the buses between units, then the bad
+# cases; a bus is a name and the patterns of the nets that its drivers drive
+UNIT_BUSES := normalizer-smoother=u_normalizer.peak_* \
+	smoother-warp=u_smoother.disp_* \
+	smoother-judge=u_smoother.tile_s*,u_smoother.tile_valid,u_smoother.tile_low \
+	judge-smoother=u_judge.tile_req,u_judge.tile_row3*,u_judge.tile_col*
+BUSES_ENV = $(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb UNIT_BUSES="$(UNIT_BUSES)"
+
+unit-buses: $(BUILD)/finish.odb
+	$(BUSES_ENV) $(PNR_CMD) scripts/unit_buses.tcl
+	for case in tests/cases/buses/*.tcl; do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		test -n "$$expect" || { echo "bad case $$case has no expect line"; exit 1; }; \
+		if $(BUSES_ENV) BUS_CASE=$$case $(PNR_CMD) scripts/unit_buses.tcl > $(BUILD)/buses_case.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -qF "$$expect" $(BUILD)/buses_case.log; then \
+			tail -20 $(BUILD)/buses_case.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
+		else \
+			echo "bad case $$case rejected ($$expect)"; \
+		fi; \
+	done
 
 # Picture of the routed layout for the README, by KLayout's Python module
 PYTHON_EXE ?= python3
