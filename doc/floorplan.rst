@@ -3,8 +3,8 @@ Nootka-GTC floorplan, power grid and clocking
 
 The channel is a flat strip of 4.44 x 1.13 mm with two rows of SRAM
 macros along its long edges and the logic in the channel between them. Data
-enters on the north and south edges through two port gaps, flows west to
-east through the channel and leaves at the east end as the defect stream.
+enters on the north and south edges through two port gaps, east of the
+middle, and leaves at the east end as the defect stream.
 This page derives the outline, gives the macro and pin plan, and sizes the
 power grid and the clock trunks.
 
@@ -69,12 +69,11 @@ neighbours and one 100 um port gap.
      - 3968.41 um, 225.5 um spare at each end
 
 All SRAM pins are on one long edge, so turning both rows to face the channel
-puts every pin within reach of the logic that uses it. The order follows the
-data flow: the correlator and accumulator update sit in the west between the
-accumulator row and the statistics and first reference macros, the ring and
-smoother in the middle, and the warp and judge in the east next to the image
-delay and tolerance macros and the defect pins. The channel is at least 700 um
-high, since the taller two-port macros of the two rows never face each other.
+puts every pin within reach of the logic that uses it. The accumulator and
+statistics macros are in the west, the reference macros in the middle, and
+the image delay and tolerance macros in the east next to the defect pins. The
+channel is at least 700 um high, since the taller two-port macros of the two
+rows never face each other.
 
 The 15 um spacing is within the 10 to 20 um the SRAMs need, since their
 Metal3 runs out to their side edges. Rows are cut 10 um from each macro side
@@ -83,6 +82,158 @@ Along each pin edge a 15.12 um band (four rows) has a placement blockage of
 70% density. This keeps room for the capture flops and for the delay cells
 that hold repair will add on the SRAM inputs (their hold is 0.9 to 1.1 ns at
 the slow corner).
+
+Unit placement
+~~~~~~~~~~~~~~
+
+The logic is placed without unit regions. The table gives where each unit
+landed in the closing layout (release 1.0 at commit 53eb6e8, rebuilt from the
+committed files), from the unit report of ``make unit-buses``
+(scripts/unit_buses.tcl) on the finished database. A cell belongs to the unit
+in its name (registers, clock gates, SRAM wrappers) or else to the nearest
+named register or macro in its fan-out. This is the rule of
+scripts/unit_cells.py, but read on the database, where the clock tree is
+counted apart and the SRAM input pins are seen, so the delay cells in front of
+the SRAMs count for their wrappers. The counts therefore differ from those of
+that script on the final netlist, and from the legend of the layout picture,
+which settles unnamed gates by their neighbours. Positions are cell centres in
+um from the south-west corner of the die. The two reset synchronizers (19
+cells) are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, west to east
+     - Cells
+     - Centroid x, y
+     - x of the middle 90% of its cells
+   * - u_smoother
+     - 15,571
+     - 458, 601
+     - 73 to 1,152
+   * - u_normalizer
+     - 13,923
+     - 1,088, 508
+     - 772 to 1,399
+   * - u_accumulator
+     - 3,145
+     - 1,586, 785
+     - 1,133 to 2,168
+   * - u_correlator
+     - 20,057
+     - 2,030, 518
+     - 1,538 to 2,619
+   * - u_warp
+     - 10,324
+     - 2,676, 629
+     - 2,418 to 2,935
+   * - u_stream_in
+     - 2,429
+     - 2,886, 412
+     - 2,626 to 3,251
+   * - u_line_control
+     - 1,770
+     - 3,073, 579
+     - 2,934 to 3,239
+   * - u_ring
+     - 1,451
+     - 3,108, 531
+     - 3,022 to 3,247
+   * - u_judge
+     - 5,464
+     - 3,771, 636
+     - 3,274 to 4,164
+   * - SRAM wrappers
+     - 5,771
+     - 2,239, 527
+     - 544 to 3,882
+   * - Clock tree
+     - 2,967
+     - 1,700, 580
+     - 118 to 3,895
+
+The smoother is the one large unit without a macro, and it fills the free
+west end of the channel, beside and between u_acc_sram0 and u_stats_sram. The
+other units sit by the macros they use: the normalizer next to the statistics
+macro, the accumulator under u_acc_sram1 and u_acc_sram2, the correlator
+between these and the first two reference macros, the warp at the port gaps,
+and the judge at the east end under u_imgd_sram1, beside the tolerance macro
+and the defect pins. The stream input, line control and ring lie between the
+warp and the judge. So the data runs west from the correlator through the
+accumulator and normalizer to the smoother, and then back east to the warp and
+the judge.
+
+The same report follows the buses between these units on the routed
+database. A bus is traced from each of its registers through buffers,
+inverters and delay cells to the first logic cell or register, leaving out
+branches that reach only scan inputs. Repeaters are the cells of that tree
+added by the layout (synthesis's own inverters are not counted), the longest
+net is the longest routed net between them, and the reach is the distance from
+the register to its farthest load. Slacks are setup slacks at the slow corner
+on extracted wires, timed by the tables and derates alone as sign-off times
+them. Slack out is that of the worst path through the bus, and slack in that
+of the worst path into the registers that drive it. In the same session the
+block's worst path reads +0.870 ns, where sign-off gives +0.869 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Nets
+     - Bits
+     - Repeaters
+     - Longest net (um)
+     - Reach (um)
+     - Slack out, in (ns)
+   * - Normalizer to smoother
+     - peak_*
+     - 17
+     - 4
+     - 133
+     - 195
+     - +4.193, +1.792
+   * - Smoother to warp
+     - disp_valid, disp_dx, disp_dy
+     - 13
+     - 16
+     - 613
+     - 1,408
+     - +3.832, +2.472
+   * - Judge to smoother (tile request)
+     - tile_req, tile_row3, tile_col
+     - 9
+     - 50
+     - 707
+     - 2,074
+     - +5.268, +4.937
+   * - Smoother to judge (tile answer)
+     - tile_valid, tile_sx, tile_sy, tile_low
+     - 14
+     - 2
+     - 447
+     - 283
+     - +5.275, +4.659
+
+The normalizer-to-smoother bus stays short, because the two units are
+neighbours. The strip is crossed by the smoother's output and by the judge's
+tile requests. The placer has drawn the smoother's output registers towards
+their loads: seven of the 13 disp_* registers sit beside the warp (x 2,276 to
+2,963) and six at x 1,570 to 1,630, and the tile answer registers sit next to
+the judge (x 3,375 to 3,478). Part of each crossing is therefore inside the
+smoother, before those registers, and its timing shows in the slack in. The
+tightest slack in, +1.792 ns, is the normalizer's own peak search, a deep path
+on short wires.
+
+Unit regions (fences) would not pay in a later layout. These buses keep at
+least 1.7 ns of setup slack, against the block's worst of +0.870 ns on an SRAM
+read, and their 53 bits take 72 repeaters and 29.2 mm of wire, about 0.6% of
+the block's 4.6 m. A region that put the smoother between the normalizer and
+the warp would take its room from the correlator and the accumulator, which
+sit by the macros they read, and could push them off the SRAM read paths that
+set the worst slack. We leave the placement free and rerun ``make unit-buses``
+after a change of RTL or floorplan. A region for the smoother is worth a trial
+only if one of these buses comes near the block's worst paths. Release 1.1 is
+an ECO on this layout, so it keeps this placement.
 
 Pin plan
 --------
@@ -167,7 +318,7 @@ takes the trunk rule (twice the minimum width and spacing on Metal4 and
 Metal5). The macro clock pins lie on the channel side of each macro, so no
 trunk crosses a macro. Each macro is clocked 0.3 to 0.5 ns ahead of its
 capture flops, which gives the 7.54 ns clock-to-DOUT path that margin back.
-The ring_clk tree is small and serves the ring in the middle of the channel.
+The ring_clk tree is small and serves the ring, east of the port gaps.
 
 The trunk rule holds for every clock net that drives only buffers and clock
 gates, down to the gates' clock pins, and each of these nets carries a layer
