@@ -38,6 +38,10 @@ measured at that stage.
 Recorded figures
 ----------------
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option from
-the sign-off of the frozen RTL (runs/signoff_freeze.rst), and is not edited by
-hand. Its check holds later runs to within 2% of these figures.
+``signoff.csv`` is written by the sign-off command's ``--record`` option and
+is not edited by hand. It holds the figures of the closing layout, recorded
+by the whole sign-off run with ``--record`` at commit 651167e (record "Sign-off
+of the closing layout") and committed in 53eb6e8. They replaced the first
+record, from the partial sign-off of the frozen RTL (record "Sign-off of the
+frozen RTL"), which lacked six figures. The sign-off's record check holds
+later runs to within 2% of the figures in the file.
