@@ -445,6 +445,15 @@ Open items of the block:
    * - Recorded sign-off figures
      - Closed. The closing sign-off run wrote runs/signoff.csv, and the
        release run held its figures to it (record, 17 of 17 items).
+   * - Frame-end record ahead of its frame's last defect record
+     - Open until release 1.1, an ECO on the 1.0 layout. The record of a
+       run that closes on the last pixel of a frame's last judged line
+       (cycle T) waits at T+1, when the frame-end record is made. If the previous frame's
+       frame-end record still waits and takes the free entry at T+1, the new
+       one enters at T+2 ahead of the run's record when TILE_EN is 0 or the
+       last tile row has been sent. With no room at T+2 the run's record is
+       lost instead, and bit 29 is set in the next frame's frame-end record,
+       not in its own, whose run count includes the lost run.
 
 Known weaknesses:
 
