@@ -309,7 +309,12 @@ Judge
 The judge reads the image-delay word (slot 4) and the tolerance word (port A),
 adds MARGIN to the bounds, flags defects, forms runs and writes records into a
 16-entry queue. Defect records have priority over tile records. The frame-end
-record waits in a register of its own until the queue has room.
+record waits in a register of its own until its frame's defect and tile
+records have entered the queue or been lost, and then until the queue has
+room. Release 1.0 let it pass its frame's last defect record when an older
+frame-end record held that record back for a cycle; release 1.1 raises the
+new frame-end record a cycle late in that case (see Records in the interface
+document).
 
 Register ring
 -------------
