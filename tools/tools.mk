@@ -28,6 +28,11 @@ EQUIV_VERSION  = eqcheck --version
 SIM_CMD     = poppy sim
 SIM_VERSION = poppy --version
 
+# Testbench run from the repository root, the plusargs following:
+# $(call SIM_BENCH,file list,top,work folder,threads). The kit's SRAM models
+# carry timing checks that a zero-delay RTL run trips, so specify blocks are off.
+SIM_BENCH = $(SIM_CMD) -f $(1) --top $(2) --cache $(3) --threads $(4) --build-threads $(4) -nospecify
+
 # Versions, which also fails where a tool is missing
 tool-versions:
 	@$(SYNTH_VERSION) | head -1
