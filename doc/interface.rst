@@ -392,7 +392,15 @@ entered the queue when line 8r+8 starts being judged are lost.
 
 The frame-end record waits in a holding register of its own until every tile
 record of its frame has entered the queue or been lost, and then enters the
-queue ahead of any other record as soon as there is room. If the frame-end
+queue ahead of any other record as soon as there is room. It also waits for
+a defect record of its frame that has not entered the queue when the
+frame-end record is made. This happens when pixel 511 of the frame's last
+judged line closes a run while an older frame-end record waits, because the
+older record takes the first free entry in the cycle that the run's record is
+first offered. In the next cycle the defect record enters the queue ahead of
+its frame-end record if there is room. If the queue is full, the defect
+record is lost, and the loss sets bit 29 of its own frame's frame-end record
+and adds one to LOST. The next frame's bit 29 is not affected. If the frame-end
 record of the next frame is made while one is still waiting (``defect_tready``
 held low for about a frame or more), the waiting, older record is dropped and
 the new one takes its place. The frame-end record that leaves then has bit 29
