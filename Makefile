@@ -372,8 +372,50 @@ timing-correlation: $(BUILD)/finish.odb
 		done; \
 	done
 
-# Release 1.1: the functional ECO on the routed 1.0 layout. The patched
-# RTL comes from eco-sources; the ECO's layout step starts from 1.0's
+# ECO of release 1.1. Copies of the locked rtl/, tb/ and model/ take the judge
+# and bench patches, and the patched model checks itself and writes every case
+# of the ECO's bench.
+ECO_SOURCES := build/eco
+ECO_SRC := $(ECO_SOURCES)/src
+ECO_CASES := $(ECO_SOURCES)/cases
+ECO_PATCHES := eco/judge.patch eco/bench.patch
+ECO_THREADS ?= 4
+ECO_PERIOD_NS := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("eco/design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+ECO_SIM := $(ECO_SOURCES)/bench_1.0
+
+.PHONY: eco-sources eco-bench-1.0
+
+$(STAMPS)/eco-sources: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.v tb/* model/*.py)) $(ECO_PATCHES),)
+
+$(ECO_SOURCES)/sources.done: $(STAMPS)/eco-sources
+	rm -rf $(ECO_SRC) $(ECO_CASES) $@
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/model/__pycache__
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	$(PYTHON_EXE) $(ECO_SRC)/model/test_model.py
+	$(PYTHON_EXE) $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES)
+	touch $@
+
+eco-sources: $(ECO_SOURCES)/sources.done
+
+# The ECO's bench on the 1.0 RTL. Its end-order run must fail there, and on
+# the order or bit-29 check, because a failure of any other kind shows nothing
+# of the fault.
+eco-bench-1.0: $(ECO_SOURCES)/sources.done
+	@test -n "$(ECO_PERIOD_NS)" || { echo "no clock period in eco/design.json"; exit 1; }
+	rm -rf $(ECO_SIM)
+	mkdir -p $(ECO_SIM)
+	sed 's|^$(ECO_SRC)/rtl/|rtl/|' $(ECO_SRC)/tb/nootka_gtc_tb.f > $(ECO_SIM)/files.f
+	if timeout 1200 $(call SIM_BENCH,$(ECO_SIM)/files.f,nootka_gtc_tb,$(ECO_SOURCES)/sim_cache,$(ECO_THREADS)) \
+		+test=end_order +period_ns=$(ECO_PERIOD_NS) > $(ECO_SIM)/end_order.log 2>&1; then \
+		tail -5 $(ECO_SIM)/end_order.log; echo "end_order passed on the 1.0 RTL"; exit 1; \
+	fi
+	grep -E '^BENCH FAIL .*(after the frame-end record of its frame|with bit 29 clear)' $(ECO_SIM)/end_order.log \
+		|| { tail -20 $(ECO_SIM)/end_order.log; echo "end_order failed on the 1.0 RTL without an order or bit-29 message"; exit 1; }
+
+# The ECO's layout. The patched RTL comes from eco-sources; the layout step starts from 1.0's
 # finished database and writes its result as a stage named finish, so that
 # the views and reports take it as they take 1.0's.
 ECO := build/$(BLOCK)_eco
@@ -389,11 +431,10 @@ ECO_VIEWS_COMMITTED := views/1.1
 .PHONY: eco eco-synth eco-views eco-signoff eco-signoff-run eco-equiv eco-scan-sim eco-xcheck \
 	eco-trunk-report eco-clock-report eco-macro-paths eco-check-views update-eco-views eco-picture
 
-$(ECO_STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(ECO_PATCHES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(shell $(SYNTH_VERSION) 2>&1 | head -1))
+$(ECO_STAMPS)/synth: $(ECO_SOURCES)/sources.done FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(shell $(SYNTH_VERSION) 2>&1 | head -1))
 
 $(ECO_NETLIST): $(ECO_STAMPS)/synth
-	$(MAKE) --no-print-directory eco-sources
 	rm -rf $(ECO)/synth
 	mkdir -p $(ECO)/synth
 	BLOCK=$(BLOCK) SYNTH_DIR=$(ECO)/synth THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) \
@@ -513,50 +554,7 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-# ECO of release 1.1. Copies of the locked rtl/, tb/ and model/ take the judge
-# and bench patches, and the patched model checks itself and writes every case
-# of the ECO's bench.
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_CASES := $(ECO)/cases
-ECO_PATCHES := eco/judge.patch eco/bench.patch
-ECO_THREADS ?= 4
-ECO_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("eco/design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
-ECO_SIM := $(ECO)/bench_1.0
-
-.PHONY: eco-sources eco-bench-1.0
-
-$(STAMPS)/eco-sources: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.v tb/* model/*.py)) $(ECO_PATCHES),)
-
-$(ECO)/sources.done: $(STAMPS)/eco-sources
-	rm -rf $(ECO_SRC) $(ECO_CASES) $@
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	rm -rf $(ECO_SRC)/model/__pycache__
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
-	python3 $(ECO_SRC)/model/test_model.py
-	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES)
-	touch $@
-
-eco-sources: $(ECO)/sources.done
-
-# The ECO's bench on the 1.0 RTL. Its end-order run must fail there, and on
-# the order or bit-29 check, because a failure of any other kind shows nothing
-# of the fault.
-eco-bench-1.0: $(ECO)/sources.done
-	@test -n "$(ECO_PERIOD_NS)" || { echo "no clock period in eco/design.json"; exit 1; }
-	rm -rf $(ECO_SIM)
-	mkdir -p $(ECO_SIM)
-	sed 's|^$(ECO_SRC)/rtl/|rtl/|' $(ECO_SRC)/tb/nootka_gtc_tb.f > $(ECO_SIM)/files.f
-	if timeout 1200 $(call SIM_BENCH,$(ECO_SIM)/files.f,nootka_gtc_tb,$(ECO)/sim_cache,$(ECO_THREADS)) \
-		+test=end_order +period_ns=$(ECO_PERIOD_NS) > $(ECO_SIM)/end_order.log 2>&1; then \
-		tail -5 $(ECO_SIM)/end_order.log; echo "end_order passed on the 1.0 RTL"; exit 1; \
-	fi
-	grep -E '^BENCH FAIL .*(after the frame-end record of its frame|with bit 29 clear)' $(ECO_SIM)/end_order.log \
-		|| { tail -20 $(ECO_SIM)/end_order.log; echo "end_order failed on the 1.0 RTL without an order or bit-29 message"; exit 1; }
-
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO) $(ECO_SOURCES)
 
 FORCE:
