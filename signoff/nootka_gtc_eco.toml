@@ -86,3 +86,12 @@ max = 0     # every start cell is locked while the new cells are legalized
 [[goal]]
 figure = "nets_rerouted"
 max = 80    # 36 nets whose pins change and 30 neighbours the router touched in the first run, with 20% room
+
+# 1.1's hand-off views, written by make eco-views
+[[rebuilt]]
+committed = "views/1.1/nootka_gtc.lef"
+built = "build/nootka_gtc_eco/views/nootka_gtc.lef"
+
+[[rebuilt]]
+committed = "views/1.1/nootka_gtc.*.lib"
+built = "build/nootka_gtc_eco/views/nootka_gtc.*.lib"
