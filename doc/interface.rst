@@ -400,7 +400,10 @@ older record takes the first free entry in the cycle that the run's record is
 first offered. In the next cycle the defect record enters the queue ahead of
 its frame-end record if there is room. If the queue is full, the defect
 record is lost, and the loss sets bit 29 of its own frame's frame-end record
-and adds one to LOST. The next frame's bit 29 is not affected. If the frame-end
+and adds one to LOST. The next frame's bit 29 is not affected. Release 1.0
+did not hold the frame-end record back in this case: with room in the next
+cycle it entered ahead of its frame's last defect record, and with no room the
+lost record set the next frame's bit 29. Release 1.1 corrects this. If the frame-end
 record of the next frame is made while one is still waiting (``defect_tready``
 held low for about a frame or more), the waiting, older record is dropped and
 the new one takes its place. The frame-end record that leaves then has bit 29
@@ -627,6 +630,11 @@ Order of events
    * - Frame-end record made while the previous one still waits
      - The older one is dropped and counted in LOST and END_LOST; the newer
        one leaves with bit 29 set
+   * - Frame-end record made while its frame's last defect record still
+       waits (an older frame-end record took the queue's free entry)
+     - Defect record first, or lost with the loss in its own frame's bit 29
+       and in LOST (release 1.1; release 1.0 could send the frame-end record
+       first)
    * - Statistics writer and normalizer on the statistics memory
      - Cannot meet: room keeps them a tile row apart
    * - Image-delay write and judged read of the same word
