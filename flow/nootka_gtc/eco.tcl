@@ -1,4 +1,9 @@
 # nootka_gtc functional ECO on the routed 1.0 database
+#
+# START_DB is 1.0's finish stage (build/nootka_gtc/finish.odb), which make
+# rebuilds from the committed 1.0 files, fill included. Fill is taken out only
+# under and round the cells that the ECO adds, and after routing the gaps are
+# filled again with cells named ECO_FILL_*, so the rest of the fill stays.
 
 source [file join $::env(FLOW_DIR) lib common.tcl]
 
@@ -13,7 +18,7 @@ foreach name {START_DB ECO_EDITS} {
 # at its worst in this timer, and any margin would add buffers far from
 # the patch. Sign-off read that layout at +0.089 ns.
 set ::eco(hold_margin) 0.0
-# Fill is taken out around each new cell before it is legalized
+# Fill taken out round each new cell before it is legalized (um)
 set ::eco(room_x) 6.0
 set ::eco(room_y) 4.0
 # A new flop joins an ungated leaf of clk within this distance
