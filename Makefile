@@ -428,7 +428,7 @@ ECO_ENV = $(STAGE_ENV) BUILD_DIR=$(ECO) START_DB=$(BUILD)/finish.odb ECO_EDITS=$
 SLOW_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_VIEWS_COMMITTED := views/1.1
 
-.PHONY: eco eco-synth eco-views eco-signoff eco-signoff-run eco-equiv eco-scan-sim eco-xcheck \
+.PHONY: eco eco-synth eco-views eco-signoff eco-signoff-run eco-ci-signoff eco-equiv eco-scan-sim eco-xcheck \
 	eco-trunk-report eco-clock-report eco-macro-paths eco-check-views update-eco-views eco-picture
 
 $(ECO_STAMPS)/synth: $(ECO_SOURCES)/sources.done FORCE
@@ -537,7 +537,8 @@ model:
 	$(PYTHON_EXE) model/test_model.py
 
 # What CI runs, every step even after a failure
-CI_STEPS := model ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim
+CI_STEPS := model ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim \
+	eco-sources eco-ci-signoff eco-bench-1.0
 
 ci:
 	@passed=0; failed=0; \
@@ -553,6 +554,11 @@ ci:
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# The ECO's bench as the sign-off runs it; its coverage and mutants are left
+# to the ECO's whole sign-off, to keep CI short
+eco-ci-signoff: $(ECO_SOURCES)/sources.done
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO)/signoff/ci
 
 clean:
 	rm -rf $(BUILD) $(ECO) $(ECO_SOURCES)
