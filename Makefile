@@ -382,8 +382,10 @@ ECO_PATCHES := eco/judge.patch eco/bench.patch
 ECO_THREADS ?= 4
 ECO_PERIOD_NS := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("eco/design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 ECO_SIM := $(ECO_SOURCES)/bench_1.0
+ECO_UNIT := $(ECO_SOURCES)/unit
+ECO_UNIT_RUNS := tests/unit/judge_eco_runs.txt
 
-.PHONY: eco-sources eco-bench-1.0
+.PHONY: eco-sources eco-bench-1.0 eco-judge-unit
 
 $(STAMPS)/eco-sources: FORCE
 	$(call stamp,$(sort $(wildcard rtl/*.v tb/* model/*.py)) $(ECO_PATCHES),)
@@ -414,6 +416,23 @@ eco-bench-1.0: $(ECO_SOURCES)/sources.done
 	fi
 	grep -E '^BENCH FAIL .*(after the frame-end record of its frame|with bit 29 clear)' $(ECO_SIM)/end_order.log \
 		|| { tail -20 $(ECO_SIM)/end_order.log; echo "end_order failed on the 1.0 RTL without an order or bit-29 message"; exit 1; }
+
+# The two judges side by side on the scenarios of $(ECO_UNIT_RUNS). It passes
+# when 1.1 fails nothing but the listed misses and 1.0 fails every fault
+# scenario with the fault's order or bit-29 message. A run of the simulator
+# keeps a second thread busy beside the one it simulates on, so each run
+# counts for two of ECO_THREADS.
+eco-judge-unit: $(ECO_SOURCES)/sources.done
+	rm -rf $(ECO_UNIT)
+	mkdir -p $(ECO_UNIT)
+	sed 's/^module judge (/module judge_release_1_0 (/' rtl/judge.v > $(ECO_UNIT)/judge_release_1_0.v
+	sed 's/^module judge (/module judge_release_1_1 (/' $(ECO_SRC)/rtl/judge.v > $(ECO_UNIT)/judge_release_1_1.v
+	grep -q '^module judge_release_1_0 (' $(ECO_UNIT)/judge_release_1_0.v
+	grep -q '^module judge_release_1_1 (' $(ECO_UNIT)/judge_release_1_1.v
+	printf '%s\n' '-v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v' '-v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v' \
+		rtl/clock_gate.v $(ECO_UNIT)/judge_release_1_0.v $(ECO_UNIT)/judge_release_1_1.v tests/unit/judge_eco_tb.sv > $(ECO_UNIT)/files.f
+	$(PYTHON_EXE) tests/unit/run_judge_eco.py --runs $(ECO_UNIT_RUNS) --out $(ECO_UNIT) --jobs $$(( $(ECO_THREADS) / 2 )) \
+		-- $(call SIM_BENCH,$(ECO_UNIT)/files.f,judge_eco_tb,$(ECO_UNIT)/cache,1)
 
 # The ECO's layout. The patched RTL comes from eco-sources; the layout step starts from 1.0's
 # finished database and writes its result as a stage named finish, so that
