@@ -461,6 +461,13 @@ Known weaknesses:
 * With defect_tready held low for longer than a whole frame, the older
   waiting frame-end record is dropped in favour of the newer one, which
   leaves with bit 29 set. Drops are counted in LOST and END_LOST.
+* A run closed by pixel 510 and a one-pixel run at 511 of the same line,
+  while an older frame-end record enters the queue, lose the first run's
+  record without counting it: LOST is one short and bit 29 stays clear.
+  Release 1.1 keeps this.
+* A tile record that enters the queue in the cycle its tile row is cut is
+  counted lost as well, so LOST is one too high, and bit 29 is set when it
+  was the row's last record. Release 1.1 keeps this.
 * The equivalence proof no longer takes the RTL's unknowns as don't-care,
   but 335 of its 38,112 compare points (products of the correlator's lanes)
   still rest on 20,000 random cycles rather than proof (rtl check of the

@@ -55,6 +55,51 @@ bench of twelve runs.
 simulator and passes only when ``end_order`` fails there with the order or the
 bit-29 message.
 
+Side-by-side bench of the judge
+-------------------------------
+
+``tests/unit/judge_eco_tb.sv`` runs the judges of 1.0 and 1.1 on the same
+inputs. ``make eco-judge-unit`` writes the two copies to ``build/eco/unit/``
+as ``judge_release_1_0`` and ``judge_release_1_1`` and runs every scenario of
+``tests/unit/judge_eco_runs.txt``. The bench checks each output stream against
+the interface (record order, bit 29, run counts, LOST, END_LOST, FRAMES) and
+compares the two judges cycle by cycle while their states agree. The states
+may part only after the fault's trigger.
+
+Every failure gets a kind. ``order`` and ``bit29`` are the fault that 1.1
+fixes, and count only for a frame whose last defect record was held back at
+its end. ``F3`` and ``F4`` are the two older defects below, and count only
+when the events of that defect inside the judge account for the mismatch
+exactly. Anything else is ``other``. The target passes when 1.1 fails nothing
+but the listed misses, and 1.0 fails each fault scenario of the list with
+``order`` or ``bit29``.
+
+The list holds 467 runs: directed ones, in which frame 1 ends while frame 0's
+frame-end record waits, with every defect_tready pattern from T-1 to T+2 at
+five line ends, TILE_EN 0 and 1, MIN_RUN 1 to 4, a later hold or an earlier
+loss; a single tile row cut as its 62nd, 63rd or 64th record enters; core
+resets from T to T+3; and 100 random seeds with and without two runs at the
+line end. They take about three and a half minutes with ``ECO_THREADS`` at 4.
+1.0 fails all 72 fault scenarios, 16 of them with a record after its
+frame-end record. The summary of a run is in ``build/eco/unit/summary.txt``.
+
+Known misses
+~~~~~~~~~~~~
+
+Two older defects of the judge stay open in 1.1, and the bench lists them as
+known misses:
+
+* F3. A run closed by pixel 510 and a one-pixel run at 511 report in
+  consecutive cycles. If an older frame-end record enters the queue in the
+  second of them (T), the first record cannot enter and the second overwrites
+  it. The lost record is counted nowhere: LOST is one short and its frame's
+  bit 29 stays clear. It shows in the 32 directed runs with such a line end
+  and defect_tready high at T-1, and in 4 random runs.
+* F4. A tile record that enters the queue in the cycle its row is cut is also
+  counted among the cut records, so LOST is one too high. When it is the
+  row's last record (column 63), bit 29 of its frame is set although nothing
+  was lost. It shows in 3 of the cut runs and in 16 random runs.
+
 The end-order run
 -----------------
 
