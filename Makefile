@@ -557,7 +557,7 @@ model:
 
 # What CI runs, every step even after a failure
 CI_STEPS := model ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim \
-	eco-sources eco-ci-signoff eco-bench-1.0
+	eco-sources eco-ci-signoff eco-bench-1.0 eco-judge-unit
 
 ci:
 	@passed=0; failed=0; \
