@@ -4,7 +4,8 @@ Nootka-GTC channel: design review
 The plan was reviewed before design work by working concrete cases through it.
 A second set of cases (R1 to R6) came later from a reading of the plan and the
 requirements, and a few more (S1 to S6) turned up while the specification was
-written. Each row gives the failing case, its severity, what was changed, and
+written. The change of release 1.1 was reviewed on its own (E1 to E12, last
+section). Each row gives the failing case, its severity, what was changed, and
 the test or run that shows it. Severity is high where a requirement could not
 have been met and medium where rework was likely. Bench runs are named by their
 plusargs (``test=NAME``) in design.json.
@@ -286,3 +287,139 @@ Cases found while writing the specification
        stay there, and LOST (280), FRAMES, STATUS and the records that leave
        must match the model. With the saturation taken out of a copy of
        judge.v, END_LOST read 0 after 255 and the run failed.
+
+Review of the release 1.1 change
+--------------------------------
+
+Release 1.1 changes the judge so that a frame-end record waits for its
+frame's last defect record when an older frame-end record held that record
+back (eco/judge.patch). The change was reviewed by working the cases below
+through the patched RTL and the interface, with a testbench that runs the 1.0
+and 1.1 judges side by side (tests/unit/judge_eco_tb.sv). The review was held
+on the first form of the patch, which gated the queue's precedence; the
+committed form raises the frame-end record a cycle late instead, with the
+same cycles at the outputs and three register inputs changed instead of 577.
+Every test below was run on the committed form. T is the cycle in which the
+last pixel of a frame's last judged line closes a run, and "room R" is the
+side-by-side bench's scenario in which bit k of R says that defect_tready is
+high in cycle T-1+k. ``make eco-judge-unit`` runs all 467 scenarios of
+tests/unit/judge_eco_runs.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - TILE_EN 0, an older frame-end record waiting, room at T+1 and T+2:
+       the older record takes the free entry at T+1, and 1.0 put the new
+       frame-end record in at T+2, ahead of its frame's last defect record.
+     - high
+     - The new frame-end record is raised at T+2 instead of T+1, so the
+       defect record enters at T+2 and the frame-end record after it.
+     - test=end_order (frames 3 and 10, fails on 1.0 through ``make
+       eco-bench-1.0``); rooms 6 and 14 of the side-by-side bench at close
+       0 to 2 and MIN_RUN 1 to 4, which fail on 1.0
+   * - E2
+     - Room at T+1 only: the defect record is lost at T+2, and 1.0 set bit 29
+       of the next frame's frame-end record instead of its own.
+     - high
+     - A record lost while the frame-end record waits for it sets that
+       record's own bit 29 and counts in LOST, and leaves the next frame's
+       flag clear.
+     - test=end_order (frame 2: its own record has bit 29, LOST checked);
+       rooms 2 and 10 of the side-by-side bench, which fail on 1.0
+   * - E3
+     - Room at neither cycle, or at T+2 only (the queue full at T+1).
+     - low
+     - None needed: the older record is dropped and the defect record lost
+       at T+1, both counted, as in 1.0.
+     - test=end_order (frames 5 and 9, at TILE_EN 0 and 1); rooms 0, 4, 8
+       and 12 of the side-by-side bench; T+2 only at TILE_EN 0 also in the
+       model's self-test
+   * - E4
+     - Room already at T, or no older frame-end record waiting.
+     - low
+     - None needed: the defect record enters or is lost at T+1, within the
+       frame-end record's own arming cycle, as in 1.0.
+     - test=end_order (frames 4 and 6); the eleven 1.0 runs, which pass
+       unchanged; the side-by-side bench's random scenarios (200 seeds)
+   * - E5
+     - TILE_EN 1. An older frame-end record that waits for room blocks tile
+       records too, so the new frame's last tile row is still pending at T+1
+       and already held its frame-end record back. Only the bit-29 fault of
+       E2 existed there.
+     - medium
+     - Covered by the fix of E2.
+     - test=end_order (frames 1 and 6 to 9); rooms 2 and 10 at tile 1, which
+       fail on 1.0, and 6 and 14, which pass on both
+   * - E6
+     - An older frame-end record that waits for tiles at T+1, and is dropped
+       then. It cannot happen: the tile wait ends when the new frame's first
+       line starts, long before T.
+     - low
+     - None needed.
+     - Reasoning; no scenario of the side-by-side bench reached it
+   * - E7
+     - The run closed at pixel 511 by a defect there, or by a clean pixel
+       511, and MIN_RUN filtering out the last run.
+     - low
+     - None needed: both closings report at T; a filtered run makes no
+       record, and the frame-end record is raised at T+1 as before.
+     - Side-by-side bench at close 0, 1 and 2 and MIN_RUN 1 to 4; test=end_order
+       uses runs that reach pixel 511
+   * - E8
+     - The next frame starting as early as it can, or a core reset at T+1 to
+       T+3. Line 0 of the next frame starts at T+5 at the earliest, so it
+       never meets the one-cycle wait; the new register has the block's
+       asynchronous reset.
+     - low
+     - None needed.
+     - Side-by-side bench, reset scenarios (reset at T to T+3, rooms 2, 6 and
+       14, tile 0 and 1)
+   * - E9
+     - The wait register could stay set and block the frame-end record for
+       ever.
+     - medium
+     - It is set only for the one record held back at T+1 and cleared in the
+       next cycle, in which that record enters or is lost because the
+       frame-end record is not yet raised.
+     - Reasoning; every scenario of the side-by-side bench ends with all
+       frame-end records out
+   * - E10
+     - FRAMES and the frame-done strobe move one cycle later in the E1 and E2
+       cases, and the scan chains, the clock tree and the equivalence of the
+       rest of the design must not change.
+     - low
+     - The strobe is unconnected at the top, and the status copies read from
+       the ring are older than a cycle. The new flop is on an ungated clk
+       leaf and in a scan chain.
+     - Side-by-side bench (counts compared); ``make eco-scan-sim``; sign-off
+       equiv, rtl, frozen and goals on the ECO layout
+   * - E11
+     - Older defect, kept in 1.1: a run closed by pixel 510 and a one-pixel
+       run at 511 while an older frame-end record enters at T. The first
+       record is overwritten in the held register, and neither LOST nor bit
+       29 counts it.
+     - medium
+     - Open, listed under Known weaknesses (README, integration notes). A
+       fix would count the overwrite as a loss or hold a second record.
+     - Listed miss F3 of the side-by-side bench (36 of its scenarios)
+   * - E12
+     - Older defect, kept in 1.1: a tile record that enters the queue in the
+       cycle its row is cut is also counted as cut, so LOST is one too high,
+       and bit 29 is set when it was the row's last record.
+     - low
+     - Open, listed under Known weaknesses. A fix would leave the entering
+       record out of the cut count.
+     - Listed miss F4 of the side-by-side bench (19 of its scenarios)
+
+The review also found that the change came without a regression test and that
+the interface and specification still described the 1.0 rule. test=end_order,
+the record-order check in every run of the ECO's testbench and the
+side-by-side bench were added, and the interface (Records, Order of events)
+and the specification (Judge) now give the rule with both outcomes.
