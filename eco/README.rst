@@ -55,6 +55,32 @@ bench of twelve runs.
 simulator and passes only when ``end_order`` fails there with the order or the
 bit-29 message.
 
+Layout
+------
+
+The ECO is placed and routed on the 1.0 layout, not from scratch. ``make eco``
+synthesizes the patched copies, compares the result with 1.0's final netlist
+register by register (``scripts/eco_cones.py``) and runs
+``flow/nootka_gtc/eco.tcl`` on 1.0's finished database
+(``build/nootka_gtc/finish.odb``), which make rebuilds from the committed 1.0
+files. Only three registers take a new next-state function (``end_pending``,
+``end_lost`` and ``frame_lost`` of the judge) and one is new
+(``end_wait_record``). The script copies the patched synthesis's cones of
+those four into the database, cut wherever a net of the database already
+carries the same function, and removes the old gates that nothing reads any
+more. The new cells are placed next to the pins they connect with every start
+cell locked, the new flop joins an ungated clk leaf of seven sinks and the
+scan chain ahead of its nearest scan flop, and only the changed nets are
+routed again. Repairs may only insert cells. Fill is taken out under and round
+the new cells and put back after routing as ``ECO_FILL_*`` cells.
+
+signoff/nootka_gtc_eco.toml signs the result off with the locked limits, a
+``[frozen]`` table that holds the 1.0 layout's ports, pins, outline, placement,
+clock tree and TopMetal1, and goals on the cells added, removed and moved and
+the nets rerouted. ``make eco-signoff`` runs it and our own checks on the ECO
+layout, and ``make eco-views`` writes the 1.1 views (LEF and Liberty committed
+under ``views/1.1/``).
+
 Side-by-side bench of the judge
 -------------------------------
 
