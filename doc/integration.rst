@@ -18,6 +18,43 @@ sign-off command, with recording, on the same layout, and the release run is the
 from a clean checkout at release 1.0 (commit 53eb6e8), which gave SIGNOFF PASS
 with the same figures. Each table says which run made its figures.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the 1.0 layout that corrects the order of the
+frame-end record (eco/README.rst). Its views are written by ``make eco-views``
+into ``build/nootka_gtc_eco/views``, and its LEF and Liberty models are
+committed under ``views/1.1/``. For the chip, it changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 against 1.0
+   * - Record order
+     - A frame-end record now follows its frame's last defect record when an
+       older frame-end record held that record back for a cycle. If that
+       record is lost, the loss sets the frame's own bit 29 and counts in
+       LOST (interface document, Records). Software that reads records needs
+       no change.
+   * - Pins, outline, macros, supply pins
+     - Unchanged. The sign-off command's frozen check holds ports, pin
+       shapes, pin order, outline, placement, clock tree and TopMetal1 to the
+       1.0 layout. The LEF is byte for byte the 1.0 one.
+   * - Timing models
+     - The arcs and checks of the defect stream (defect_tdata, defect_tvalid,
+       defect_tlast, defect_tready) are equal at every corner. Setup and hold
+       checks on 79 inputs of the slow model (ref_tdata among them) moved by
+       2.8 ps at most, because one clk leaf took one more sink
+       (``scripts/compare_liberty.py`` on the 1.0 and 1.1 models).
+   * - Scan
+     - Chain 4 has one flop more, 1651. The other chains keep their lengths
+       (1650 in chains 0, 1, 2 and 5, 1651 in 3 and 6, 152 in chain 7), and
+       all 11,705 flops are on a chain (scan shift simulation of the ECO
+       layout's netlist).
+   * - Cells
+     - 16 added, 7 removed, none moved, 66 nets rerouted.
+
 Delivered views
 ---------------
 
@@ -446,7 +483,7 @@ Open items of the block:
      - Closed. The closing sign-off run wrote runs/signoff.csv, and the
        release run held its figures to it (record, 17 of 17 items).
    * - Frame-end record ahead of its frame's last defect record
-     - Open until release 1.1, an ECO on the 1.0 layout. The record of a
+     - Closed in release 1.1, an ECO on the 1.0 layout; open in 1.0. The record of a
        run that closes on the last pixel of a frame's last judged line
        (cycle T) waits at T+1, when the frame-end record is made. If the previous frame's
        frame-end record still waits and takes the free entry at T+1, the new
