@@ -532,6 +532,8 @@ eco-macro-paths: $(ECO)/finish.odb
 eco-picture: $(ECO)/finish.odb
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(ECO)/finish.def --out runs/layout_eco.png \
 		--mark $(ECO)/eco_changes.txt
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(ECO)/finish.def --out runs/layout_eco_detail.png \
+		--mark $(ECO)/eco_changes.txt --window marked
 
 # The ECO's sign-off and our checks, each run even after a failure
 ECO_SIGNOFF_STEPS := eco-signoff-run eco-equiv eco-xcheck eco-scan-sim eco-trunk-report eco-clock-report eco-macro-paths eco-check-views
