@@ -14,3 +14,18 @@ nootka_gtc,setup_slack_ns,0.869461
 nootka_gtc,synth_cells,63699
 nootka_gtc,timed_endpoints,67376
 nootka_gtc,wire_length_um,4.5981e+06
+nootka_gtc-eco,bench_defect_latency_margin_cycles,15
+nootka_gtc-eco,bench_image_stall_cycles,0
+nootka_gtc-eco,cell_area_um2,1.38706e+06
+nootka_gtc-eco,core_area_um2,4.89462e+06
+nootka_gtc-eco,die_area_um2,5.01763e+06
+nootka_gtc-eco,excepted_endpoints,19086
+nootka_gtc-eco,exceptions,16
+nootka_gtc-eco,hold_slack_ns,0.089202
+nootka_gtc-eco,max_delays_ns,8.695
+nootka_gtc-eco,period_ns,8.695
+nootka_gtc-eco,power_mw,63.4534
+nootka_gtc-eco,setup_slack_ns,0.869495
+nootka_gtc-eco,synth_cells,63633
+nootka_gtc-eco,timed_endpoints,67382
+nootka_gtc-eco,wire_length_um,4.59972e+06
