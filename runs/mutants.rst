@@ -39,3 +39,29 @@ clean frames of the same shifts.
    * - rtl/accumulator.v: ``half_valid`` stuck at 1
      - When idle, the row sequencer rests on row 7, which the normalizer
        neither scores nor takes as a tile's first or last row.
+
+A fourth survivor
+-----------------
+
+The sign-off runs of release 1.1 (the ECO's whole run with ``--record``, and
+1.0's release run from a clean checkout at commit 826e65d) draw a fourth
+survivor, in both benches:
+
+.. code-block:: text
+
+   survivor 32 (all): rtl/line_control.v:142: bit 1 of a constant inverted in
+   'tol_ahead >= 4'sd1', in the logic of u_line_control.tol_ok
+
+The constant enters the mutation tool two bits wide, so the mutant is
+``tol_ahead >= -1``: a judged line may start up to two lines before its
+tolerance line is complete. A copy with ``tol_ahead >= 3`` instead stops every
+run at frame 0 (no judged line starts), so the check itself is live. The
+surviving form shows only when a judged line has to wait for its tolerance
+line, and no run of either bench makes it wait: the reference stream always
+delivers the tolerance lines ahead of need (test=numerics reports no stall).
+
+The better test is a reference stream that holds back the tolerance packets
+of a frame's last lines, so that the 1.0 and 1.1 RTL hold the judged line (and
+with it img_tready) while the mutant judges with stale tolerances. It has not
+been written yet, so this survivor stays open. Both mutant checks pass their
+bars with it.
