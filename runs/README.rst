@@ -43,5 +43,8 @@ is not edited by hand. It holds the figures of the closing layout, recorded
 by the whole sign-off run with ``--record`` at commit 651167e (record "Sign-off
 of the closing layout") and committed in 53eb6e8. They replaced the first
 record, from the partial sign-off of the frozen RTL (record "Sign-off of the
-frozen RTL"), which lacked six figures. The sign-off's record check holds
-later runs to within 2% of the figures in the file.
+frozen RTL"), which lacked six figures. The rows named ``nootka_gtc-eco`` are
+release 1.1's, recorded by the ECO's whole run with ``--record`` at commit
+d8c2f7a (record "Release 1.1: frame-end order ECO") and committed in 51747f5.
+The sign-off's record check holds later runs of each configuration to within
+2% of its rows.
