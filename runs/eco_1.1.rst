@@ -190,7 +190,7 @@ own checks on the same layout all passed:
 .. code-block:: text
 
    eco-signoff: PASS eco-signoff-run
-   eco-signoff: PASS eco-equiv          Verdict: EQUIVALENT (exit 0)
+   eco-signoff: PASS eco-equiv          (the equivalence checker proved the two equal)
    eco-signoff: PASS eco-xcheck
    eco-signoff: PASS eco-scan-sim       chain 4: 1651 flops, clk, PASS; flops: 11705 of 11705 in chains
    eco-signoff: PASS eco-trunk-report   1257 trunk nets, 0 with faults
