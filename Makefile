@@ -372,28 +372,98 @@ timing-correlation: $(BUILD)/finish.odb
 		done; \
 	done
 
-# ECO of release 1.1. Copies of the locked rtl/, tb/ and model/ take the judge
-# and bench patches, and the patched model checks itself and writes every case
-# of the ECO's bench.
+# Functional ECOs, each on the routed layout of the release before it.
+# RELEASE picks one: 1.1 on 1.0's layout, or 1.2 on 1.1's. A copy of the
+# sources that the ECO starts from takes the release's patches in order, and
+# the patched model checks itself and writes every case of the release's
+# bench. Targets ending in -1.2 run the same target for release 1.2.
+RELEASE ?= 1.1
+ECO_THREADS ?= 4
+ECO_UNIT_TB := tests/unit/judge_eco_tb.sv
+
+ifeq ($(RELEASE),1.1)
 ECO_SOURCES := build/eco
+ECO_BASE := rtl tb model
+ECO_BASE_FILES = $(sort $(wildcard rtl/*.v tb/* model/*.py))
+ECO_BASE_DONE :=
+ECO_PATCHES := eco/judge.patch eco/bench.patch
+ECO_SOURCES_STAMP := $(STAMPS)/eco-sources
+ECO_DESIGN := eco/design.json
+ECO := build/$(BLOCK)_eco
+ECO_START := $(BUILD)
+ECO_CONFIG := signoff/$(BLOCK)_eco.toml
+ECO_VIEWS_COMMITTED := views/1.1
+ECO_PREFIX := eco_
+ECO_PICTURE :=
+ECO_FILL_PREFIX := ECO_FILL_
+# The release before, whose RTL must fail the new tests with these messages
+ECO_PREVIOUS := 1.0
+ECO_PREVIOUS_RTL := rtl
+ECO_PREVIOUS_TESTS := end_order
+ECO_PREVIOUS_FAILS := after the frame-end record of its frame|with bit 29 clear
+ECO_UNIT_RUNS := tests/unit/judge_eco_runs.txt
+ECO_UNIT_OLD := rtl/judge.v
+ECO_UNIT_ARGS :=
+else ifeq ($(RELEASE),1.2)
+ECO_SOURCES := build/eco-1.2
+ECO_BASE := build/eco/src/rtl build/eco/src/tb build/eco/src/model
+ECO_BASE_FILES = $(sort $(wildcard rtl/*.v tb/* model/*.py)) eco/judge.patch eco/bench.patch
+ECO_BASE_DONE := build/eco/sources.done
+ECO_PATCHES := eco/1.2/judge.patch $(wildcard eco/1.2/bench.patch eco/1.2/tolerance.patch)
+ECO_SOURCES_STAMP := $(STAMPS)/eco-sources-1.2
+ECO_DESIGN := eco/1.2/design.json
+ECO := build/$(BLOCK)_eco-1.2
+ECO_START := build/$(BLOCK)_eco
+ECO_CONFIG := signoff/$(BLOCK)_eco-1.2.toml
+ECO_VIEWS_COMMITTED := views/1.2
+ECO_PREFIX := eco12_
+ECO_PICTURE := _1.2
+ECO_FILL_PREFIX := ECO12_FILL_
+ECO_PREVIOUS := 1.1
+ECO_PREVIOUS_RTL := build/eco/src/rtl
+ECO_PREVIOUS_TESTS := end_order
+ECO_PREVIOUS_FAILS := LOST|bit 29
+ECO_UNIT_RUNS := tests/unit/judge_eco12_runs.txt
+ECO_UNIT_OLD := build/eco/src/rtl/judge.v
+ECO_UNIT_ARGS := --releases 1.1 1.2
+else
+$(error RELEASE must be 1.1 or 1.2)
+endif
+
 ECO_SRC := $(ECO_SOURCES)/src
 ECO_CASES := $(ECO_SOURCES)/cases
-ECO_PATCHES := eco/judge.patch eco/bench.patch
-ECO_THREADS ?= 4
-ECO_PERIOD_NS := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("eco/design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
-ECO_SIM := $(ECO_SOURCES)/bench_1.0
+ECO_PERIOD_NS := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(ECO_DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+ECO_SIM := $(ECO_SOURCES)/bench_$(ECO_PREVIOUS)
 ECO_UNIT := $(ECO_SOURCES)/unit
-ECO_UNIT_RUNS := tests/unit/judge_eco_runs.txt
+ECO_UNIT_OLD_NAME := judge_release_$(subst .,_,$(ECO_PREVIOUS))
+ECO_UNIT_NEW_NAME := judge_release_$(subst .,_,$(RELEASE))
 
-.PHONY: eco-sources eco-bench-1.0 eco-judge-unit
+.PHONY: eco-1.2 eco-sources eco-bench-previous eco-bench-$(ECO_PREVIOUS) eco-judge-unit
 
-$(STAMPS)/eco-sources: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.v tb/* model/*.py)) $(ECO_PATCHES),)
+eco-1.2:
+	$(MAKE) --no-print-directory eco RELEASE=1.2
 
-$(ECO_SOURCES)/sources.done: $(STAMPS)/eco-sources
+eco%-1.2:
+	$(MAKE) --no-print-directory eco$* RELEASE=1.2
+
+# 1.2 starts from 1.1's sources and layout
+ifneq ($(ECO_BASE_DONE),)
+$(ECO_BASE_DONE): FORCE
+	$(MAKE) --no-print-directory eco-sources RELEASE=1.1
+
+$(ECO_START)/finish.odb: FORCE
+	$(MAKE) --no-print-directory eco RELEASE=1.1
+
+$(ECO_START)/final/$(BLOCK).v $(ECO_START)/final/$(BLOCK).def: $(ECO_START)/finish.odb
+endif
+
+$(ECO_SOURCES_STAMP): FORCE
+	$(call stamp,$(ECO_BASE_FILES) $(ECO_PATCHES),)
+
+$(ECO_SOURCES)/sources.done: $(ECO_SOURCES_STAMP) $(ECO_BASE_DONE)
 	rm -rf $(ECO_SRC) $(ECO_CASES) $@
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
+	cp -r $(ECO_BASE) $(ECO_SRC)/
 	rm -rf $(ECO_SRC)/model/__pycache__
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
 	$(PYTHON_EXE) $(ECO_SRC)/model/test_model.py
@@ -402,50 +472,53 @@ $(ECO_SOURCES)/sources.done: $(STAMPS)/eco-sources
 
 eco-sources: $(ECO_SOURCES)/sources.done
 
-# The ECO's bench on the 1.0 RTL. Its end-order run must fail there, and on
-# the order or bit-29 check, because a failure of any other kind shows nothing
-# of the fault.
-eco-bench-1.0: $(ECO_SOURCES)/sources.done
-	@test -n "$(ECO_PERIOD_NS)" || { echo "no clock period in eco/design.json"; exit 1; }
+# The release's bench on the RTL of the release before. Its new tests must
+# fail there, and with the fault's own message, because a failure of any
+# other kind shows nothing of the fault.
+eco-bench-$(ECO_PREVIOUS): eco-bench-previous
+
+eco-bench-previous: $(ECO_SOURCES)/sources.done
+	@test -n "$(ECO_PERIOD_NS)" || { echo "no clock period in $(ECO_DESIGN)"; exit 1; }
 	rm -rf $(ECO_SIM)
 	mkdir -p $(ECO_SIM)
-	sed 's|^$(ECO_SRC)/rtl/|rtl/|' $(ECO_SRC)/tb/nootka_gtc_tb.f > $(ECO_SIM)/files.f
-	if timeout 1200 $(call SIM_BENCH,$(ECO_SIM)/files.f,nootka_gtc_tb,$(ECO_SOURCES)/sim_cache,$(ECO_THREADS)) \
-		+test=end_order +period_ns=$(ECO_PERIOD_NS) > $(ECO_SIM)/end_order.log 2>&1; then \
-		tail -5 $(ECO_SIM)/end_order.log; echo "end_order passed on the 1.0 RTL"; exit 1; \
-	fi
-	grep -E '^BENCH FAIL .*(after the frame-end record of its frame|with bit 29 clear)' $(ECO_SIM)/end_order.log \
-		|| { tail -20 $(ECO_SIM)/end_order.log; echo "end_order failed on the 1.0 RTL without an order or bit-29 message"; exit 1; }
+	sed 's|^$(ECO_SRC)/rtl/|$(ECO_PREVIOUS_RTL)/|' $(ECO_SRC)/tb/nootka_gtc_tb.f > $(ECO_SIM)/files.f
+	for test in $(ECO_PREVIOUS_TESTS); do \
+		if timeout 1200 $(call SIM_BENCH,$(ECO_SIM)/files.f,nootka_gtc_tb,$(ECO_SOURCES)/sim_cache,$(ECO_THREADS)) \
+			+test=$$test +period_ns=$(ECO_PERIOD_NS) > $(ECO_SIM)/$$test.log 2>&1; then \
+			tail -5 $(ECO_SIM)/$$test.log; echo "$$test passed on the $(ECO_PREVIOUS) RTL"; exit 1; \
+		fi; \
+		grep -E '^BENCH FAIL .*($(ECO_PREVIOUS_FAILS))' $(ECO_SIM)/$$test.log \
+			|| { tail -20 $(ECO_SIM)/$$test.log; echo "$$test failed on the $(ECO_PREVIOUS) RTL without the fault's message"; exit 1; }; \
+	done
 
-# The two judges side by side on the scenarios of $(ECO_UNIT_RUNS). It passes
-# when 1.1 fails nothing but the listed misses and 1.0 fails every fault
-# scenario with the fault's order or bit-29 message. A run of the simulator
-# keeps a second thread busy beside the one it simulates on, so each run
-# counts for two of ECO_THREADS.
+# The release's judge and the one before side by side on the scenarios of
+# $(ECO_UNIT_RUNS). It passes when the new judge fails nothing but the listed
+# misses and the old one fails every fault scenario with the fault's message.
+# A run of the simulator keeps a second thread busy beside the one it
+# simulates on, so each run counts for two of ECO_THREADS.
 eco-judge-unit: $(ECO_SOURCES)/sources.done
 	rm -rf $(ECO_UNIT)
 	mkdir -p $(ECO_UNIT)
-	sed 's/^module judge (/module judge_release_1_0 (/' rtl/judge.v > $(ECO_UNIT)/judge_release_1_0.v
-	sed 's/^module judge (/module judge_release_1_1 (/' $(ECO_SRC)/rtl/judge.v > $(ECO_UNIT)/judge_release_1_1.v
-	grep -q '^module judge_release_1_0 (' $(ECO_UNIT)/judge_release_1_0.v
-	grep -q '^module judge_release_1_1 (' $(ECO_UNIT)/judge_release_1_1.v
+	sed 's/^module judge (/module $(ECO_UNIT_OLD_NAME) (/' $(ECO_UNIT_OLD) > $(ECO_UNIT)/$(ECO_UNIT_OLD_NAME).v
+	sed 's/^module judge (/module $(ECO_UNIT_NEW_NAME) (/' $(ECO_SRC)/rtl/judge.v > $(ECO_UNIT)/$(ECO_UNIT_NEW_NAME).v
+	grep -q '^module $(ECO_UNIT_OLD_NAME) (' $(ECO_UNIT)/$(ECO_UNIT_OLD_NAME).v
+	grep -q '^module $(ECO_UNIT_NEW_NAME) (' $(ECO_UNIT)/$(ECO_UNIT_NEW_NAME).v
 	printf '%s\n' '-v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v' '-v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v' \
-		rtl/clock_gate.v $(ECO_UNIT)/judge_release_1_0.v $(ECO_UNIT)/judge_release_1_1.v tests/unit/judge_eco_tb.sv > $(ECO_UNIT)/files.f
-	$(PYTHON_EXE) tests/unit/run_judge_eco.py --runs $(ECO_UNIT_RUNS) --out $(ECO_UNIT) --jobs $$(( $(ECO_THREADS) / 2 )) \
+		rtl/clock_gate.v $(ECO_UNIT)/$(ECO_UNIT_OLD_NAME).v $(ECO_UNIT)/$(ECO_UNIT_NEW_NAME).v $(ECO_UNIT_TB) > $(ECO_UNIT)/files.f
+	$(PYTHON_EXE) tests/unit/run_judge_eco.py --runs $(ECO_UNIT_RUNS) --out $(ECO_UNIT) --jobs $$(( $(ECO_THREADS) / 2 )) $(ECO_UNIT_ARGS) \
 		-- $(call SIM_BENCH,$(ECO_UNIT)/files.f,judge_eco_tb,$(ECO_UNIT)/cache,1)
 
-# The ECO's layout. The patched RTL comes from eco-sources; the layout step starts from 1.0's
-# finished database and writes its result as a stage named finish, so that
-# the views and reports take it as they take 1.0's.
-ECO := build/$(BLOCK)_eco
+# The ECO's layout. The patched RTL comes from eco-sources; the layout step
+# starts from the finished database of the release before and writes its
+# result as a stage named finish, so that the views and reports take it as
+# they take 1.0's.
 ECO_STAMPS := $(ECO)/stamps
-ECO_CONFIG := signoff/$(BLOCK)_eco.toml
 ECO_NETLIST := $(ECO)/synth/$(BLOCK).v
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_VIEWS := $(ECO)/views
-ECO_ENV = $(STAGE_ENV) BUILD_DIR=$(ECO) START_DB=$(BUILD)/finish.odb ECO_EDITS=$(ECO)/cones.tcl
+ECO_ENV = $(STAGE_ENV) BUILD_DIR=$(ECO) START_DB=$(ECO_START)/finish.odb ECO_EDITS=$(ECO)/cones.tcl \
+	ECO_FILL_PREFIX=$(ECO_FILL_PREFIX)
 SLOW_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_VIEWS_COMMITTED := views/1.1
 
 .PHONY: eco eco-synth eco-views eco-signoff eco-signoff-run eco-ci-signoff eco-equiv eco-scan-sim eco-xcheck \
 	eco-trunk-report eco-clock-report eco-macro-paths eco-check-views update-eco-views eco-picture
@@ -463,17 +536,17 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth
 
 eco-synth: $(ECO_NETLIST)
 
-# The changed registers' cones, from 1.0's final netlist and the patched one
-$(ECO_STAMPS)/cones: $(ECO_NETLIST) $(BUILD)/finish.odb FORCE
-	$(call stamp,$(ECO_NETLIST) $(BUILD)/final/$(BLOCK).v scripts/eco_cones.py,)
+# The changed registers' cones, from the start's final netlist and the patched one
+$(ECO_STAMPS)/cones: $(ECO_NETLIST) $(ECO_START)/finish.odb FORCE
+	$(call stamp,$(ECO_NETLIST) $(ECO_START)/final/$(BLOCK).v scripts/eco_cones.py,$(ECO_PREFIX))
 
 $(ECO)/cones.tcl: $(ECO_STAMPS)/cones
-	$(PYTHON_EXE) scripts/eco_cones.py --start $(BUILD)/final/$(BLOCK).v --patched $(ECO_NETLIST) \
-		--liberty $(SLOW_LIBERTY) --out $@.new | tee $(ECO)/cones.log
+	$(PYTHON_EXE) scripts/eco_cones.py --start $(ECO_START)/final/$(BLOCK).v --patched $(ECO_NETLIST) \
+		--liberty $(SLOW_LIBERTY) --prefix $(ECO_PREFIX) --out $@.new | tee $(ECO)/cones.log
 	mv $@.new $@
 
-$(ECO_STAMPS)/layout: $(ECO)/cones.tcl $(BUILD)/finish.odb FORCE
-	$(call stamp,$(ECO)/cones.tcl $(BUILD)/finish.odb $(ECO_SCRIPT) $(LAYOUT_SCRIPTS) $(CONSTRAINTS),$(shell $(PNR_VERSION) 2>&1 | head -1))
+$(ECO_STAMPS)/layout: $(ECO)/cones.tcl $(ECO_START)/finish.odb FORCE
+	$(call stamp,$(ECO)/cones.tcl $(ECO_START)/finish.odb $(ECO_SCRIPT) $(LAYOUT_SCRIPTS) $(CONSTRAINTS),$(shell $(PNR_VERSION) 2>&1 | head -1) $(ECO_FILL_PREFIX))
 
 $(ECO)/finish.odb: $(ECO_STAMPS)/layout
 	mkdir -p $(ECO)/logs
@@ -482,7 +555,7 @@ $(ECO)/finish.odb: $(ECO_STAMPS)/layout
 
 eco: $(ECO)/finish.odb
 
-# 1.1's views, and the committed LEF and Liberty refreshed
+# The release's views, and the committed LEF and Liberty refreshed
 $(ECO_STAMPS)/views: $(ECO)/finish.odb FORCE
 	$(call stamp,$(ECO)/finish.odb scripts/write_views.tcl $(PNR_HOOKS) scripts/check_views.py scripts/merge_gds.py flow/lib/gds_pins.py $(CONSTRAINTS),$(CORNERS) $(MODES))
 
@@ -530,9 +603,9 @@ eco-macro-paths: $(ECO)/finish.odb
 	$(STAGE_ENV) STAGE_DB=$(ECO)/finish.odb $(PNR_CMD) scripts/macro_paths.tcl
 
 eco-picture: $(ECO)/finish.odb
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(ECO)/finish.def --out runs/layout_eco.png \
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(ECO)/finish.def --out runs/layout_eco$(ECO_PICTURE).png \
 		--mark $(ECO)/eco_changes.txt
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(ECO)/finish.def --out runs/layout_eco_detail.png \
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(ECO)/finish.def --out runs/layout_eco$(ECO_PICTURE)_detail.png \
 		--mark $(ECO)/eco_changes.txt --window marked
 
 # The ECO's sign-off and our checks, each run even after a failure
@@ -582,6 +655,6 @@ eco-ci-signoff: $(ECO_SOURCES)/sources.done
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO)/signoff/ci
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(ECO_SOURCES)
+	rm -rf $(BUILD) build/$(BLOCK)_eco build/$(BLOCK)_eco-1.2 build/eco build/eco-1.2
 
 FORCE:

@@ -222,6 +222,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", required=True, help="Tcl edit list")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--prefix", default="eco_",
+                        help="name prefix of new cells and nets, one for each ECO on a layout")
     parser.add_argument("--max-changed", type=int, default=400,
                         help="more changed registers than this means the netlists do not belong together")
     args = parser.parse_args()
@@ -318,11 +320,11 @@ def main():
         if key is not None:
             owner = key.split(":", 1)[1].split("/")[0]
             if key.startswith("out:") and owner in {inst.name for inst in added}:
-                new_nets[net] = f"eco_net_{len(new_nets)}"
+                new_nets[net] = f"{args.prefix}net_{len(new_nets)}"
                 return
             raise SystemExit(f"cone input {net} ({key}) has no net in the start netlist")
         inst, pin = patched.driver[net]
-        new_nets[net] = f"eco_net_{len(new_nets)}"
+        new_nets[net] = f"{args.prefix}net_{len(new_nets)}"
         if inst.name in copies:
             return
         copies[inst.name] = inst
@@ -338,7 +340,7 @@ def main():
             if pin in ("D", "GATE", "RESET_B", "SET_B"):
                 need(net)
             if patched.is_output(inst, pin):
-                new_nets[net] = new_nets.get(net, f"eco_net_{len(new_nets)}")
+                new_nets[net] = new_nets.get(net, f"{args.prefix}net_{len(new_nets)}")
 
     def net_ref(net):
         if net in new_nets:
@@ -354,7 +356,7 @@ def main():
         pins = []
         for pin, net in sorted(inst.pins.items()):
             pins.append("{" + pin + " {" + net_ref(net) + "}}")
-        lines.append(f"lappend ::eco(cells) [list eco_cell_{index} {inst.master} {{{' '.join(pins)}}} {{{inst.name}}}]")
+        lines.append(f"lappend ::eco(cells) [list {args.prefix}cell_{index} {inst.master} {{{' '.join(pins)}}} {{{inst.name}}}]")
     lines.append("set ::eco(registers) {}")
     for inst in added:
         pins = []

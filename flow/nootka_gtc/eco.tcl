@@ -1,22 +1,24 @@
-# nootka_gtc functional ECO on the routed 1.0 database
+# nootka_gtc functional ECO on a routed database
 #
-# START_DB is 1.0's finish stage (build/nootka_gtc/finish.odb), which make
-# rebuilds from the committed 1.0 files, fill included. Fill is taken out only
+# START_DB is the finish stage of the release that the ECO starts from, which
+# make rebuilds from committed files, fill included. Fill is taken out only
 # under and round the cells that the ECO adds, and after routing the gaps are
-# filled again with cells named ECO_FILL_*, so the rest of the fill stays.
+# filled again with cells named after ECO_FILL_PREFIX, so the rest of the fill
+# stays. An ECO on an earlier ECO's layout keeps that ECO's fill where it is
+# and takes a prefix of its own.
 
 source [file join $::env(FLOW_DIR) lib common.tcl]
 
-foreach name {START_DB ECO_EDITS} {
+foreach name {START_DB ECO_EDITS ECO_FILL_PREFIX} {
     if {![info exists ::env($name)]} {
         error "environment variable $name is not set"
     }
 }
 
 # Settings
-# Hold is repaired where it misses only. The start layout reads 0.013 ns
-# at its worst in this timer, and any margin would add buffers far from
-# the patch. Sign-off read that layout at +0.089 ns.
+# Hold is repaired where it misses only. The 1.0 layout reads 0.013 ns at
+# its worst in this timer, and any margin would add buffers far from the
+# patch. Sign-off read that layout at +0.089 ns.
 set ::eco(hold_margin) 0.0
 # Fill taken out round each new cell before it is legalized (um)
 set ::eco(room_x) 6.0
@@ -24,7 +26,7 @@ set ::eco(room_y) 4.0
 # A new flop joins an ungated leaf of clk within this distance
 set ::eco(leaf_reach) 60.0
 set ::eco(leaf_limit) 8
-set ::eco(fill_prefix) ECO_FILL_
+set ::eco(fill_prefix) $::env(ECO_FILL_PREFIX)
 # A start net that feeds more than this many pins is used only where no
 # other carries the value
 set ::eco(reuse_fanout) 5
@@ -43,6 +45,14 @@ foreach {layer adjustment} $::blk(route_adjustments) {
 
 set top_block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# An earlier ECO leaves its start cells marked dont-touch in the database.
+# The marks are cleared here and set again once this ECO's edits are in.
+foreach inst [$top_block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
 source $::env(ECO_EDITS)
 
 # The router follows every edit from here
