@@ -65,3 +65,23 @@ of a frame's last lines, so that the 1.0 and 1.1 RTL hold the judged line (and
 with it img_tready) while the mutant judges with stale tolerances. It has not
 been written yet, so this survivor stays open. Both mutant checks pass their
 bars with it.
+
+Release 1.2 adds this test to the numerics run, in a third frame with
+tolerance lines of its own. Line 4 has tighter bounds than line 2 at pixel 40
+and looser ones at pixel 300, where the image differs from the template by
++20 and -40. The reference stream holds line 4's tolerance packet back until
+two line periods after image line 19 starts, so judged line 4 and image line
+20 have to wait for it, and the bench checks that they start 6 cycles after
+the packet's last beat is taken. On 1.2's sources the run passes with 788
+image stall cycles. On a copy with the survivor (``tol_ahead >= 2'sb11``)
+judged line 4 starts on time against line 2's bounds, and the run fails on
+the first record of frame 2, which is pixel 300's run instead of pixel 40's:
+
+.. code-block:: text
+
+   BENCH FAIL frame 2: defect record 40125800, expected 40105000
+
+``tests/tolerance_mutant.py`` runs both and passes only on that kind of
+failure. The benches of 1.0 and 1.1 are locked and still let the mutant
+through. The sign-off command's mutant check has not been run on 1.2's bench,
+so it is not yet known whether its draw still counts this survivor.
