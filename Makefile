@@ -438,7 +438,7 @@ ECO_UNIT := $(ECO_SOURCES)/unit
 ECO_UNIT_OLD_NAME := judge_release_$(subst .,_,$(ECO_PREVIOUS))
 ECO_UNIT_NEW_NAME := judge_release_$(subst .,_,$(RELEASE))
 
-.PHONY: eco-1.2 eco-sources eco-bench-previous eco-bench-$(ECO_PREVIOUS) eco-judge-unit
+.PHONY: eco-1.2 eco-sources eco-tolerance-mutant eco-bench-previous eco-bench-$(ECO_PREVIOUS) eco-judge-unit
 
 eco-1.2:
 	$(MAKE) --no-print-directory eco RELEASE=1.2
@@ -491,6 +491,14 @@ eco-bench-previous: $(ECO_SOURCES)/sources.done
 			|| { tail -20 $(ECO_SIM)/$$test.log; echo "$$test failed on the $(ECO_PREVIOUS) RTL without the fault's message"; exit 1; }; \
 	done
 
+# Line control's fourth mutant survivor against 1.2's numerics run, which
+# holds a judged line's tolerance packet back: the run passes on the sources
+# and fails on a record with the mutant
+eco-tolerance-mutant: $(ECO_SOURCES)/sources.done
+	@test "$(RELEASE)" = 1.2 || { echo "only 1.2's bench holds a tolerance line back"; exit 1; }
+	$(PYTHON_EXE) tests/tolerance_mutant.py --src $(ECO_SRC) --cases $(ECO_CASES) --work $(ECO_SOURCES)/tolerance_mutant \
+		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
+
 # The release's judge and the one before side by side on the scenarios of
 # $(ECO_UNIT_RUNS). It passes when the new judge fails nothing but the listed
 # misses and the old one fails every fault scenario with the fault's message.
@@ -521,7 +529,7 @@ ECO_ENV = $(STAGE_ENV) BUILD_DIR=$(ECO) START_DB=$(ECO_START)/finish.odb ECO_EDI
 SLOW_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: eco eco-synth eco-views eco-signoff eco-signoff-run eco-ci-signoff eco-equiv eco-scan-sim eco-xcheck \
-	eco-trunk-report eco-clock-report eco-macro-paths eco-check-views update-eco-views eco-picture
+	eco-trunk-report eco-clock-report eco-macro-paths eco-check-views update-eco-views eco-picture eco-endpoint-slack
 
 $(ECO_STAMPS)/synth: $(ECO_SOURCES)/sources.done FORCE
 	$(call stamp,$(ECO_RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(shell $(SYNTH_VERSION) 2>&1 | head -1))
@@ -538,11 +546,15 @@ eco-synth: $(ECO_NETLIST)
 
 # The changed registers' cones, from the start's final netlist and the patched one
 $(ECO_STAMPS)/cones: $(ECO_NETLIST) $(ECO_START)/finish.odb FORCE
-	$(call stamp,$(ECO_NETLIST) $(ECO_START)/final/$(BLOCK).v scripts/eco_cones.py,$(ECO_PREFIX))
+	$(call stamp,$(ECO_NETLIST) $(ECO_START)/final/$(BLOCK).v scripts/eco_cones.py,$(ECO_PREFIX) $(ECO_PROVE_INPUTS))
+
+# A start net is reused only where it is proved equal over every combination
+# of up to this many inputs
+ECO_PROVE_INPUTS := 24
 
 $(ECO)/cones.tcl: $(ECO_STAMPS)/cones
 	$(PYTHON_EXE) scripts/eco_cones.py --start $(ECO_START)/final/$(BLOCK).v --patched $(ECO_NETLIST) \
-		--liberty $(SLOW_LIBERTY) --prefix $(ECO_PREFIX) --out $@.new | tee $(ECO)/cones.log
+		--liberty $(SLOW_LIBERTY) --prefix $(ECO_PREFIX) --prove-reuse $(ECO_PROVE_INPUTS) --out $@.new | tee $(ECO)/cones.log
 	mv $@.new $@
 
 $(ECO_STAMPS)/layout: $(ECO)/cones.tcl $(ECO_START)/finish.odb FORCE
@@ -599,6 +611,21 @@ eco-trunk-report: $(ECO)/finish.odb
 eco-clock-report: $(ECO)/finish.odb
 	$(STAGE_ENV) STAGE_DB=$(ECO)/finish.odb $(PNR_CMD) scripts/clock_report.tcl
 
+# Setup and hold slack of every endpoint that the ECO changed or added, per
+# mode at the slow and fast corners, as the sign-off run timed them; then the
+# check on its bad case
+ECO_SIGNOFF_OUT := build/signoff/$(BLOCK)-eco$(if $(filter 1.2,$(RELEASE)),-1.2)
+
+eco-endpoint-slack: $(ECO)/finish.odb
+	$(PYTHON_EXE) scripts/eco_endpoint_slack.py --endpoints $(ECO)/eco_endpoints.txt --timing $(ECO_SIGNOFF_OUT)/timing \
+		| tee $(ECO)/eco_endpoint_slack.txt
+	if $(PYTHON_EXE) scripts/eco_endpoint_slack.py --endpoints tests/cases/eco_endpoints/unknown_pin.txt \
+		--timing $(ECO_SIGNOFF_OUT)/timing > $(ECO)/eco_endpoint_case.log 2>&1; then \
+		echo "bad case tests/cases/eco_endpoints/unknown_pin.txt was accepted"; exit 1; \
+	fi
+	grep -q 'have no slack in any mode or corner' $(ECO)/eco_endpoint_case.log
+	echo "bad case tests/cases/eco_endpoints/unknown_pin.txt rejected"
+
 eco-macro-paths: $(ECO)/finish.odb
 	$(STAGE_ENV) STAGE_DB=$(ECO)/finish.odb $(PNR_CMD) scripts/macro_paths.tcl
 
@@ -609,7 +636,8 @@ eco-picture: $(ECO)/finish.odb
 		--mark $(ECO)/eco_changes.txt --window marked
 
 # The ECO's sign-off and our checks, each run even after a failure
-ECO_SIGNOFF_STEPS := eco-signoff-run eco-equiv eco-xcheck eco-scan-sim eco-trunk-report eco-clock-report eco-macro-paths eco-check-views
+ECO_SIGNOFF_STEPS := eco-signoff-run eco-endpoint-slack eco-equiv eco-xcheck eco-scan-sim eco-trunk-report eco-clock-report \
+	eco-macro-paths eco-check-views
 
 eco-signoff: eco
 	@passed=0; failed=0; \

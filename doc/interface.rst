@@ -388,7 +388,24 @@ core reset.
 The output queue holds 16 records, and the output register that drives the
 defect stream holds one more. A defect record that finds the queue full is
 lost. A tile record waits for room, and those of tile row r that have not
-entered the queue when line 8r+8 starts being judged are lost.
+entered the queue when line 8r+8 starts being judged are lost. A tile record
+that enters the queue in the cycle that line starts is sent and not counted
+as lost. Releases 1.0 and 1.1 counted it in LOST as well, and set bit 29 when
+it was the row's last.
+
+Every record is either received or counted exactly once, in LOST and in bit 29
+of its own frame's frame-end record. A frame-end record that is dropped is
+counted in LOST and END_LOST instead.
+
+A defect record waits one cycle when an older frame-end record takes the
+queue's last free entry in the cycle that the defect record is first offered.
+In the next cycle it enters if there is room, and is lost if the queue is
+full. If the next defect record is made in the cycle that it waits, the
+waiting record is lost. That needs a run closed by pixel 510 and a one-pixel
+run at pixel 511 of the same line, with MIN_RUN at 0 or 1, while an older
+frame-end record waits for room. Either loss adds one to LOST and sets bit 29
+of the lost record's own frame. Releases 1.0 and 1.1 overwrote the waiting
+record with the next one and counted it nowhere.
 
 The frame-end record waits in a holding register of its own until every tile
 record of its frame has entered the queue or been lost, and then enters the
@@ -635,6 +652,15 @@ Order of events
      - Defect record first, or lost with the loss in its own frame's bit 29
        and in LOST (release 1.1; release 1.0 could send the frame-end record
        first)
+   * - Defect record made while the one before still waits (an older
+       frame-end record took the queue's last free entry)
+     - The waiting record is lost and counted in LOST and its own frame's
+       bit 29, and the new one is offered (release 1.2; releases 1.0 and 1.1
+       overwrote the waiting record uncounted)
+   * - Tile record enters the queue in the cycle its row is cut
+     - Sent and not counted as lost; the rest of the row is counted (release
+       1.2; releases 1.0 and 1.1 counted it in LOST as well, and in bit 29
+       when it was column 63)
    * - Statistics writer and normalizer on the statistics memory
      - Cannot meet: room keeps them a tile row apart
    * - Image-delay write and judged read of the same word

@@ -169,6 +169,67 @@ class Design:
             return f"out:{inst.name}/{pin}"
         return None
 
+    def support(self, net, limit, memo):
+        """Boundary values that a net depends on, or None past the limit."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key = self.boundary_key(current)
+            if key is not None:
+                memo[current] = frozenset([key])
+                stack.pop()
+                continue
+            inst, _ = self.driver[current]
+            sources = [inst.pins[pin] for pin in self.cells[inst.master].inputs if inst.pins.get(pin) is not None]
+            waiting = [source for source in sources if source not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            result = set()
+            for source in sources:
+                if memo[source] is None:
+                    result = None
+                    break
+                result |= memo[source]
+                if len(result) > limit:
+                    result = None
+                    break
+            memo[current] = None if result is None else frozenset(result)
+        return memo[net]
+
+    def cone_value(self, net, values, mask, memo):
+        """Value of a net over the given boundary values."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key = self.boundary_key(current)
+            if key is not None:
+                memo[current] = values[key]
+                stack.pop()
+                continue
+            inst, pin = self.driver[current]
+            cell = self.cells[inst.master]
+            waiting = [inst.pins[name] for name in cell.inputs
+                       if inst.pins.get(name) is not None and inst.pins[name] not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            function = cell.outputs[pin].strip()
+            if function in ("0", "1"):
+                memo[current] = mask if function == "1" else 0
+                continue
+            scope = {name: memo[inst.pins[name]] if inst.pins.get(name) is not None else 0 for name in cell.inputs}
+            memo[current] = eval(to_python(function), {}, scope) & mask
+        return memo[net]
+
     def evaluate(self, values_of, mask):
         self.value = {}
         order = []
@@ -224,6 +285,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--prefix", default="eco_",
                         help="name prefix of new cells and nets, one for each ECO on a layout")
+    parser.add_argument("--prove-reuse", type=int, default=0, metavar="INPUTS",
+                        help="reuse a start net only where every input combination, up to this many "
+                             "inputs, gives both nets the same value; 0 trusts the random patterns")
     parser.add_argument("--max-changed", type=int, default=400,
                         help="more changed registers than this means the netlists do not belong together")
     args = parser.parse_args()
@@ -309,12 +373,51 @@ def main():
     new_nets = {}
     reused = {}
 
+    # Random patterns can miss a rare input combination, so a start net that
+    # agrees on them all is taken only once every combination of the two
+    # nets' inputs has been tried
+    start_support = {}
+    patched_support = {}
+    proofs = {"proved": 0, "refuted": 0, "too wide": 0}
+
+    def exhaustive(keys):
+        width = 1 << len(keys)
+        values = {}
+        for index, key in enumerate(sorted(keys)):
+            period = 1 << (index + 1)
+            value = ((1 << (period // 2)) - 1) << (period // 2)
+            length = period
+            while length < width:
+                value |= value << length
+                length *= 2
+            values[key] = value & ((1 << width) - 1)
+        return values, (1 << width) - 1
+
+    def proven(net, candidates):
+        if not args.prove_reuse:
+            return candidates
+        inputs = patched.support(net, args.prove_reuse, patched_support)
+        kept = []
+        for candidate in candidates:
+            other = start.support(candidate, args.prove_reuse, start_support)
+            if inputs is None or other is None or len(inputs | other) > args.prove_reuse:
+                proofs["too wide"] += 1
+                continue
+            values, full = exhaustive(inputs | other)
+            if patched.cone_value(net, values, full, {}) == start.cone_value(candidate, values, full, {}):
+                proofs["proved"] += 1
+                kept.append(candidate)
+            else:
+                proofs["refuted"] += 1
+        return kept
+
     def need(net):
         if net in new_nets or net in reused:
             return
         value = patched.value[net]
-        if value in by_value:
-            reused[net] = by_value[value]
+        candidates = proven(net, by_value[value]) if value in by_value else []
+        if candidates:
+            reused[net] = candidates
             return
         key = patched.boundary_key(net)
         if key is not None:
@@ -378,6 +481,9 @@ def main():
     for inst in added:
         print(f"eco: added {inst.name} ({inst.master})")
     print(f"eco: cone of {len(copies)} cells, {len(reused)} start nets reused")
+    if args.prove_reuse:
+        print(f"eco: reuse of start nets by every input combination: {proofs['proved']} proved, "
+              f"{proofs['refuted']} refuted, {proofs['too wide']} over {args.prove_reuse} inputs")
     return 0
 
 

@@ -668,6 +668,43 @@ foreach name [lsort [dict keys $::rerouted]] {
     puts $report "rerouted $name"
 }
 close $report
+
+# Endpoints that the ECO changed or added: the rewired register pins, and
+# every register, clock gate or macro pin that a new cell reaches through
+# logic, for the record's slack table
+set endpoints [dict create]
+foreach item $::eco(rewire) {
+    dict set endpoints "[lindex $item 0]/[lindex $item 1]" 1
+}
+set pending {}
+foreach name $added_cells {
+    lappend pending [$top_block findInst $name]
+}
+set visited [dict create]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending inst]
+    if {[dict exists $visited [$inst getName]]} {
+        continue
+    }
+    dict set visited [$inst getName] 1
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+            continue
+        }
+        foreach sink [sinks_of [$out getNet]] {
+            set load [$sink getInst]
+            if {[$load findITerm CLK] ne "NULL" || [[$load getMaster] getType] eq "BLOCK"} {
+                dict set endpoints "[$load getName]/[[$sink getMTerm] getName]" 1
+            } else {
+                lappend pending $load
+            }
+        }
+    }
+}
+set channel [open [file join $::build_dir eco_endpoints.txt] w]
+puts $channel [join [lsort [dict keys $endpoints]] "\n"]
+close $channel
+
 stage_log "ECO: [llength $added_cells] cells and $added_fill fill added, [llength $gone_cells] cells and $gone_fill fill removed, [dict size $::rerouted] nets rerouted"
 
 set final_dir [file join $::build_dir final]
