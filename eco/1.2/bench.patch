@@ -749,28 +749,32 @@
      par[0] = '0;
      $readmemh({dir, "params.hex"}, par);
      if (par[0] !== MAGIC) begin
-@@ -227,6 +227,11 @@
+@@ -227,6 +227,15 @@
    // Expected frames in flight, oldest first
    int exp_q [$];
  
-+  // Records and frame-end records made since the last core reset, from the
-+  // case's counts of every frame sent
++  // Records and frame-end records made since the last core reset: a frame
++  // makes its runs and, with TILE_EN at 1, 64 tile records a tile row
 +  int made_records = 0;
 +  int made_frames = 0;
++
++  function automatic int frame_records(input int f);
++    return fc(f, 4) + (fc(f, 14) & 2 ? 64 * (fc(f, 1) / 8) : 0);
++  endfunction
 +
    task automatic image_idle();
      img_tvalid = 1'b0;
      img_tuser = 1'b0;
-@@ -246,6 +251,8 @@
+@@ -246,6 +255,8 @@
      seq_count++;
      seq_case[seq % MAX_SEQ] = f;
      exp_q.push_back(seq);
-+    made_records += fc(f, 4) + fc(f, 6) + 1;
++    made_records += frame_records(f) + 1;
 +    made_frames++;
      aborted = 1'b0;
      for (int y = 0; y < h && !aborted; y++) begin
        image_idle();
-@@ -505,6 +512,95 @@
+@@ -505,6 +516,95 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -823,7 +827,7 @@
 +      $display("bit 29 of frame-end record %08h not checked: frames %0d and %0d both carry its number", rec, first, latest);
 +    else begin
 +      seq = order_base + first;
-+      made = fc(seq_case[seq % MAX_SEQ], 4) + fc(seq_case[seq % MAX_SEQ], 6);
++      made = frame_records(seq_case[seq % MAX_SEQ]);
 +      if (segment_records > made)
 +        fail($sformatf("frame %0d: %0d records before frame-end record %08h, %0d made", first, segment_records, rec, made));
 +      else if (rec[29] !== (segment_records < made))
@@ -866,7 +870,7 @@
    // Output checker
  
    bit deadline_check = 1'b1;
-@@ -671,6 +767,7 @@
+@@ -671,6 +771,7 @@
    always @(negedge clk) begin
      #0.05;
      if (records_on && defect_tvalid === 1'b1 && defect_tready && !core_held()) begin
@@ -874,7 +878,7 @@
        check_order(defect_tdata);
        if (exact_order) take_exact(defect_tdata, defect_tlast);
        else take_record(defect_tdata, defect_tlast);
-@@ -885,11 +982,13 @@
+@@ -885,11 +986,13 @@
      if (value !== 8'(lost_total >> 8)) fail($sformatf("LOST_HI reads %02h, expected %02h", value, 8'(lost_total >> 8)));
      reg_read(REG_END_LOST, value);
      if (value !== 8'(end_lost_total)) fail($sformatf("END_LOST reads %02h, expected %02h", value, 8'(end_lost_total)));
@@ -888,7 +892,7 @@
      frame_number = 0;
      frames_since_reset = 0;
      lost_total = 0;
-@@ -955,11 +1054,16 @@
+@@ -955,11 +1058,16 @@
        line = int'(edge_mem[i][27:16]);
        level = edge_mem[i][15];
        while (cur_seq < frame || (cur_seq == frame && cur_line < line)) @(negedge clk);
