@@ -401,6 +401,7 @@ ECO_PREVIOUS := 1.0
 ECO_PREVIOUS_RTL := rtl
 ECO_PREVIOUS_TESTS := end_order
 ECO_PREVIOUS_FAILS := after the frame-end record of its frame|with bit 29 clear
+ECO_PREVIOUS_ALSO :=
 ECO_UNIT_RUNS := tests/unit/judge_eco_runs.txt
 ECO_UNIT_OLD := rtl/judge.v
 ECO_UNIT_ARGS :=
@@ -409,7 +410,7 @@ ECO_SOURCES := build/eco-1.2
 ECO_BASE := build/eco/src/rtl build/eco/src/tb build/eco/src/model
 ECO_BASE_FILES = $(sort $(wildcard rtl/*.v tb/* model/*.py)) eco/judge.patch eco/bench.patch
 ECO_BASE_DONE := build/eco/sources.done
-ECO_PATCHES := eco/1.2/judge.patch $(wildcard eco/1.2/bench.patch eco/1.2/tolerance.patch)
+ECO_PATCHES := eco/1.2/judge.patch eco/1.2/bench.patch eco/1.2/tolerance.patch
 ECO_SOURCES_STAMP := $(STAMPS)/eco-sources-1.2
 ECO_DESIGN := eco/1.2/design.json
 ECO := build/$(BLOCK)_eco-1.2
@@ -422,7 +423,9 @@ ECO_FILL_PREFIX := ECO12_FILL_
 ECO_PREVIOUS := 1.1
 ECO_PREVIOUS_RTL := build/eco/src/rtl
 ECO_PREVIOUS_TESTS := end_order
-ECO_PREVIOUS_FAILS := LOST|bit 29
+# F3 leaves bit 29 clear with a record missing, F4 sets it with none missing
+ECO_PREVIOUS_FAILS := frame [0-9]+: frame-end record [0-9a-f]{8} has bit 29 clear, [0-9]+ of its [0-9]+ records received
+ECO_PREVIOUS_ALSO := frame [0-9]+: frame-end record [0-9a-f]{8} has bit 29 set, [0-9]+ of its [0-9]+ records received
 ECO_UNIT_RUNS := tests/unit/judge_eco12_runs.txt
 ECO_UNIT_OLD := build/eco/src/rtl/judge.v
 ECO_UNIT_ARGS := --releases 1.1 1.2
@@ -489,6 +492,10 @@ eco-bench-previous: $(ECO_SOURCES)/sources.done
 		fi; \
 		grep -E '^BENCH FAIL .*($(ECO_PREVIOUS_FAILS))' $(ECO_SIM)/$$test.log \
 			|| { tail -20 $(ECO_SIM)/$$test.log; echo "$$test failed on the $(ECO_PREVIOUS) RTL without the fault's message"; exit 1; }; \
+		if [ -n "$(ECO_PREVIOUS_ALSO)" ]; then \
+			grep -E '^BENCH FAIL .*($(ECO_PREVIOUS_ALSO))' $(ECO_SIM)/$$test.log \
+				|| { tail -20 $(ECO_SIM)/$$test.log; echo "$$test failed on the $(ECO_PREVIOUS) RTL without the second fault's message"; exit 1; }; \
+		fi; \
 	done
 
 # Line control's fourth mutant survivor against 1.2's numerics run, which

@@ -65,7 +65,10 @@ layers = ["TopMetal1", "TopVia1"]
 except = [
     # the old cones of lost_pending, end_pending, end_wait_record, end_lost and
     # frame_lost, swept once nothing read them (eco_cell_* came with 1.1)
-    "_086756_", "_086757_", "_086758_", "_096444_", "_096447_", "_096448_",
+    "_063566_", "_063567_", "_063568_", "_063569_", "_076834_", "_086749_",
+    "_086750_", "_086751_", "_086752_", "_086753_", "_086754_", "_086755_",
+    "_086756_", "_086757_", "_086758_", "_096280_", "_096281_", "_096444_",
+    "_096445_", "_096446_", "_096447_", "_096448_", "_096449_", "_096450_",
     "_096451_", "_096452_", "_096453_", "_096455_", "_096456_", "eco_cell_1",
     "eco_cell_10", "eco_cell_11", "eco_cell_12", "eco_cell_13", "eco_cell_14",
     "eco_cell_2", "eco_cell_4", "eco_cell_5", "eco_cell_6", "eco_cell_7",
@@ -79,16 +82,16 @@ reason = "functional ECO: the judge's lost-record count and frame-end bookkeepin
 # The ECO's own targets, from the patch's synthesized cone and the first ECO run
 [[goal]]
 figure = "cells_added"
-max = 50    # cone of 43 gates and one fanout buffer in the first run; up to six repair cells (hold, antenna) on top
+max = 65    # cone of 57 gates in the first run, none inserted by repair; up to eight repair cells (hold, slew, antenna) on top
 [[goal]]
 figure = "cells_removed"
-max = 24    # the gates of the old cones that nothing reads once the new cones drive the registers
+max = 42    # the gates of the old cones that nothing reads once the new cones drive the registers
 [[goal]]
 figure = "cells_moved"
 max = 0     # every start cell is locked while the new cells are legalized
 [[goal]]
 figure = "nets_rerouted"
-max = 130   # set from the first run's count, with 20% room
+max = 190   # 157 in the first run (98 nets whose pins change, and neighbours the router touched), with 20% room
 
 # 1.2's hand-off views, written by make eco-views-1.2
 [[rebuilt]]

@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -544,6 +544,14 @@ def case_edges():
+@@ -544,6 +544,14 @@
      return case
  
  
@@ -15,7 +15,7 @@
  def case_numerics():
      case = Case("numerics", 1010)
      height = 24
-@@ -576,7 +584,30 @@ def case_numerics():
+@@ -576,7 +584,30 @@
      u, v = smooth_shift(case.rng, height, 1.0)
      image = add_spots(case.rng, resample(template, u, v), 15)
      case.frame(image, ref, s, 1)
@@ -49,7 +49,7 @@
  
 --- a/model/gtc_model.py
 +++ b/model/gtc_model.py
-@@ -357,6 +357,14 @@ def process_frame(image, template, below, above, stats_rows, settings, frame_num
+@@ -357,6 +357,14 @@
                         peak=peak, low=low, S=S, D=D, W=W, d=d, defect_mask=defect_mask)
  
  
@@ -66,7 +66,7 @@
  QUEUE_ENTRIES = 16
 --- a/tb/nootka_gtc_tb.sv
 +++ b/tb/nootka_gtc_tb.sv
-@@ -351,6 +351,15 @@ module nootka_gtc_tb;
+@@ -362,6 +362,15 @@
      end
    endtask
  
@@ -82,7 +82,7 @@
    initial begin : controller
      bit take;
      take = 1'b0;
-@@ -385,7 +394,7 @@ module nootka_gtc_tb;
+@@ -396,7 +405,7 @@
            for (int i = 1; i <= 3; i++) begin
              int k;
              k = (last_kind + i) % 3;
@@ -91,7 +91,7 @@
                ref_kind = k;
                last_kind = k;
                ctrl_packet_beat = 0;
-@@ -399,6 +408,40 @@ module nootka_gtc_tb;
+@@ -410,6 +419,40 @@
      end
    end
  
