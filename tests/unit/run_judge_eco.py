@@ -14,6 +14,9 @@ MISS_KINDS = ("F3", "F4", "F3+F4")
 KINDS = FAULT_KINDS + MISS_KINDS + ("other",)
 RUN_TIMEOUT_S = 300
 
+# A fault line without kinds names scenarios of the fault that 1.1 fixes
+DEFAULT_FAULT_KINDS = FAULT_KINDS
+
 
 def expand(word):
     """Brace expansion of one word: {a,b} and {m..n}."""
@@ -40,8 +43,9 @@ def scenario_name(plusargs):
 
 
 def read_runs(path):
+    """Scenarios, fault scenarios with the kinds the older judge must show, and listed misses."""
     scenarios = {}
-    faults = set()
+    faults = {}
     misses = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split("#", 1)[0].split()
@@ -55,13 +59,21 @@ def read_runs(path):
             continue
         if kind not in ("run", "fault") or not rest:
             sys.exit(f"{path}:{number}: expected run, fault or miss")
+        fault_kinds = DEFAULT_FAULT_KINDS
+        if kind == "fault" and not rest[0].startswith("+"):
+            fault_kinds = tuple(rest[0].split(","))
+            rest = rest[1:]
+            unknown = [name for name in fault_kinds if name not in KINDS or name == "other"]
+            if unknown or not rest:
+                sys.exit(f"{path}:{number}: a fault line takes kinds of {', '.join(KINDS[:-1])}, then plusargs")
         for combination in itertools.product(*(expand(word) for word in rest)):
             name = scenario_name(combination)
             if kind == "run":
                 scenarios.setdefault(name, list(combination))
             else:
-                faults.add(name)
-    strays = sorted(faults - set(scenarios))
+                known = faults.setdefault(name, ())
+                faults[name] = known + tuple(k for k in fault_kinds if k not in known)
+    strays = sorted(set(faults) - set(scenarios))
     if strays:
         sys.exit(f"{path}: fault scenarios not among the runs: {' '.join(strays)}")
     return scenarios, faults, misses
@@ -79,10 +91,11 @@ def run_one(command, name, plusargs, logs):
     return name, status, time.monotonic() - start
 
 
-def read_result(log):
+def read_result(log, releases):
     counts = {}
+    labels = "|".join(re.escape(release) for release in releases)
     for line in Path(log).read_text(errors="replace").splitlines():
-        match = re.match(r"RESULT (1\.[01])((?: \S+=\d+)+)$", line)
+        match = re.match(rf"RESULT ({labels})((?: \S+=\d+)+)$", line)
         if match:
             counts[match.group(1)] = {key: int(value) for key, value in
                                       (pair.split("=") for pair in match.group(2).split())}
@@ -98,19 +111,19 @@ def fail_lines(log, release):
             if line.startswith(prefix) or line.startswith("FAIL bench") or line.startswith("FAIL lockstep")]
 
 
-def judge(status, counts, misses):
-    """Verdict on 1.1: pass, miss (listed misses only) or fail."""
+def judge(status, counts, misses, older, newer):
+    """Verdict on the newer judge: pass, miss (listed misses only) or fail."""
     problems = []
     if status != 0:
         problems.append(f"simulator exit {status}")
-    for key in ("1.0", "1.1", "bench"):
+    for key in (older, newer, "bench"):
         if key not in counts:
             problems.append(f"no RESULT line for {key}")
     if problems:
         return "fail", problems, []
 
-    new = counts["1.1"]
-    if set(new) != set(KINDS) or set(counts["1.0"]) != set(KINDS):
+    new = counts[newer]
+    if set(new) != set(KINDS) or set(counts[older]) != set(KINDS):
         problems.append("RESULT lines of unknown kinds")
     if counts["bench"]["bench"]:
         problems.append(f"{counts['bench']['bench']} bench errors")
@@ -118,14 +131,14 @@ def judge(status, counts, misses):
         problems.append(f"{counts['bench']['lockstep']} lockstep errors")
     for kind in FAULT_KINDS + ("other",):
         if new.get(kind):
-            problems.append(f"1.1 {kind}={new[kind]}")
+            problems.append(f"{newer} {kind}={new[kind]}")
     seen = []
     for kind in MISS_KINDS:
         if new.get(kind):
             if all(part in misses for part in kind.split("+")):
                 seen.append(kind)
             else:
-                problems.append(f"1.1 {kind}={new[kind]}, not a listed miss")
+                problems.append(f"{newer} {kind}={new[kind]}, not a listed miss")
     if problems:
         return "fail", problems, seen
     return ("miss" if seen else "pass"), [], seen
@@ -136,13 +149,17 @@ def main():
     parser.add_argument("--runs", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--older", default="1.0", help="release label of the older judge")
+    parser.add_argument("--newer", default="1.1", help="release label of the newer judge")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command:
         sys.exit("no simulator command given")
 
+    older, newer = args.older, args.newer
     scenarios, faults, misses = read_runs(args.runs)
+    shown_kinds = tuple(kind for kind in KINDS if any(kind in kinds for kinds in faults.values()))
     if not scenarios:
         sys.exit(f"{args.runs} lists no scenario")
     logs = Path(args.out) / "logs"
@@ -163,43 +180,44 @@ def main():
     table = []
     for name, status, seconds in results:
         log = logs / f"{name}.log"
-        counts = read_result(log)
-        verdict, problems, seen = judge(status, counts, misses)
+        counts = read_result(log, (older, newer))
+        verdict, problems, seen = judge(status, counts, misses, older, newer)
         tally[verdict] += 1
         for kind in seen:
             miss_runs[kind] += 1
-        old = counts.get("1.0", {})
-        old_fault = {kind: old[kind] for kind in FAULT_KINDS if old.get(kind)}
+        old = counts.get(older, {})
+        old_fault = {kind: old[kind] for kind in shown_kinds if old.get(kind)}
         old_text = " ".join(f"{kind}={count}" for kind, count in old_fault.items()) or "-"
-        table.append(f"{name:40s} {verdict:5s} {seconds:6.1f} s  1.0 fault: {old_text}"
-                     + (f"  1.1: {' '.join(seen)}" if seen else ""))
+        table.append(f"{name:40s} {verdict:5s} {seconds:6.1f} s  {older} fault: {old_text}"
+                     + (f"  {newer}: {' '.join(seen)}" if seen else ""))
 
         if verdict == "fail":
-            print(f"FAIL {name} on 1.1: {'; '.join(problems)}")
-            for line in fail_lines(log, "1.1")[:6]:
+            print(f"FAIL {name} on {newer}: {'; '.join(problems)}")
+            for line in fail_lines(log, newer)[:6]:
                 print(f"    {line}")
         elif verdict == "miss":
             print(f"listed miss {name}: {' '.join(seen)}")
 
         if name in faults:
-            if old_fault:
+            own = {kind: count for kind, count in old_fault.items() if kind in faults[name]}
+            if own:
                 fault_shown += 1
-                print(f"1.0 fault {name}: {old_text}")
+                print(f"{older} fault {name}: {old_text}")
             else:
-                print(f"FAIL {name} on 1.0: no order or bit-29 failure of the fault")
-                for line in fail_lines(log, "1.0")[:4]:
+                print(f"FAIL {name} on {older}: no {' or '.join(faults[name])} failure of its fault")
+                for line in fail_lines(log, older)[:4]:
                     print(f"    {line}")
         elif old_fault:
             old_fault_elsewhere.append(name)
 
     summary = Path(args.out) / "summary.txt"
     summary.write_text("\n".join(table) + "\n")
-    print(f"1.0 also shows the fault in {len(old_fault_elsewhere)} scenarios not listed as fault scenarios"
+    print(f"{older} also shows the fault in {len(old_fault_elsewhere)} scenarios not listed as fault scenarios"
           + (f": {' '.join(old_fault_elsewhere)}" if old_fault_elsewhere else ""))
     print("listed misses: " + ", ".join(f"{kind} in {count} runs" for kind, count in miss_runs.items()))
     print(f"{len(results)} scenarios in {elapsed:.0f} s with {args.jobs} jobs; "
-          f"1.1: {tally['pass']} passed, {tally['miss']} listed misses, {tally['fail']} failed; "
-          f"1.0: the fault shown in {fault_shown} of {len(faults)} fault scenarios")
+          f"{newer}: {tally['pass']} passed, {tally['miss']} listed misses, {tally['fail']} failed; "
+          f"{older}: the fault shown in {fault_shown} of {len(faults)} fault scenarios")
     print(f"table: {summary}")
     return 1 if tally["fail"] or fault_shown != len(faults) else 0
 
