@@ -1,4 +1,5 @@
-// Judge of release 1.0 and judge of release 1.1 side by side on the same inputs
+// Judges of two releases side by side on the same inputs: 1.0 and 1.1, or
+// 1.1 and 1.2 with JUDGE_PAIR_1_2 defined
 `timescale 1ns / 1ps
 
 module judge_eco_tb;
@@ -16,6 +17,7 @@ module judge_eco_tb;
     bit tile_en [MAX_FRAMES];
     int min_run [MAX_FRAMES];
     int first_line_start [MAX_FRAMES];
+    int line_start [MAX_FRAMES][64];
     int line_gap [MAX_FRAMES][64];
     bit [511:0] defects [MAX_FRAMES][64];
     int last_line_end [MAX_FRAMES];
@@ -26,6 +28,12 @@ module judge_eco_tb;
     string scenario;
     int seed;
     bit allow_double;
+
+    // Trigger named by +trigger, with T and the room of directed scenarios
+    string trigger;
+    int trigger_at = -1;
+    int trigger_column = -1;
+    bit [3:0] room_bits;
 
     function automatic bit [511:0] random_line();
         bit [511:0] line = '0;
@@ -90,6 +98,7 @@ module judge_eco_tb;
         for (int f = 0; f < frame_count; f++)
             for (int y = 0; y < height[f]; y++) begin
                 c += (f == 0 && y == 0) ? 0 : line_gap[f][y];
+                line_start[f][y] = c;
                 if (y == 0) first_line_start[f] = c;
                 if (y == height[f] - 1) last_line_end[f] = c + LINE_END_DELAY;
             end
@@ -99,15 +108,17 @@ module judge_eco_tb;
     endtask
 
     // Directed: frame 0 fills the queue in a stall so that its frame-end
-    // record waits, and frame 1's last line ends in the pattern of +close.
-    // Bit k of +room is defect_tready in cycle T-1+k of frame 1. With +hold,
-    // defect_tready falls again from T+3 for 3000 cycles.
+    // record waits, and a line of frame 1 (+line, its last by default) ends
+    // in the pattern of +close. Bit k of +room is defect_tready in cycle
+    // T-1+k of that line. With +hold, defect_tready falls again from T+3 for
+    // 3000 cycles.
     task automatic directed();
-        int room, tile, close, shortest;
+        int room, tile, close, shortest, y_close, t;
         if (!$value$plusargs("room=%d", room)) room = 6;
         if (!$value$plusargs("tile=%d", tile)) tile = 0;
         if (!$value$plusargs("close=%d", close)) close = 0;
         if (!$value$plusargs("mr=%d", shortest)) shortest = 1;
+        if (!$value$plusargs("line=%d", y_close)) y_close = 15;
         frame_count = 4;
         for (int f = 0; f < frame_count; f++) begin
             height[f] = 16;
@@ -122,42 +133,47 @@ module judge_eco_tb;
         for (int y = 0; y < 16; y++)
             for (int k = 0; k < 4; k++) defects[0][y][40 * k + 3] = 1'b1;
 
-        // Frame 1: a run lost in the stall with +early_loss, and the end of its last line
+        // Frame 1: a run lost in the stall with +early_loss, and the end of the line
         if ($test$plusargs("early_loss")) defects[1][2][100] = 1'b1;
         case (close)
-            0: begin defects[1][15][509] = 1; defects[1][15][510] = 1; defects[1][15][511] = 1; end
-            1: begin defects[1][15][508] = 1; defects[1][15][509] = 1; defects[1][15][510] = 1; end
-            2: defects[1][15][511] = 1;
-            3: begin defects[1][15][508] = 1; defects[1][15][509] = 1; defects[1][15][511] = 1; end
-            4: begin defects[1][15][509] = 1; defects[1][15][511] = 1; end
+            0: begin defects[1][y_close][509] = 1; defects[1][y_close][510] = 1; defects[1][y_close][511] = 1; end
+            1: begin defects[1][y_close][508] = 1; defects[1][y_close][509] = 1; defects[1][y_close][510] = 1; end
+            2: defects[1][y_close][511] = 1;
+            3: begin defects[1][y_close][508] = 1; defects[1][y_close][509] = 1; defects[1][y_close][511] = 1; end
+            4: begin defects[1][y_close][509] = 1; defects[1][y_close][511] = 1; end
         endcase
 
         for (int y = 0; y < 16; y += 5) defects[2][y][200] = 1'b1;
         defects[3][3][300] = 1'b1;
         place_lines();
+        t = line_start[1][y_close] + LINE_END_DELAY;
 
-        // Stall from frame 0's line 2 to T-2 of frame 1
-        for (int i = first_line_start[0] + 2 * 528; i < last_line_end[1] - 1; i++) ready_plan[i] = 1'b0;
-        for (int k = 0; k < 4; k++) ready_plan[last_line_end[1] - 1 + k] = room[k];
-        for (int i = last_line_end[1] + 3; i < last_line_end[1] + 3000; i++)
+        // Stall from frame 0's line 2 to T-2
+        for (int i = first_line_start[0] + 2 * 528; i < t - 1; i++) ready_plan[i] = 1'b0;
+        for (int k = 0; k < 4; k++) ready_plan[t - 1 + k] = room[k];
+        for (int i = t + 3; i < t + 3000; i++)
             ready_plan[i] = !$test$plusargs("hold");
+        trigger_at = t;
+        room_bits = room;
 
         if (scenario == "reset") begin
             int offset;
             if (!$value$plusargs("resetat=%d", offset)) offset = 2;
-            reset_at = last_line_end[1] + offset;
+            reset_at = t + offset;
             reset_frame = 2;
         end
     endtask
 
-    // Cut: frame 0 is a single tile row, stalled from its start until +offset
-    // cycles before frame 1's first line cuts the row
+    // Cut: frame 0 is stalled from its start until +offset cycles before its
+    // first tile row is cut. In cut, frame 0 is that tile row alone and frame
+    // 1's first line cuts it. In cut_in_frame, frame 0 has two tile rows and
+    // its own line 8 cuts the first.
     task automatic cut_plan();
-        int offset;
+        int offset, cut_at;
         if (!$value$plusargs("offset=%d", offset)) offset = 450;
         frame_count = 3;
         for (int f = 0; f < frame_count; f++) begin
-            height[f] = (f == 0) ? 8 : 16;
+            height[f] = (f == 0 && scenario == "cut") ? 8 : 16;
             tile_en[f] = (f == 0);
             min_run[f] = 1;
             for (int y = 0; y < 64; y++) begin
@@ -168,7 +184,8 @@ module judge_eco_tb;
         defects[1][5][300] = 1'b1;
         defects[2][3][100] = 1'b1;
         place_lines();
-        for (int i = first_line_start[0]; i < first_line_start[1] - offset; i++) ready_plan[i] = 1'b0;
+        cut_at = (scenario == "cut") ? first_line_start[1] : line_start[0][8];
+        for (int i = first_line_start[0]; i < cut_at - offset; i++) ready_plan[i] = 1'b0;
     endtask
 
     task automatic random_plan();
@@ -232,7 +249,7 @@ module judge_eco_tb;
     logic [7:0]  warp_data = 0;
     logic        defect_tready = 1;
 
-    // Outputs, index 0 for release 1.0 and 1 for release 1.1
+    // Outputs, index 0 for the older release and 1 for the newer
     logic        tile_req [2];
     logic [1:0]  tile_row3 [2];
     logic [5:0]  tile_col [2];
@@ -272,8 +289,13 @@ module judge_eco_tb;
         .st_frames(st_frames[I]), .st_end_lost(st_end_lost[I]), .st_jdg_active(st_jdg_active[I]), \
         .jdg_ready(jdg_ready[I]), .jdg_line_done(jdg_line_done[I]), .jdg_frame_done(jdg_frame_done[I])
 
-    judge_release_1_0 u_release_1_0 (`JUDGE_PORTS(0));
-    judge_release_1_1 u_release_1_1 (`JUDGE_PORTS(1));
+`ifdef JUDGE_PAIR_1_2
+    judge_release_1_1 u_older (`JUDGE_PORTS(0));
+    judge_release_1_2 u_newer (`JUDGE_PORTS(1));
+`else
+    judge_release_1_0 u_older (`JUDGE_PORTS(0));
+    judge_release_1_1 u_newer (`JUDGE_PORTS(1));
+`endif
 
     // Tile source of each judge, answering 4 to 6 cycles after a request
     for (genvar d = 0; d < 2; d++) begin : tiles
@@ -313,10 +335,13 @@ module judge_eco_tb;
     logic [6:0] tile_cut [2];
     logic [8:0] tile_row [2];
     logic       cut_old_frame [2];
+    logic       row_start [2];
+    logic       tile_busy [2];
+    logic [4:0] queue_count [2];
 
 `define PROBE(NAME) \
-    assign NAME[0] = u_release_1_0.NAME; \
-    assign NAME[1] = u_release_1_1.NAME;
+    assign NAME[0] = u_older.NAME; \
+    assign NAME[1] = u_newer.NAME;
 
     `PROBE(end_arm)
     `PROBE(end_go)
@@ -332,14 +357,21 @@ module judge_eco_tb;
     `PROBE(tile_cut)
     `PROBE(tile_row)
     `PROBE(cut_old_frame)
+    `PROBE(row_start)
+    `PROBE(tile_busy)
+    `PROBE(queue_count)
 
     // Failures by kind. The fault fixed by 1.1 shows as order or bit29, and
     // only where a frame's last defect record was held back at its end. F3
-    // and F4 are the two defects that 1.1 leaves open, and a failure counts
-    // as theirs only when their events account for it exactly.
+    // and F4 are the two defects that 1.1 leaves open and 1.2 fixes, and a
+    // failure counts as theirs only when their events account for it exactly.
     typedef enum int {ORDER, BIT29, F3, F4, F3_F4, OTHER, KINDS} kind_t;
     string kind_name [KINDS] = '{"order", "bit29", "F3", "F4", "F3+F4", "other"};
+`ifdef JUDGE_PAIR_1_2
+    string release_name [2] = '{"1.1", "1.2"};
+`else
     string release_name [2] = '{"1.0", "1.1"};
+`endif
     int failures [2][KINDS];
     int failures_shown [2] = '{0, 0};
     int bench_errors = 0;
@@ -511,7 +543,9 @@ module judge_eco_tb;
                      release_name[d], cyc, jdg_frame);
         end
 
-        if (tile_go[d] && tile_cut[d] != 0) begin
+        // The entering record is F4's only when its own cut counts it, since
+        // 1.2 still cuts the records behind it in that cycle
+        if (tile_go[d] && tile_cut[d] != 0 && tile_cut[d] == 7'd64 - tile_col[d]) begin
             int frame = cut_old_frame[d] ? int'(jdg_frame) - 1 : int'(jdg_frame);
             if (frame >= 0) cut_entered[d][frame]++;
             cut_entered_total[d]++;
@@ -521,7 +555,7 @@ module judge_eco_tb;
     endtask
 
     // Lockstep while the two states agree
-`define SAME(NAME) (u_release_1_0.NAME === u_release_1_1.NAME)
+`define SAME(NAME) (u_older.NAME === u_newer.NAME)
 
     function automatic bit same_state();
         return `SAME(queue_write) && `SAME(queue_read) && `SAME(queue_count) && `SAME(queue_entries) &&
@@ -533,7 +567,22 @@ module judge_eco_tb;
                `SAME(tile_record_valid) && `SAME(tile_record) && `SAME(tile_col) && `SAME(tile_row) &&
                `SAME(lost_pending) && `SAME(report_q) && `SAME(st_lost) && `SAME(st_lost_flag) &&
                `SAME(st_frames) && `SAME(st_end_lost) && `SAME(jdg_frame_done) &&
-               `SAME(tile_req) && u_release_1_1.end_wait_record === 1'b0;
+`ifdef JUDGE_PAIR_1_2
+               `SAME(tile_req) && `SAME(end_wait_record);
+`else
+               `SAME(tile_req) && u_newer.end_wait_record === 1'b0;
+`endif
+    endfunction
+
+    // Where the newer judge may part from the older: the cycle of the fault
+    // it fixes, which for 1.2 is the held record overwritten (F3) or a tile
+    // record entering as its row is cut (F4)
+    function automatic bit parting_trigger();
+`ifdef JUDGE_PAIR_1_2
+        return (record_valid[0] && run_report[0] && end_go[0]) || (tile_go[0] && row_start[0] && tile_busy[0]);
+`else
+        return end_arm[0] && record_valid[0] && end_go[0];
+`endif
     endfunction
 
     bit was_same = 0;
@@ -562,14 +611,14 @@ module judge_eco_tb;
         else apart_cycles++;
         if (!was_same && now_same) regained++;
         was_same = now_same;
-        was_trigger = end_arm[0] && record_valid[0] && end_go[0];
+        was_trigger = parting_trigger();
 
         if (end_arm[1] && record_valid[1]) cover_arm_with_record++;
         if (end_arm[1] && end_pending[1]) cover_arm_older_waiting++;
         if (end_arm[1] && end_pending[1] && end_wait_tile[1]) cover_arm_older_tiles++;
         if (end_arm[1] && end_drop[1]) cover_arm_drop++;
         if (end_arm[1] && record_valid[1] && !record_go[1] && !record_lost[1]) cover_held++;
-        if (u_release_1_1.end_wait_record) begin
+        if (u_newer.end_wait_record) begin
             if (end_go[1]) fail(1, OTHER, "frame-end record entered while it waits for the held record");
             if (!record_valid[1]) fail(1, OTHER, "frame-end record waits with no record held");
             if (record_go[1]) cover_held_entered++;
@@ -582,13 +631,48 @@ module judge_eco_tb;
     int ends_seen = 0;
 
     task automatic check_plan();
-        if (u_release_1_1.line_end && u_release_1_1.last_line) begin
+        if (u_newer.line_end && u_newer.last_line) begin
             if (reset_at == -1 && cyc != last_line_end[ends_seen]) begin
                 bench_errors++;
                 $display("FAIL bench @%0d: T of frame %0d, planned at %0d", cyc, ends_seen, last_line_end[ends_seen]);
             end
             ends_seen++;
         end
+    endtask
+
+    // The trigger must occur exactly once, and f3 and full exactly at T:
+    //   f3    the held record and the run at pixel 511 while an older frame-end
+    //         record takes the free entry of a 15-record queue
+    //   full  the same pair while the older record waits at a full queue
+    //   f4    a tile record of column +column entering in the cycle its row is
+    //         cut, at the frame's start in cut and inside it in cut_in_frame
+    // With f3 and full, the queue must be full at T+1 and T+2 exactly where
+    // bits 1 and 2 of +room are low, so that the name says what was run.
+    int trigger_hits = 0;
+
+    function automatic bit trigger_now(int d);
+        case (trigger)
+            "f3":   return cyc == trigger_at && record_valid[d] && run_report[d] && end_pending[d] && end_go[d] &&
+                           queue_count[d] == 5'd15;
+            "full": return cyc == trigger_at && record_valid[d] && run_report[d] && end_pending[d] &&
+                           queue_count[d] == 5'd16;
+            "f4":   return tile_go[d] && row_start[d] && tile_busy[d] && tile_col[d] == 6'(trigger_column) &&
+                           cut_old_frame[d] == (scenario == "cut");
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    task automatic check_trigger();
+        int k = cyc - trigger_at;
+        if (trigger == "" || reset_at != -1) return;
+        if (trigger_now(0) && trigger_now(1)) trigger_hits++;
+        if ((trigger == "f3" || trigger == "full") && trigger_at >= 0 && (k == 1 || k == 2))
+            for (int d = 0; d < 2; d++)
+                if ((queue_count[d] == 5'd16) === room_bits[k]) begin
+                    bench_errors++;
+                    $display("FAIL bench @%0d: queue of %s %s at T+%0d, against bit %0d of +room",
+                             cyc, release_name[d], room_bits[k] ? "full" : "not full", k, k);
+                end
     endtask
 
     // Trace around T of frame +tracef
@@ -604,8 +688,8 @@ module judge_eco_tb;
             $display("%s %s: report %b arm %b pending %b tiles %b go %b drop %b | record %b go %b lost %b | count %0d ready %b",
                      at, release_name[d], run_report[d], end_arm[d], end_pending[d], end_wait_tile[d], end_go[d],
                      end_drop[d], record_valid[d], record_go[d], record_lost[d],
-                     d ? u_release_1_1.queue_count : u_release_1_0.queue_count, defect_tready);
-        $display("%s 1.1: waits for record %b", at, u_release_1_1.end_wait_record);
+                     queue_count[d], defect_tready);
+        $display("%s %s: waits for record %b", at, release_name[1], u_newer.end_wait_record);
     endtask
 
     // Stimulus
@@ -649,8 +733,8 @@ module judge_eco_tb;
         defect_tready <= (cyc < cycle_count) ? ready_plan[cyc] : 1'b1;
 
         if (reset_at >= 0 && cyc == reset_at) begin
-            $display("reset at cycle %0d: 1.1 waits for record %0d, record held %0d, frame-end record waits %0d",
-                     cyc, u_release_1_1.end_wait_record, record_valid[1], end_pending[1]);
+            $display("reset at cycle %0d: %s waits for record %0d, record held %0d, frame-end record waits %0d",
+                     cyc, release_name[1], u_newer.end_wait_record, record_valid[1], end_pending[1]);
             rst_n <= 1'b0;
             reset_at = -2;
             reset_wait = 3;
@@ -690,6 +774,7 @@ module judge_eco_tb;
             end
             compare();
             check_plan();
+            check_trigger();
             trace();
             cyc++;
         end else if (reset_wait > 0) begin
@@ -704,11 +789,17 @@ module judge_eco_tb;
         void'($urandom(seed));
         if (!$value$plusargs("scen=%s", scenario)) scenario = "random";
         if (!$value$plusargs("tracef=%d", trace_frame)) trace_frame = -1;
+        if (!$value$plusargs("trigger=%s", trigger)) trigger = "";
+        if (!$value$plusargs("column=%d", trigger_column)) trigger_column = -1;
+        if (!(trigger inside {"", "f3", "full", "f4"})) begin
+            $display("FAIL bench: unknown trigger %s", trigger);
+            $finish;
+        end
         verbose = $test$plusargs("verbose");
         allow_double = $test$plusargs("double");
         if (scenario == "random") random_plan();
         else if (scenario == "directed" || scenario == "reset") directed();
-        else if (scenario == "cut") cut_plan();
+        else if (scenario == "cut" || scenario == "cut_in_frame") cut_plan();
         else begin
             $display("FAIL bench: unknown scenario %s", scenario);
             $finish;
@@ -749,10 +840,19 @@ module judge_eco_tb;
                      release_name[d], st_lost[d], st_end_lost[d], st_frames[d], end_records[d]);
         end
 
-        $display("coverage 1.1: held at end %0d (entered %0d, lost %0d, tiles pending %0d), end_arm with record %0d, with an older frame-end record %0d (waiting for tiles %0d, dropped %0d)",
-                 cover_held, cover_held_entered, cover_held_lost, cover_held_tiles, cover_arm_with_record,
+        $display("coverage %s: held at end %0d (entered %0d, lost %0d, tiles pending %0d), end_arm with record %0d, with an older frame-end record %0d (waiting for tiles %0d, dropped %0d)",
+                 release_name[1], cover_held, cover_held_entered, cover_held_lost, cover_held_tiles, cover_arm_with_record,
                  cover_arm_older_waiting, cover_arm_older_tiles, cover_arm_drop);
         $display("lockstep: %0d cycles alike, %0d apart, regained %0d times", same_cycles, apart_cycles, regained);
+        if (trigger != "") begin
+            string at = (trigger_at >= 0) ? $sformatf(" (T at %0d)", trigger_at) : "";
+            if (trigger_hits == 1) begin
+                $display("trigger %s seen once%s", trigger, at);
+            end else begin
+                bench_errors++;
+                $display("FAIL bench: trigger %s seen %0d times%s", trigger, trigger_hits, at);
+            end
+        end
         for (int d = 0; d < 2; d++) begin
             string counts = "";
             for (int k = 0; k < KINDS; k++) counts = {counts, $sformatf(" %s=%0d", kind_name[k], failures[d][k])};
