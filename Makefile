@@ -434,6 +434,38 @@ eco-judge-unit: $(ECO_SOURCES)/sources.done
 	$(PYTHON_EXE) tests/unit/run_judge_eco.py --runs $(ECO_UNIT_RUNS) --out $(ECO_UNIT) --jobs $$(( $(ECO_THREADS) / 2 )) \
 		-- $(call SIM_BENCH,$(ECO_UNIT)/files.f,judge_eco_tb,$(ECO_UNIT)/cache,1)
 
+# Release 1.2's judge: 1.1's patched RTL with the judge patch of eco/1.2 on top
+ECO12_SOURCES := build/eco-1.2
+ECO12_SRC := $(ECO12_SOURCES)/src
+ECO12_UNIT := $(ECO12_SOURCES)/unit
+ECO12_UNIT_RUNS := tests/unit/judge_eco12_runs.txt
+
+.PHONY: eco-judge-unit-1.2
+
+$(ECO12_SOURCES)/sources.done: $(ECO_SOURCES)/sources.done eco/1.2/judge.patch
+	rm -rf $(ECO12_SRC) $@
+	mkdir -p $(ECO12_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO12_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO12_SRC) < eco/1.2/judge.patch
+	touch $@
+
+# The judges of 1.1 and 1.2 side by side on the scenarios of
+# $(ECO12_UNIT_RUNS). It passes when 1.2 fails nothing and 1.1 fails every F3
+# and F4 scenario with that kind.
+eco-judge-unit-1.2: $(ECO12_SOURCES)/sources.done
+	rm -rf $(ECO12_UNIT)
+	mkdir -p $(ECO12_UNIT)
+	sed 's/^module judge (/module judge_release_1_1 (/' $(ECO_SRC)/rtl/judge.v > $(ECO12_UNIT)/judge_release_1_1.v
+	sed 's/^module judge (/module judge_release_1_2 (/' $(ECO12_SRC)/rtl/judge.v > $(ECO12_UNIT)/judge_release_1_2.v
+	grep -q '^module judge_release_1_1 (' $(ECO12_UNIT)/judge_release_1_1.v
+	grep -q '^module judge_release_1_2 (' $(ECO12_UNIT)/judge_release_1_2.v
+	printf '%s\n' '+define+JUDGE_PAIR_1_2' \
+		'-v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v' '-v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v' \
+		rtl/clock_gate.v $(ECO12_UNIT)/judge_release_1_1.v $(ECO12_UNIT)/judge_release_1_2.v tests/unit/judge_eco_tb.sv \
+		> $(ECO12_UNIT)/files.f
+	$(PYTHON_EXE) tests/unit/run_judge_eco.py --runs $(ECO12_UNIT_RUNS) --out $(ECO12_UNIT) --jobs $$(( $(ECO_THREADS) / 2 )) \
+		--older 1.1 --newer 1.2 -- $(call SIM_BENCH,$(ECO12_UNIT)/files.f,judge_eco_tb,$(ECO12_UNIT)/cache,1)
+
 # The ECO's layout. The patched RTL comes from eco-sources; the layout step starts from 1.0's
 # finished database and writes its result as a stage named finish, so that
 # the views and reports take it as they take 1.0's.
