@@ -405,6 +405,7 @@ ECO_PREVIOUS_ALSO :=
 ECO_UNIT_RUNS := tests/unit/judge_eco_runs.txt
 ECO_UNIT_OLD := rtl/judge.v
 ECO_UNIT_ARGS :=
+ECO_UNIT_DEFINES :=
 else ifeq ($(RELEASE),1.2)
 ECO_SOURCES := build/eco-1.2
 ECO_BASE := build/eco/src/rtl build/eco/src/tb build/eco/src/model
@@ -428,7 +429,8 @@ ECO_PREVIOUS_FAILS := frame [0-9]+: frame-end record [0-9a-f]{8} has bit 29 clea
 ECO_PREVIOUS_ALSO := frame [0-9]+: frame-end record [0-9a-f]{8} has bit 29 set, [0-9]+ of its [0-9]+ records received
 ECO_UNIT_RUNS := tests/unit/judge_eco12_runs.txt
 ECO_UNIT_OLD := build/eco/src/rtl/judge.v
-ECO_UNIT_ARGS := --releases 1.1 1.2
+ECO_UNIT_ARGS := --older 1.1 --newer 1.2
+ECO_UNIT_DEFINES := +define+JUDGE_PAIR_1_2
 else
 $(error RELEASE must be 1.1 or 1.2)
 endif
@@ -518,7 +520,7 @@ eco-judge-unit: $(ECO_SOURCES)/sources.done
 	sed 's/^module judge (/module $(ECO_UNIT_NEW_NAME) (/' $(ECO_SRC)/rtl/judge.v > $(ECO_UNIT)/$(ECO_UNIT_NEW_NAME).v
 	grep -q '^module $(ECO_UNIT_OLD_NAME) (' $(ECO_UNIT)/$(ECO_UNIT_OLD_NAME).v
 	grep -q '^module $(ECO_UNIT_NEW_NAME) (' $(ECO_UNIT)/$(ECO_UNIT_NEW_NAME).v
-	printf '%s\n' '-v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v' '-v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v' \
+	printf '%s\n' $(ECO_UNIT_DEFINES) '-v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v' '-v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v' \
 		rtl/clock_gate.v $(ECO_UNIT)/$(ECO_UNIT_OLD_NAME).v $(ECO_UNIT)/$(ECO_UNIT_NEW_NAME).v $(ECO_UNIT_TB) > $(ECO_UNIT)/files.f
 	$(PYTHON_EXE) tests/unit/run_judge_eco.py --runs $(ECO_UNIT_RUNS) --out $(ECO_UNIT) --jobs $$(( $(ECO_THREADS) / 2 )) $(ECO_UNIT_ARGS) \
 		-- $(call SIM_BENCH,$(ECO_UNIT)/files.f,judge_eco_tb,$(ECO_UNIT)/cache,1)
