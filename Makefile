@@ -376,9 +376,9 @@ timing-correlation: $(BUILD)/finish.odb
 # RELEASE picks one: 1.1 on 1.0's layout, or 1.2 on 1.1's. A copy of the
 # sources that the ECO starts from takes the release's patches in order, and
 # the patched model checks itself and writes every case of the release's
-# bench. Targets ending in -1.2 run the same target for release 1.2.
+# bench. A target name ending in -1.2 runs that target for release 1.2.
 RELEASE ?= 1.1
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO_UNIT_TB := tests/unit/judge_eco_tb.sv
 
 ifeq ($(RELEASE),1.1)
@@ -443,13 +443,10 @@ ECO_UNIT := $(ECO_SOURCES)/unit
 ECO_UNIT_OLD_NAME := judge_release_$(subst .,_,$(ECO_PREVIOUS))
 ECO_UNIT_NEW_NAME := judge_release_$(subst .,_,$(RELEASE))
 
-.PHONY: eco-1.2 eco-sources eco-tolerance-mutant eco-bench-previous eco-bench-$(ECO_PREVIOUS) eco-judge-unit
+.PHONY: eco-sources eco-tolerance-mutant eco-bench-previous eco-bench-$(ECO_PREVIOUS) eco-judge-unit
 
-eco-1.2:
-	$(MAKE) --no-print-directory eco RELEASE=1.2
-
-eco%-1.2:
-	$(MAKE) --no-print-directory eco$* RELEASE=1.2
+%-1.2:
+	$(MAKE) --no-print-directory $* RELEASE=1.2
 
 # 1.2 starts from 1.1's sources and layout
 ifneq ($(ECO_BASE_DONE),)
@@ -669,7 +666,8 @@ model:
 
 # What CI runs, every step even after a failure
 CI_STEPS := model ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim \
-	eco-sources eco-ci-signoff eco-bench-1.0 eco-judge-unit
+	eco-sources eco-ci-signoff eco-bench-1.0 eco-judge-unit \
+	eco-sources-1.2 eco-ci-signoff-1.2 eco-bench-previous-1.2 eco-judge-unit-1.2 eco-tolerance-mutant-1.2
 
 ci:
 	@passed=0; failed=0; \
