@@ -4,7 +4,8 @@ Nootka-GTC channel: design review
 The plan was reviewed before design work by working concrete cases through it.
 A second set of cases (R1 to R6) came later from a reading of the plan and the
 requirements, and a few more (S1 to S6) turned up while the specification was
-written. The change of release 1.1 was reviewed on its own (E1 to E12, last
+written. The change of release 1.1 was reviewed on its own (E1 to E12), and
+for release 1.2 the judge's whole record path was reviewed (R-1 to R-38, last
 section). Each row gives the failing case, its severity, what was changed, and
 the test or run that shows it. Severity is high where a requirement could not
 have been met and medium where rework was likely. Bench runs are named by their
@@ -406,20 +407,417 @@ tests/unit/judge_eco_runs.txt.
        record is overwritten in the held register, and neither LOST nor bit
        29 counts it.
      - medium
-     - Open, listed under Known weaknesses (README, integration notes). A
-       fix would count the overwrite as a loss or hold a second record.
-     - Listed miss F3 of the side-by-side bench (36 of its scenarios)
+     - Fixed in release 1.2: the held record is lost and counted in LOST and
+       its own frame's bit 29, and the next record is offered as usual.
+       Still open in 1.0 and 1.1.
+     - Listed miss F3 of the 1.0-against-1.1 bench (36 of its scenarios);
+       116 F3 scenarios of ``make eco-judge-unit-1.2``, which 1.1 fails and
+       1.2 passes; ``test=end_order`` frames 13 to 15 of 1.2's bench
    * - E12
      - Older defect, kept in 1.1: a tile record that enters the queue in the
        cycle its row is cut is also counted as cut, so LOST is one too high,
        and bit 29 is set when it was the row's last record.
      - low
-     - Open, listed under Known weaknesses. A fix would leave the entering
-       record out of the cut count.
-     - Listed miss F4 of the side-by-side bench (19 of its scenarios)
+     - Fixed in release 1.2: the entering record is left out of the cut
+       count. Still open in 1.0 and 1.1.
+     - Listed miss F4 of the 1.0-against-1.1 bench (19 of its scenarios);
+       25 F4 scenarios of ``make eco-judge-unit-1.2``; ``test=end_order``
+       frames 16 to 18 of 1.2's bench
 
 The review also found that the change came without a regression test and that
 the interface and specification still described the 1.0 rule. test=end_order,
 the record-order check in every run of the ECO's testbench and the
 side-by-side bench were added, and the interface (Records, Order of events)
 and the specification (Judge) now give the rule with both outcomes.
+
+Review of the judge's record path (release 1.2)
+------------------------------------------------
+We went through the whole record path of the release 1.2 judge, which is the
+1.1 judge with the release 1.2 judge patch applied. Every pair of events that
+can fall in one cycle was taken in turn: run reports, the defect record in its
+holding register, tile records, row starts, the frame-end record from the cycle
+it is made to the cycle it enters or is dropped, and the core reset, at queue
+counts 0, 15 and 16. Each case is judged against the rule of the interface
+specification (Records and Order of events). Every record made is either
+received or counted exactly once in LOST and in bit 29 of its own frame's
+frame-end record, a tile record that enters the queue is never counted as cut,
+a dropped frame-end record is counted in END_LOST, and records leave in order.
+T, the queue count and the runs named in the table are explained in the
+section after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 36 28
+
+   * - Case
+     - Events and queue count
+     - Outcome in 1.2
+     - Covered by
+   * - R-1
+     - Run reported with the holding register empty, any count.
+     - The record is taken into the holding register and decided from the
+       next cycle on (R-2 to R-10).
+     - Every run of both benches.
+   * - R-2
+     - Record waiting, count 0 to 15, no frame-end record entering.
+     - It enters. Defect records enter in report order because the one
+       holding register feeds the queue.
+     - Every run of both benches, review runs.
+   * - R-3
+     - Record waiting, count 16, with or without a record leaving the output
+       register.
+     - It is lost. LOST counts it a cycle later and ``frame_lost`` of the
+       current frame is set. In T+1 of a last line the loss goes straight to
+       ``end_lost`` instead, because ``end_arm`` clears ``frame_lost`` in that
+       cycle.
+     - ``test=backpressure``. Directed room 0 and random seeds (review runs).
+       LOST and bit-29 check of 1.2's testbench.
+   * - R-4
+     - Record waiting and a run reported in the same cycle, count 0 to 15, no
+       frame-end record entering. Reports fall in consecutive cycles only for
+       a run closed by pixel 510 followed by a one-pixel run at 511, so this
+       is T-1 and T.
+     - The waiting record enters at T and the new one waits until T+1.
+     - Random seeds with ``+double`` (review runs). ``make eco-judge-unit-1.2``,
+       the 510/511 pair at 15 records.
+   * - R-5
+     - As R-4 at count 16.
+     - The waiting record is lost and counted in LOST and its own frame's
+       bit 29. The record of pixel 511 waits and is decided at T+1 (R-8 to
+       R-10 on a last line).
+     - Directed closes 3 and 4 with even rooms at lines 0, 7 and 15 (review
+       runs). The 16-record controls of ``make eco-judge-unit-1.2``
+       (``+trigger=full``) and ``test=end_order`` frame 14.
+   * - R-6
+     - The E11 case. Record of a run closed by pixel 510 waiting, one-pixel
+       run at 511 reported at T, and the older frame-end record entering at
+       T (count 15 or less). Mid-frame line or last line, MIN_RUN 0 or 1.
+     - The waiting record is lost through the new term of ``record_lost``.
+       LOST counts it and ``frame_lost`` of the line's frame is set, which
+       ``end_arm`` carries into the frame's bit 29 on a last line. The record
+       of pixel 511 waits until T+1. It enters if the queue then has room
+       (at 15 records, if a record left the output register at T), and is
+       otherwise lost and counted in its own frame.
+       The frame-end record of a last line is raised in T+2 behind it.
+     - Simulated in 128 review runs (closes 3 and 4, odd rooms, lines 0, 7
+       and 15, TILE_EN 0 and 1, MIN_RUN 0 and 1), in which 1.1 overwrites
+       the record. ``make eco-judge-unit-1.2``, F3 scenarios (lines 5 and 15),
+       and ``test=end_order`` frames 13 and 15.
+   * - R-7
+     - Record waiting while the older frame-end record enters, no run
+       reported. In the middle of a line, or a run reported at T-1 alone
+       whose record is held at T and decided in T+1 of a last line.
+     - It waits one cycle and then enters, or is lost at count 16 and
+       counted in its own frame (through ``end_lost`` when the cycle is
+       ``end_arm``). The frame-end record of a last line is raised in T+2
+       behind it.
+     - Simulated in review runs (close 5 at lines 0, 7 and 15, and closes 3
+       and 4 at MIN_RUN 2, all rooms). ``make eco-judge-unit-1.2`` runs closes
+       3 and 4 at MIN_RUN 2 on lines 5 and 15. The mid-line form (close 5) is
+       in no committed test.
+   * - R-8
+     - The E4 case. Record offered in T+1 of a last line with no older
+       frame-end record waiting, any count.
+     - It enters, or is lost at count 16 with its own frame's bit 29 set
+       through ``end_lost``. The frame-end record is raised in T+2.
+     - ``test=end_order`` frame 6. Random seeds.
+   * - R-9
+     - The E1 and E2 cases. Record offered in T+1 of a last line while the
+       older frame-end record enters (count 15 or less).
+     - The record is held and ``end_wait_record`` is set. In T+2 it enters
+       if there is room, or is lost at count 16 and counted in LOST and in
+       its own frame's bit 29, with the next frame's ``frame_lost`` left
+       clear. The frame-end record is raised in T+3.
+     - ``test=end_order`` frames 2, 3 and 10. Rooms 2, 6, 10 and 14 at
+       closes 0 to 4 (existing list, review runs on 1.2).
+   * - R-10
+     - The E3 case. Record offered in T+1 of a last line while the older
+       frame-end record waits at count 16.
+     - The record is lost and the older frame-end record is dropped in the
+       same cycle. LOST rises by 2 in one step, END_LOST and FRAMES by 1, and
+       the new frame-end record has bit 29 set.
+     - ``test=end_order`` frames 5 and 9. Rooms 0, 4, 8 and 12 (existing
+       list, review runs on 1.2).
+   * - R-11
+     - Held record in T+2 (``end_wait_record``) meeting a run report, a row
+       start, ``end_arm`` or a frame-end record entering.
+     - Cannot occur. The next line starts at T+5 at the earliest and
+       ``end_pending`` is low in T+2.
+     - Reasoning. The side-by-side bench flags a frame-end record that enters
+       while ``end_wait_record`` is set.
+   * - R-12
+     - A run report or a record waiting, entering or lost, meeting a row
+       start, ``end_arm`` or ``end_drop``.
+     - Cannot occur. A record is held only in a cycle in which a frame-end
+       record enters, which cannot happen in two consecutive cycles while a
+       record waits, so the holding register is empty from T+3 until the
+       next line reports. A row start comes at T+5 at the earliest and
+       ``end_arm`` in T+1, when no report can fall.
+     - Reasoning.
+   * - R-13
+     - Tile record valid and defect record valid.
+     - The defect record goes first and the tile record waits.
+     - Every TILE_EN run of both benches.
+   * - R-14
+     - Tile record valid, count 16.
+     - It waits and is not counted unless its row is cut.
+     - Cut scenarios, ``test=backpressure``.
+   * - R-15
+     - Tile record of the new frame valid while the previous frame's
+       frame-end record waits for room.
+     - It waits until the frame-end record has entered, so the new frame's
+       tile records follow it.
+     - Directed TILE_EN 1 (frame 1's rows wait behind frame 0's frame-end
+       record). ``test=end_order`` frames 6 to 9.
+   * - R-16
+     - Tile record of the last row valid while its own frame's frame-end
+       record waits for tiles, including T+1 and T+3.
+     - It enters ahead of the frame-end record.
+     - ``test=end_order`` frames 7 and 8. Rooms 2 and 10 at TILE_EN 1 (E5).
+   * - R-17
+     - The row's last tile record enters in the ``end_arm`` cycle.
+     - ``end_wait_tile`` is cleared in the same cycle, since the assignment
+       for ``tile_last`` follows the one for ``end_arm``, and the frame-end
+       record is raised in T+2 without waiting.
+     - Reasoning. Random seeds may reach it, but no run reports that one
+       did.
+   * - R-18
+     - Row start inside a frame (line 8r, r at least 1) with the row busy and
+       no tile record entering.
+     - The 64 - ``tile_col`` records not sent are counted in LOST and set
+       ``frame_lost`` of the frame the row belongs to.
+     - ``test=backpressure``. Directed TILE_EN 1 (frame 1's row 0 cut at line
+       8). Cut scenario with a 16-line frame, stall ending 380, 390, 400 and
+       410 cycles before the cut (review runs). LOST and bit-29 check of
+       1.2's testbench.
+   * - R-19
+     - The E12 case inside a frame. Row start while column 61, 62 or 63
+       enters.
+     - The entering record is sent and not counted, and 63 - ``tile_col``
+       records are counted. For column 63 nothing is counted and bit 29 is
+       not set by the cut.
+     - Simulated in review runs (16-line frame, stall ending 396, 406 and 414
+       cycles before the cut). LOST reads 2, 1 and 0 there, against 3, 2
+       and 1 in 1.1. ``make eco-judge-unit-1.2`` (``cut_in_frame`` at columns
+       61 to 63), ``test=end_order`` frames 16 to 18.
+   * - R-20
+     - Row start on line 0 (``cut_old_frame``) with the old frame's last row
+       busy and no tile record entering.
+     - The records not sent are counted in LOST and set ``end_lost`` of the
+       old frame's frame-end record, which always still waits here because
+       its ``end_wait_tile`` was set from the same ``tile_busy``.
+       ``end_wait_tile`` is cleared, and the new frame's ``frame_lost`` is
+       left clear.
+     - Cut scenarios at stall ends 380 to 420 (existing list, review runs).
+       ``test=end_order`` frame 1.
+   * - R-21
+     - The E12 case on line 0. Row start while column 61, 62 or 63 of the old
+       frame's last row enters.
+     - As R-19, with the count going to the old frame's frame-end record. For
+       column 63 LOST is not raised and bit 29 stays clear, and the tile
+       record enters ahead of its frame-end record.
+     - Cut scenarios at stall ends 396, 406 and 414 (existing list, a listed
+       F4 miss on 1.1 and passing on 1.2 in the review runs).
+       ``make eco-judge-unit-1.2`` (``cut`` at columns 61 to 63),
+       ``test=end_order`` frames 16 to 18.
+   * - R-22
+     - Tile answer in the row start cycle, or a request still outstanding
+       at the row start.
+     - The answer is discarded, or marked stale and discarded when it
+       arrives, so a record of the old row never enters as one of the new
+       row.
+     - Reasoning. Cut scenarios and random seeds.
+   * - R-23
+     - Row start meeting a frame-end record that enters.
+     - On line 0 this cannot occur with a busy row, because the frame-end
+       record still waits for its tiles. Inside a frame the previous frame's
+       frame-end record enters and the new frame's cut row is counted in the
+       new frame.
+     - Reasoning.
+   * - R-24
+     - ``end_arm`` with no older frame-end record waiting and no tile row
+       busy, any count.
+     - The record is raised in T+2 and enters at the first room, ahead of
+       every later record. FRAMES counts it when it enters.
+     - Every run of both benches.
+   * - R-25
+     - ``end_arm`` with the last tile row busy.
+     - The record waits for ``tile_last`` or the cut on the next frame's line
+       0. No defect record of the next frame exists before that line starts,
+       so none can overtake it.
+     - Directed TILE_EN 1, ``test=end_order`` frames 7 and 8.
+   * - R-26
+     - ``end_arm`` while the older frame-end record enters, with no record
+       held (none offered, or the last run filtered by MIN_RUN).
+     - The new record is raised in T+2 as in 1.0.
+     - Directed close 2 at MIN_RUN 2 to 4 (E7, existing list, review runs).
+   * - R-27
+     - ``end_arm`` while the older frame-end record still waits, count 16.
+     - The older record is dropped. LOST, END_LOST (saturating at 255) and
+       FRAMES rise by 1 and the newer record has bit 29 set.
+     - ``test=backpressure``, ``test=saturation``. Rooms 0, 4, 8 and 12.
+       LOST and bit-29 check of 1.2's testbench.
+   * - R-28
+     - ``end_arm`` while the older frame-end record waits for tiles.
+     - Cannot occur (E6). The wait for tiles ends on the newer frame's line
+       0, at least 15 lines before its ``end_arm``.
+     - Reasoning.
+   * - R-29
+     - ``end_drop`` together with a held record or with ``end_wait_record``.
+     - Cannot occur. A record is held only when the older frame-end record
+       enters in that cycle, and then it is not dropped.
+     - Reasoning.
+   * - R-30
+     - Frame-end record entering at count 15 with a record waiting or offered.
+     - The frame-end record takes the last entry and the record is held
+       (R-7, R-9) or lost (R-6). If a record leaves the output register in
+       that cycle the count stays at 15 and the held record enters next.
+     - Odd rooms and rooms 2, 6, 10 and 14 (existing list, review runs).
+   * - R-31
+     - Frame-end record waiting at count 16 while defect records of the next
+       frame are made.
+     - They are lost and counted in the next frame. When room comes the
+       frame-end record enters first.
+     - Directed with ``+early_loss``, ``test=backpressure``.
+   * - R-32
+     - Core reset at count 0, output register empty, nothing waiting.
+     - Every register returns to its reset value and nothing is lost.
+     - Simulated in review runs (reset 2000 cycles after T, 24 runs).
+   * - R-33
+     - Core reset at count 14 to 16 with the output register full, with or
+       without a frame-end record waiting.
+     - The queue, the output register and the holding registers are emptied
+       without a count. LOST, END_LOST, FRAMES and STATUS bit 4 are cleared,
+       ``defect_tvalid`` falls during the reset as the interface allows, and
+       frames are numbered from 0 again.
+     - Reset scenarios at T to T+3 (existing list). Review runs at counts 14
+       to 16, 600 cycles and 1 cycle before T and 4 and 5 after it.
+   * - R-34
+     - Core reset with a record held and ``end_wait_record`` set, count 15 or
+       16.
+     - Cleared with the rest, so no frame-end record is left waiting for a
+       record that no longer exists (E8).
+     - Reset scenarios at T to T+3, rooms 2, 6 and 14 (existing list,
+       review runs on 1.2, six of which reset with the record held).
+   * - R-35
+     - Core reset with a tile request outstanding.
+     - The judge and the smoother share the core reset, so no answer arrives
+       after it.
+     - Reasoning. The side-by-side bench's tile source needed a change to
+       model this (Findings).
+   * - R-36
+     - A loss in the cycle before a core reset, still in ``lost_pending``.
+     - Discarded with LOST, which the reset clears anyway.
+     - Reasoning.
+   * - R-37
+     - Several losses in one cycle.
+     - A cut never meets a record loss or a drop (R-12), so one cycle adds at
+       most 64 (a cut) or 2 (a record lost and a frame-end record dropped in
+       T+1). LOST saturates at 65535.
+     - Reasoning. LOST saturation not covered.
+   * - R-38
+     - FRAMES read while a frame-end record waits in its holding register.
+     - FRAMES is one lower than the frame-end records made (Findings).
+     - Simulated once in the review runs. Not covered by a check; listed
+       under Known weaknesses.
+
+Timing and runs
+~~~~~~~~~~~~~~~
+
+T is the cycle in which pixel 511 of a judged line is judged (``line_end``).
+The run reports of a line fall between 13 cycles after its start and T, which
+is 523 cycles after its start. Judged lines start at least 528 cycles apart,
+so the next line starts at T+5 at the earliest. The frame-end record of a
+frame is made (``end_arm``) in T+1 of its last line.
+
+The count is ``queue_count`` in the cycle named, before its clock edge.
+Whenever the queue holds a record the output register is full as well, so a
+count of 16 means 17 records held. A record that leaves the output register
+in a cycle at count 16 frees its entry only from the next cycle, so a record
+offered in that cycle is still lost.
+
+"Room R" is a directed scenario of the side-by-side judge bench in which bit
+k of R gives ``defect_tready`` in cycle T-1+k of frame 1, while frame 0's
+frame-end record waits in a stall. With an odd R the older frame-end record
+enters at T. With bit 1 set and bit 0 clear it enters at T+1. "Close" selects
+the defect pixels at the end of the line (3 and 4 give the pair of reports at
+T-1 and T, see R-4).
+
+The side-by-side judge bench was run with the 1.1 judge in the place of 1.0
+and the 1.2 judge in the place of 1.1. We call these the review runs. They
+cover the 467 scenarios of the bench's list and 653 more. The additions are:
+
+* the line-end pattern and the room window moved to line 0 or line 7 of
+  frame 1, so that the older frame-end record enters in the middle of a frame
+* a run at pixels 508 and 509 only (close 5), which reports at T-1 alone,
+  and closes 3 and 4 at MIN_RUN 2, where the run at 511 is filtered out
+* a cut scenario whose frame 0 has 16 lines, so that line 8 cuts tile row 0
+  inside the frame, with the stall ending 380 to 420 cycles before the cut
+* core resets 600 cycles and 1 cycle before T, and 4, 5 and 2000 cycles
+  after it, at TILE_EN 0 and 1
+
+Two changes to the bench were needed. The lockstep check compares
+``end_wait_record`` of the two judges instead of requiring it low, and the
+tile source drops its pending answer in a core reset (see Findings). All 1120
+review runs pass on 1.2 with no failure of any kind. The 1.1 judge shows its
+overwrite (F3) in 150 of them and its double count at a cut (F4) in 29, so
+the cases of the 1.2 change are reached. The review runs were made on a local
+copy of the bench and are not committed, so the cases they show are kept in
+the regression only where a committed test is named as well.
+
+The ECO testbench (runs named ``test=NAME``) was not run on 1.2 in this
+review. Where the table names it for a case with the same outcome in 1.1 and
+1.2, the run exercised it on 1.1. After the review, 1.2's testbench, with its
+LOST and bit-29 check in every drained run, passed all twelve runs on 1.2
+(``make eco-ci-signoff-1.2``).
+
+Findings
+~~~~~~~~
+
+No fault of the record rule was found in 1.2 in the cases examined. The two
+changes of 1.2 behave as intended. The overwritten record of E11 is now lost
+and counted in its own frame, also in the middle of a frame, and a tile record
+that enters as its row is cut is no longer counted, on line 0 and inside a
+frame alike.
+
+Two other points came up.
+
+FRAMES counts a frame-end record when it enters the queue or is dropped, not
+when it is made. The interface specification (Registers) describes FRAMES as
+the frame-end records made. The failing case is any frame whose frame-end
+record cannot enter at once, either at count 16 or with its last tile row
+still busy. From T+2 of its last line until the cycle in which the record
+enters or is dropped, FRAMES reads one lower than the interface says. In the
+side-by-side bench's directed scenario (room 6, close 0) frame 0's frame-end
+record is made in cycle 8464 and waits in the stall, and FRAMES of the 1.2
+judge reads 0 at cycles 12000 and 16000 and 2 at cycle 20000. To reproduce
+it, read ``st_frames`` in any cycle of that stall. The behaviour dates from
+1.0 and every check reads FRAMES only after the queue has drained, which is
+why none has failed. Either the interface text or the count should change.
+We rate it low, since the count is right once the record has gone.
+
+The side-by-side bench's tile source keeps a pending answer through a core
+reset, while the chip's smoother clears its answer pipeline on the same reset.
+The failing case is a reset with a tile request outstanding, for example the
+reset scenario at T+5 with TILE_EN 1 and room 15 (closes 0 and 3). After the
+reset the source answers, the judge takes the answer as a new tile record,
+and both judges send a tile record of row 0 and column 0 with S_x and S_y of
+1 that no frame expects, so the bench reports a failure of kind other on both.
+The resets of both scenario lists (T to T+3) do not reach it, and the
+committed bench still keeps the answer, which is listed under Known
+weaknesses. The review runs cleared the source's pending answer when
+``rst_n`` is low.
+
+Not examined
+~~~~~~~~~~~~
+
+* The netlist and layout of 1.2. No synthesis, equivalence or scan
+  simulation was part of this review.
+* The ECO testbench on the 1.2 RTL, and the whole chip around the judge. The
+  timing of ``jdg_start``, ``jdg_y`` and ``jdg_frame`` from line control is
+  taken as the design specification gives it.
+* Frame heights other than 8, 16 and 24 lines, so partial last tile rows and
+  the tallest frame, and tile answers later than 6 cycles.
+* LOST saturating at 65535, and FRAMES, LOST and END_LOST read in the middle
+  of a run beyond the one probe of R-38.
+* The status copies on the ring side.

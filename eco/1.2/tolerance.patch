@@ -66,23 +66,29 @@
  QUEUE_ENTRIES = 16
 --- a/tb/nootka_gtc_tb.sv
 +++ b/tb/nootka_gtc_tb.sv
-@@ -362,6 +362,15 @@
+@@ -362,6 +362,21 @@
      end
    endtask
  
 +  // Tolerance packet held back, if the case names one: that of judged line
-+  // par[61] of frame par[60], which is both the plan's frame and the frame sent
++  // par[61] of frame par[60], which is both the plan's frame and the frame sent.
++  // A case names one by a start latency in par[63], since a two-state
++  // simulator reads a word that params.hex leaves out as 0, not X.
 +  bit tolerance_hold = 1'b1;
 +
++  function automatic bit tolerance_case();
++    return !$isunknown(par[63]) && par[63] != 0;
++  endfunction
++
 +  function automatic bit tolerance_held();
-+    return tolerance_hold && !$isunknown(par[60]) && ref_frame[1] == int'(par[60]) &&
++    return tolerance_hold && tolerance_case() && ref_frame[1] == int'(par[60]) &&
 +           ref_beat[1] == 128 * int'(par[61]);
 +  endfunction
 +
    initial begin : controller
      bit take;
      take = 1'b0;
-@@ -396,7 +405,7 @@
+@@ -396,7 +411,7 @@
            for (int i = 1; i <= 3; i++) begin
              int k;
              k = (last_kind + i) % 3;
@@ -91,7 +97,7 @@
                ref_kind = k;
                last_kind = k;
                ctrl_packet_beat = 0;
-@@ -410,6 +419,40 @@
+@@ -410,6 +425,40 @@
      end
    end
  
@@ -105,7 +111,7 @@
 +    int unsigned last_beat;
 +    int late;
 +    wait (ctrl_enable);
-+    if (!$isunknown(par[60])) begin
++    if (tolerance_case()) begin
 +      frame = int'(par[60]);
 +      line = int'(par[61]);
 +      while (cur_seq < frame || (cur_seq == frame && cur_line < line + 15)) @(negedge clk);
