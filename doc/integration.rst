@@ -55,6 +55,48 @@ committed under ``views/1.1/``. For the chip, it changes the following:
    * - Cells
      - 16 added, 7 removed, none moved, 66 nets rerouted.
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on the 1.1 layout that makes LOST and bit 29 count
+every lost record exactly once (eco/1.2/README.rst). Its views are written by
+``make eco-views-1.2`` into ``build/nootka_gtc_eco-1.2/views``, and its LEF
+and Liberty models are committed under ``views/1.2/``. For the chip, it
+changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against 1.1
+   * - LOST and bit 29
+     - Every record is received or counted exactly once. A defect record
+       held back while an older frame-end record takes the queue's last free
+       entry, and overwritten by the next one (a run closed by pixel 510 and
+       a one-pixel run at 511, MIN_RUN 0 or 1), is now counted in LOST and
+       its own frame's bit 29; 1.1 counted it nowhere. A tile record that
+       enters the queue as its row is cut is no longer counted as lost; 1.1
+       counted it, and set bit 29 when it was column 63. Software that reads
+       LOST or bit 29 sees these counts change in those cases only. The
+       record stream itself is unchanged.
+   * - Pins, outline, macros, supply pins
+     - Unchanged. The frozen check holds ports, pin shapes, pin order,
+       outline, placement, clock tree and TopMetal1 to the 1.1 layout. The
+       LEF is byte for byte the 1.1 one.
+   * - Timing models
+     - The arcs of the defect stream outputs move by 0.02 ps at most, and
+       the largest change of any pin is 0.35 ps, in the setup check of
+       defect_tready at the slow corner (``scripts/compare_liberty.py`` on
+       the 1.1 and 1.2 models).
+   * - Scan
+     - Unchanged: no register was added. Chains 0, 1, 2 and 5 hold 1650
+       flops, chains 3, 4 and 6 hold 1651 and chain 7 holds 152, and all
+       11,705 flops are on a chain (scan shift simulation of the 1.2 layout's
+       netlist).
+   * - Cells
+     - 57 added, 42 removed, none moved or resized, 157 nets rerouted
+       (sign-off's count).
+
 Delivered views
 ---------------
 
@@ -482,6 +524,9 @@ Open items of the block:
    * - Recorded sign-off figures
      - Closed. The closing sign-off run wrote runs/signoff.csv, and the
        release run held its figures to it (record, 17 of 17 items).
+   * - Lost records counted once (review cases E11 and E12)
+     - Closed in release 1.2, an ECO on the 1.1 layout; open in 1.0 and 1.1.
+       See the two known weaknesses below.
    * - Frame-end record ahead of its frame's last defect record
      - Closed in release 1.1, an ECO on the 1.0 layout; open in 1.0. The record of a
        run that closes on the last pixel of a frame's last judged line
@@ -501,10 +546,15 @@ Known weaknesses:
 * A run closed by pixel 510 and a one-pixel run at 511 of the same line,
   while an older frame-end record enters the queue, lose the first run's
   record without counting it: LOST is one short and bit 29 stays clear.
-  Release 1.1 keeps this.
+  Releases 1.0 and 1.1 keep this; release 1.2 counts the loss.
 * A tile record that enters the queue in the cycle its tile row is cut is
   counted lost as well, so LOST is one too high, and bit 29 is set when it
-  was the row's last record. Release 1.1 keeps this.
+  was the row's last record. Releases 1.0 and 1.1 keep this; release 1.2
+  counts it as sent.
+* FRAMES counts a frame-end record when it enters the queue or is dropped,
+  not when it is made. While a frame-end record waits for room or for its
+  last tile row, FRAMES reads one lower than the frame-end records made. All
+  releases do this; the interface specification (Registers) now says so.
 * The equivalence proof no longer takes the RTL's unknowns as don't-care,
   but 335 of its 38,112 compare points (products of the correlator's lanes)
   still rest on 20,000 random cycles rather than proof (rtl check of the

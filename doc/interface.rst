@@ -549,7 +549,9 @@ Registers
      - FRAMES
      - r
      - 0x00
-     - Frame-end records made, mod 256
+     - Frame-end records made, mod 256, each counted as it enters the queue
+       or is dropped, so a record still waiting for room or for its last
+       tile row is not yet counted
    * - 0x12
      - LOST_LO
      - r

@@ -316,6 +316,15 @@ frame-end record held that record back for a cycle; release 1.1 raises the
 new frame-end record a cycle late in that case (see Records in the interface
 document).
 
+Every lost record is counted once, in ``lost_pending`` and in ``frame_lost``
+or ``end_lost`` of its own frame. A defect record held back for a cycle by an
+older frame-end record is lost when the next run is reported in that cycle
+(``record_lost`` includes ``end_go && run_report``), and a tile record that
+enters the queue as its row is cut is left out of the cut count
+(``tile_unsent`` subtracts ``tile_go``). Releases 1.0 and 1.1 overwrote the
+held record uncounted and counted the entering tile record as cut; release
+1.2 corrects both.
+
 Register ring
 -------------
 
