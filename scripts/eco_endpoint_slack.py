@@ -39,7 +39,12 @@ def main():
     parser.add_argument("--timing", required=True, help="timing folder of a sign-off run")
     args = parser.parse_args()
 
-    endpoints = [line.strip() for line in open(args.endpoints) if line.strip() and not line.startswith("#")]
+    # The database escapes brackets in some names, the timing tables do not
+    endpoints = []
+    for line in open(args.endpoints):
+        name = line.strip().replace("\\", "")
+        if name and not name.startswith("#") and name not in endpoints:
+            endpoints.append(name)
     if not endpoints:
         raise SystemExit(f"{args.endpoints} lists no endpoint")
 
