@@ -703,8 +703,9 @@ section after it.
      - Core reset with a tile request outstanding.
      - The judge and the smoother share the core reset, so no answer arrives
        after it.
-     - Reasoning. The side-by-side bench's tile source needed a change to
-       model this (Findings).
+     - Reasoning. ``make eco-judge-unit-1.2`` resets at T+4 and T+5 with
+       TILE_EN 1, after the bench's tile source was made to drop its answer
+       in a core reset (Findings).
    * - R-36
      - A loss in the cycle before a core reset, still in ``lost_pending``.
      - Discarded with LOST, which the reset clears anyway.
@@ -803,10 +804,12 @@ reset scenario at T+5 with TILE_EN 1 and room 15 (closes 0 and 3). After the
 reset the source answers, the judge takes the answer as a new tile record,
 and both judges send a tile record of row 0 and column 0 with S_x and S_y of
 1 that no frame expects, so the bench reports a failure of kind other on both.
-The resets of both scenario lists (T to T+3) do not reach it, and the
-committed bench still keeps the answer, which is listed under Known
-weaknesses. The review runs cleared the source's pending answer when
-``rst_n`` is low.
+The resets of the 1.0-against-1.1 list (T to T+3) do not reach it. The
+review runs cleared the source's pending answer when ``rst_n`` is low, and the
+committed bench now does the same. With that change the 1.0-against-1.1
+bench keeps its verdicts, and the 1.1-against-1.2 list adds resets at T+4 and
+T+5 with TILE_EN 1, which pass on both judges. The reset at T+5 with room 15
+and close 0 fails on both judges with the bench as it was.
 
 Not examined
 ~~~~~~~~~~~~

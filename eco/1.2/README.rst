@@ -126,7 +126,9 @@ record takes the free entry, and with 16 (the control) the first record is
 lost through a full queue. For F4, a tile row is cut as its 62nd, 63rd or
 64th record enters, at the next frame's first line and inside its own frame.
 The pair at MIN_RUN 2 holds the record of the run closed by pixel 510 for a
-cycle alone (review case R-7). Every F3, control and F4 scenario names its
+cycle alone (review case R-7), and core resets at T+4 and T+5 with TILE_EN
+at 1 meet a tile request in flight, which the bench's tile source drops as the
+smoother does (R-35). Every F3, control and F4 scenario names its
 trigger, and fails if the trigger does not occur at its planned cycle. The
 target passes when 1.2 fails nothing, with no listed misses, and 1.1 fails
 each of the 141 F3 and F4 scenarios with that kind.

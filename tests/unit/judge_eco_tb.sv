@@ -297,14 +297,17 @@ module judge_eco_tb;
     judge_release_1_1 u_newer (`JUDGE_PORTS(1));
 `endif
 
-    // Tile source of each judge, answering 4 to 6 cycles after a request
+    // Tile source of each judge, answering 4 to 6 cycles after a request.
+    // The core reset clears it, as it clears the smoother.
     for (genvar d = 0; d < 2; d++) begin : tiles
         int wait_count = -1;
         logic [5:0] column;
         logic [1:0] row3;
         always @(posedge clk) begin
             tile_valid[d] <= 1'b0;
-            if (tile_req[d]) begin
+            if (!rst_n) begin
+                wait_count = -1;
+            end else if (tile_req[d]) begin
                 wait_count = 3 + (tile_col[d] * 7 + tile_row3[d]) % 3;
                 column = tile_col[d];
                 row3 = tile_row3[d];
