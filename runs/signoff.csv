@@ -29,3 +29,18 @@ nootka_gtc-eco,setup_slack_ns,0.869495
 nootka_gtc-eco,synth_cells,63633
 nootka_gtc-eco,timed_endpoints,67382
 nootka_gtc-eco,wire_length_um,4.59972e+06
+nootka_gtc-eco-1.2,bench_defect_latency_margin_cycles,15
+nootka_gtc-eco-1.2,bench_image_stall_cycles,0
+nootka_gtc-eco-1.2,cell_area_um2,1.38719e+06
+nootka_gtc-eco-1.2,core_area_um2,4.89462e+06
+nootka_gtc-eco-1.2,die_area_um2,5.01763e+06
+nootka_gtc-eco-1.2,excepted_endpoints,19086
+nootka_gtc-eco-1.2,exceptions,16
+nootka_gtc-eco-1.2,hold_slack_ns,0.089202
+nootka_gtc-eco-1.2,max_delays_ns,8.695
+nootka_gtc-eco-1.2,period_ns,8.695
+nootka_gtc-eco-1.2,power_mw,63.4004
+nootka_gtc-eco-1.2,setup_slack_ns,0.869507
+nootka_gtc-eco-1.2,synth_cells,63744
+nootka_gtc-eco-1.2,timed_endpoints,67382
+nootka_gtc-eco-1.2,wire_length_um,4.60343e+06
