@@ -46,5 +46,8 @@ record, from the partial sign-off of the frozen RTL (record "Sign-off of the
 frozen RTL"), which lacked six figures. The rows named ``nootka_gtc-eco`` are
 release 1.1's, recorded by the ECO's whole run with ``--record`` at commit
 d8c2f7a (record "Release 1.1: frame-end order ECO") and committed in 51747f5.
+The rows named ``nootka_gtc-eco-1.2`` are release 1.2's, recorded by its
+ECO's whole run with ``--record`` at commit 5f8f315 (record "Release 1.2:
+lost-record count ECO") and committed in 1b42ca8.
 The sign-off's record check holds later runs of each configuration to within
 2% of its rows.

@@ -83,5 +83,6 @@ the first record of frame 2, which is pixel 300's run instead of pixel 40's:
 
 ``tests/tolerance_mutant.py`` runs both and passes only on that kind of
 failure. The benches of 1.0 and 1.1 are locked and still let the mutant
-through. The sign-off command's mutant check has not been run on 1.2's bench,
-so it is not yet known whether its draw still counts this survivor.
+through. The recorded sign-off run of 1.2 drew the same mutant (mutant 32)
+and its bench caught it in test=numerics, so 1.2's run has the three
+survivors above and no fourth.

@@ -17,3 +17,4 @@ clock_gating,finish,63428,1051410,0.844,0,0.084,1,0
 signoff_closing,signoff,63699,,0.869,0,0.089,1,0
 release_1.0,signoff,63699,,0.869,0,0.089,1,0
 eco_1.1,signoff,63633,,0.869,0,0.089,,0
+eco_1.2,signoff,63744,,0.870,0,0.089,,0
