@@ -365,6 +365,27 @@ The same make run then ran our own checks on the 1.2 layout, all passing:
 The clock report has no new flop to show beside its neighbours, since the ECO
 added none, and no clock cell changed.
 
+Release runs
+------------
+
+``make eco-signoff-1.2 SIGNOFF_FLAGS=--release`` ran from a clean checkout at
+commit 1b42ca8, with runs/signoff.csv holding this run's figures. It rebuilt
+1.0 to its finished database, 1.1's ECO on it and 1.2's ECO on that, wrote
+the 1.2 views and gave SIGNOFF PASS with the release bars: 32 checks, record
+17 of 17 within 2% of this run, rebuilt 4 of 4 (views/1.2 came out byte for
+byte, so both ECOs repeat exactly), frozen 9 of 9 and goals 8 of 8. All eight
+of our own checks passed after it. Its DRC left out the kit's extra rules, as
+the command does for releases of over 10,000 cells.
+
+In a second clean checkout of the same commit, ``make signoff
+SIGNOFF_FLAGS=--release`` for 1.0 gave SIGNOFF PASS (31 checks, record 17 of
+17, rebuilt 4 of 4) and all ten of our checks. ``make eco-signoff
+SIGNOFF_FLAGS=--release`` for 1.1 ran from a clean checkout at commit 5f8f315
+and gave SIGNOFF PASS (32 checks, rebuilt 4 of 4) and all eight of our ECO
+checks; the commits after it changed documents and the 1.2 record only. CI
+(``.ci/run``, 19 steps, empty HOME) passed on a clean checkout at commit
+36c4588 in about 45 minutes.
+
 Not checked
 -----------
 
