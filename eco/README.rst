@@ -113,7 +113,7 @@ Known misses
 ~~~~~~~~~~~~
 
 Two older defects of the judge stay open in 1.1, and the bench lists them as
-known misses:
+known misses. Release 1.2 closes both (its ECO notes, eco/1.2/README.rst):
 
 * F3. A run closed by pixel 510 and a one-pixel run at 511 report in
   consecutive cycles. If an older frame-end record enters the queue in the
