@@ -660,6 +660,63 @@ eco-signoff: eco
 eco-signoff-run: $(ECO)/finish.odb $(ECO_VIEWS)/$(BLOCK).gds
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
+# Lockstep of two releases' RTL under 1.2's bench, every run of its list. Both
+# sides are 1.2's patched RTL until LOCKSTEP_NEWER names the 2.0 sources, such
+# as build/release-2.0/src/rtl. A run of the simulator counts for two threads.
+LOCKSTEP := build/lockstep
+LOCKSTEP_OLDER ?= build/eco-1.2/src/rtl
+LOCKSTEP_NEWER ?= build/eco-1.2/src/rtl
+LOCKSTEP_THREADS ?= 4
+LOCKSTEP_DESIGN := eco/1.2/design.json
+LOCKSTEP_BENCH := build/eco-1.2/src/tb/nootka_gtc_tb.f
+LOCKSTEP_WRAPPER := tests/lockstep/nootka_gtc_lockstep.sv
+LOCKSTEP_TESTS ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(LOCKSTEP_DESIGN)"))["bench"]["plusargs"] if arg.startswith("+test=")))')
+LOCKSTEP_PERIOD_NS := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(LOCKSTEP_DESIGN)"))["clocks"][0]["period_ns"])')
+LOCKSTEP_RUN = $(PYTHON_EXE) scripts/lockstep.py --older $(LOCKSTEP_OLDER) --bench-files $(LOCKSTEP_BENCH) \
+	--wrapper $(LOCKSTEP_WRAPPER) --period-ns $(LOCKSTEP_PERIOD_NS) --jobs $$(( $(LOCKSTEP_THREADS) / 2 > 0 ? $(LOCKSTEP_THREADS) / 2 : 1 ))
+
+.PHONY: lockstep lockstep-cases
+
+$(STAMPS)/lockstep: eco-sources-1.2 FORCE
+	$(call stamp,$(wildcard $(LOCKSTEP_OLDER)/*.v $(LOCKSTEP_NEWER)/*.v build/eco-1.2/src/tb/* build/eco-1.2/cases/*/*) $(LOCKSTEP_WRAPPER) scripts/lockstep.py,$(LOCKSTEP_NEWER) $(LOCKSTEP_TESTS) $(shell $(SIM_VERSION) 2>&1 | head -1))
+
+$(LOCKSTEP)/passed: $(STAMPS)/lockstep
+	@test -n "$(LOCKSTEP_TESTS)" || { echo "no bench runs in $(LOCKSTEP_DESIGN)"; exit 1; }
+	rm -f $@
+	$(LOCKSTEP_RUN) --newer $(LOCKSTEP_NEWER) --work $(LOCKSTEP)/runs --tests "$(LOCKSTEP_TESTS)" \
+		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
+	cp $(LOCKSTEP)/runs/results.txt $(LOCKSTEP)/results.txt
+	touch $@
+
+lockstep: $(LOCKSTEP)/passed
+
+# A bad case is a sed script on a copy of one file of the newer side, with the
+# file, the bench run and the line that the run must print in its comments
+lockstep-cases: $(LOCKSTEP)/passed
+	rm -f $(LOCKSTEP)/cases.txt
+	for case in tests/cases/lockstep/*.sed; do \
+		name=$$(basename $$case .sed); \
+		work=$(LOCKSTEP)/cases/$$name; \
+		target=$$(sed -n 's/^# target: //p' $$case); \
+		test=$$(sed -n 's/^# test: //p' $$case); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		test -n "$$target" -a -n "$$test" -a -n "$$expect" || { echo "bad case $$case lacks a target, test or expect line"; exit 1; }; \
+		rm -rf $$work; mkdir -p $$work; \
+		cp -r $(LOCKSTEP_NEWER) $$work/rtl; \
+		sed -f $$case $(LOCKSTEP_NEWER)/$$target > $$work/rtl/$$target; \
+		if cmp -s $(LOCKSTEP_NEWER)/$$target $$work/rtl/$$target; then \
+			echo "bad case $$case changed nothing"; exit 1; \
+		elif $(LOCKSTEP_RUN) --newer $$work/rtl --work $$work --tests $$test \
+			-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1) > $$work/check.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -q "$$expect" $$work/logs/$$test.log; then \
+			tail -20 $$work/check.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
+		else \
+			grep -m 1 "$$expect" $$work/logs/$$test.log | sed 's/^.*LOCKSTEP/LOCKSTEP/' | tee -a $(LOCKSTEP)/cases.txt; \
+			echo "bad case $$case rejected ($$expect)" | tee -a $(LOCKSTEP)/cases.txt; \
+		fi; \
+	done
+
 # Reference model
 model:
 	$(PYTHON_EXE) model/test_model.py
