@@ -33,6 +33,10 @@ SIM_VERSION = poppy --version
 # carry timing checks that a zero-delay RTL run trips, so specify blocks are off.
 SIM_BENCH = $(SIM_CMD) -f $(1) --top $(2) --cache $(3) --threads $(4) --build-threads $(4) -nospecify
 
+# Switching activity of a run as SAIF, written when the run ends:
+# $(call SIM_ACTIVITY,file,instance path of the design)
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2)
+
 # Versions, which also fails where a tool is missing
 tool-versions:
 	@$(SYNTH_VERSION) | head -1
