@@ -372,6 +372,72 @@ timing-correlation: $(BUILD)/finish.odb
 		done; \
 	done
 
+# Workload power of a layout database at the typical corner. The workload
+# run of 1.2's bench on the database's own netlist gives the activity, and a
+# layout session reads it with the database's parasitics. POWER_RECORD names
+# the sign-off record that the figure is set against.
+POWER_DB ?= build/$(BLOCK)_eco-1.2/finish.odb
+POWER_OUT ?= build/power/$(notdir $(abspath $(dir $(POWER_DB))))-$(basename $(notdir $(POWER_DB)))
+POWER_RECORD ?= $(if $(filter build/$(BLOCK)_eco-1.2/finish.odb,$(POWER_DB)),$(BLOCK)-eco-1.2)
+POWER_COMPARE ?= $(if $(POWER_RECORD),$(wildcard build/signoff/$(POWER_RECORD)/power/instances.tsv))
+POWER_SPEF ?=
+POWER_THREADS ?= 4
+POWER_BENCH := build/eco-1.2
+POWER_PERIOD_NS = $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("eco/1.2/design.json"))["clocks"][0]["period_ns"])')
+POWER_ENV = $(STAGE_ENV) STAGE_DB=$(POWER_DB) POWER_SCOPE=nootka_gtc_tb/dut \
+	SIGNOFF_CORNER=typ_1p20V_25C SIGNOFF_ROLE=typical POWER_SPEF=$(POWER_SPEF)
+
+.PHONY: power-report power-report-cases
+
+$(POWER_OUT)/netlist.v: $(POWER_DB) scripts/export_netlist.tcl
+	mkdir -p $(POWER_OUT)
+	$(STAGE_ENV) STAGE_DB=$(POWER_DB) NETLIST_OUT=$@ $(PNR_CMD) scripts/export_netlist.tcl > $(POWER_OUT)/export.log 2>&1 \
+		|| { tail -20 $(POWER_OUT)/export.log; exit 1; }
+
+# The kit's cell models stand in for the cells, with the bench's own file
+# list less its RTL
+$(POWER_OUT)/workload.saif: $(POWER_OUT)/netlist.v $(wildcard $(POWER_BENCH)/sources.done)
+	$(MAKE) --no-print-directory eco-sources RELEASE=1.2
+	printf '`timescale 1ns/1ps\n`include "%s"\n' $(abspath $(POWER_OUT)/netlist.v) > $(POWER_OUT)/netlist_1ns.v
+	{ echo '+define+FUNCTIONAL'; sed '\|^$(POWER_BENCH)/src/rtl/|d' $(POWER_BENCH)/src/tb/nootka_gtc_tb.f; \
+		echo $(POWER_OUT)/netlist_1ns.v; } > $(POWER_OUT)/files.f
+	timeout 7200 $(call SIM_BENCH,$(POWER_OUT)/files.f,nootka_gtc_tb,$(POWER_OUT)/sim_cache,$(POWER_THREADS)) \
+		+test=workload +period_ns=$(POWER_PERIOD_NS) $(call SIM_ACTIVITY,$@.new,nootka_gtc_tb.dut) \
+		> $(POWER_OUT)/workload.log 2>&1 || { tail -20 $(POWER_OUT)/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(POWER_OUT)/workload.log || { tail -20 $(POWER_OUT)/workload.log; exit 1; }
+	grep '^FIGURE' $(POWER_OUT)/workload.log
+	mv $@.new $@
+
+# The simulation dumps nets, since the cells are cell-defined, so each cell
+# pin takes the activity of its net
+$(POWER_OUT)/pins.saif: $(POWER_OUT)/workload.saif scripts/saif_pins.py
+	$(PYTHON_EXE) scripts/saif_pins.py --saif $< --netlist $(POWER_OUT)/netlist.v --scope nootka_gtc_tb/dut --out $@.new
+	mv $@.new $@
+
+power-report: $(POWER_OUT)/pins.saif
+	$(POWER_ENV) POWER_ACTIVITY=$< POWER_OUT=$(POWER_OUT) $(PNR_CMD) scripts/power_report.tcl \
+		> $(POWER_OUT)/power.log 2>&1 || { tail -30 $(POWER_OUT)/power.log; exit 1; }
+	$(PYTHON_EXE) scripts/power_breakdown.py --report $(POWER_OUT) --netlist $(POWER_OUT)/netlist.v \
+		$(if $(POWER_RECORD),--record $(POWER_RECORD)) $(if $(POWER_COMPARE),--compare $(POWER_COMPARE))
+
+# The annotation check on activity with one unit's cells taken out, which
+# must fail on that unit's pins
+power-report-cases: $(POWER_OUT)/pins.saif
+	for case in tests/cases/power/*.py; do \
+		work=$(POWER_OUT)/cases/$$(basename $$case .py); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		rm -rf $$work; mkdir -p $$work; \
+		$(PYTHON_EXE) $$case $(POWER_OUT)/pins.saif $$work/pins.saif; \
+		if $(POWER_ENV) POWER_ACTIVITY=$$work/pins.saif POWER_OUT=$$work $(PNR_CMD) scripts/power_report.tcl \
+			> $$work/power.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -qE "$$expect" $$work/power.log; then \
+			tail -20 $$work/power.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
+		else \
+			echo "bad case $$case rejected ($$expect)"; \
+		fi; \
+	done
+
 # Functional ECOs, each on the routed layout of the release before it.
 # RELEASE picks one: 1.1 on 1.0's layout, or 1.2 on 1.1's. A copy of the
 # sources that the ECO starts from takes the release's patches in order, and
