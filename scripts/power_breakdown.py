@@ -217,9 +217,13 @@ def main():
         if len(outputs) == 1 and float(row["switching_w"]) > 0:
             nets.append((float(row["switching_w"]), outputs[0], row["instance"], row["kind"]))
     nets.sort(reverse=True)
-    rows = [[net, driver, kind, mw(watts)] for watts, net, driver, kind in nets[:args.top]]
+    rows = [[net, driver, kind, units.get(driver, "top"), mw(watts)] for watts, net, driver, kind in nets[:args.top]]
     lines += table("Nets that draw most (switching power of the net and its loads)",
-                   ["net", "driver", "kind", "mW"], rows)
+                   ["net", "driver", "kind", "unit", "mW"], rows)
+    data = [item for item in nets if item[3] not in ("clock_buffer", "clock_gate")]
+    rows = [[net, driver, kind, units.get(driver, "top"), mw(watts)] for watts, net, driver, kind in data[:args.top]]
+    lines += table("Nets outside the clock network that draw most",
+                   ["net", "driver", "kind", "unit", "mW"], rows)
 
     # Flops behind a gate by unit, and the clock tree
     clock_nets = read_tsv(report / "clock_nets.tsv")

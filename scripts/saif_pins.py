@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Pin-level SAIF from a simulator's net-level SAIF and the flat netlist.
-
-A gate-level simulation dumps the nets of the design but not the ports of
-library cells, which are cell-defined. The layout tool's SAIF reader matches
-pins by instance scope, so every cell pin here takes the activity of the net
-on it.
-"""
+"""Pin-level SAIF from a simulator's net-level SAIF and the flat netlist."""
 
 import argparse
 import re
@@ -94,8 +88,11 @@ def read_cells(path):
     return cells
 
 
+# A gate-level run dumps no ports of the kit's cells, which are cell-defined,
+# and the SAIF reader of the layout tool matches pins by instance scope only.
+# Each cell pin therefore takes the activity of the net on it.
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--saif", required=True, help="net-level SAIF of the simulation")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--scope", required=True, help="instance path of the design, such as tb/dut")
