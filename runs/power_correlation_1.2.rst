@@ -392,7 +392,7 @@ The nets that draw most are all clock nets of clk: the upper levels of the
 tree (clknet_1_0_0_clk 0.044 mW, clknet_2_1_0_clk 0.042 mW) and the leaf
 nets of the free clock (clknet_leaf_10_clk 0.034 mW). Outside the clock
 network no net draws 0.01 mW. The first is net1447, driven by a buffer in the
-accumulator, at 0.009 mW, and the data path's 8.5 mW is spread over tens of
+accumulator, at 0.009 mW, and the 8.5 mW of combinational power is spread over tens of
 thousands of nets. ``make power-report`` lists both kinds with their drivers
 and units.
 
