@@ -15,6 +15,12 @@ set_thread_count $::threads
 
 source [file join $::block_dir setup.tcl]
 
+# A later release's settings over the block's own, so that its changes leave
+# the stamps and results of the releases before it alone
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+    source $::env(RELEASE_SETTINGS)
+}
+
 # Tool hooks, no-ops unless the hook file defines them
 foreach hook {hook_after_load hook_before_place hook_after_place hook_before_cts hook_after_cts hook_before_route hook_after_route hook_before_finish hook_report_timing} {
     proc $hook {args} {}

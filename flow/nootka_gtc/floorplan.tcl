@@ -165,11 +165,81 @@ proc gap_region {side gap} {
     lassign $gap x1 x2
     return [format "%s:%.2f-%.2f" $side [expr {$x1 + 2.0}] [expr {$x2 - 2.0}]]
 }
-set_io_pin_constraint -pin_names [port_names $::blk(pins_north)] -region [gap_region top $north_gap]
-set_io_pin_constraint -pin_names [port_names $::blk(pins_south)] -region [gap_region bottom $south_gap]
-set_io_pin_constraint -pin_names [port_names $::blk(pins_east)] -region right:*
-set_io_pin_constraint -pin_names [port_names $::blk(pins_west)] -region left:*
-place_pins -hor_layers $::blk(pin_layers_hor) -ver_layers $::blk(pin_layers_ver) -min_distance 2 -min_distance_in_tracks
+
+# Signal pins of a DEF: name to {layer x1 y1 x2 y2 status} in um, the shape
+# already moved to its place. Supply pins are left to the grid.
+proc read_def_pins {path} {
+    if {![file exists $path]} {
+        error "pin DEF $path is missing"
+    }
+    set channel [open $path]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set units 0
+    set inside 0
+    set pins [dict create]
+    set name ""
+    foreach line $lines {
+        if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> units]} {
+            continue
+        }
+        if {[regexp {^PINS } $line]} {
+            set inside 1
+            continue
+        }
+        if {!$inside} {
+            continue
+        }
+        if {[regexp {^END PINS} $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set layer ""
+            set special [regexp {\+ SPECIAL} $line]
+        }
+        if {$layer eq "" && [regexp {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> layer x1 y1 x2 y2]} {
+            continue
+        }
+        if {[regexp {\+ (PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) (\S+)} $line -> status x y orient] && !$special} {
+            if {$orient ne "N" || $layer eq "" || $units == 0} {
+                error "pin $name in $path is not a plain placed shape"
+            }
+            set scale [expr {1.0 / $units}]
+            dict set pins $name [list $layer [expr {($x + $x1) * $scale}] [expr {($y + $y1) * $scale}] \
+                [expr {($x + $x2) * $scale}] [expr {($y + $y2) * $scale}] $status]
+        }
+    }
+    if {[dict size $pins] == 0} {
+        error "$path holds no signal pins"
+    }
+    return $pins
+}
+
+if {[info exists ::blk(pin_def)]} {
+    # Every port where the DEF has it, and no pin of the DEF left over
+    set pins [read_def_pins $::blk(pin_def)]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![dict exists $pins $name]} {
+            error "port $name has no pin in $::blk(pin_def)"
+        }
+        lassign [dict get $pins $name] layer x1 y1 x2 y2 status
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] {*}[expr {$status eq "PLACED" ? "-placed_status" : ""}]
+        dict unset pins $name
+    }
+    if {[dict size $pins] > 0} {
+        error "pins of $::blk(pin_def) that name no port: [dict keys $pins]"
+    }
+    stage_log "[llength [$block getBTerms]] pins placed as in $::blk(pin_def)"
+} else {
+    set_io_pin_constraint -pin_names [port_names $::blk(pins_north)] -region [gap_region top $north_gap]
+    set_io_pin_constraint -pin_names [port_names $::blk(pins_south)] -region [gap_region bottom $south_gap]
+    set_io_pin_constraint -pin_names [port_names $::blk(pins_east)] -region right:*
+    set_io_pin_constraint -pin_names [port_names $::blk(pins_west)] -region left:*
+    place_pins -hor_layers $::blk(pin_layers_hor) -ver_layers $::blk(pin_layers_ver) -min_distance 2 -min_distance_in_tracks
+}
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
