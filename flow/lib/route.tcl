@@ -97,7 +97,38 @@ report_worst_slack -max
 report_worst_slack -min
 stage_log [format "after the routed ECO: %d slew and %d load violations" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-set antenna_count [check_antennas -report_file [file join $::build_dir route_antenna.rpt]]
+set antenna_report [file join $::build_dir route_antenna.rpt]
+set antenna_count [check_antennas -report_file $antenna_report]
+
+# Antenna rounds on the routed wires. A held port net whose buffer the placer
+# pulled far from its pin keeps its violation, because the repair leaves a
+# held net alone and bridges cannot cure a long one. Such a net is released
+# for the repair to put a diode on it, and held again.
+for {set round 1} {$antenna_count > 0 && $round <= 3} {incr round} {
+    stage_log "antenna round $round: $antenna_count nets"
+    set channel [open $antenna_report]
+    set names [lmap {line name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {set name}]
+    close $channel
+    set released {}
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend released $net
+        }
+    }
+    global_route -start_incremental
+    repair_antennas $::blk(antenna_diode) -ratio_margin $::blk(antenna_margin)
+    foreach net $released {
+        $net setDoNotTouch 1
+    }
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+    stop_on_overflow $congestion_report
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    set antenna_count [check_antennas -report_file $antenna_report]
+}
 
 save_stage route
 set violations [report_markers $drc_report]
