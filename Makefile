@@ -10,7 +10,21 @@ THREADS ?= 8
 MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SCAN_OUTPUTS := scan_out
 
+# RELEASE picks the release of the layout targets and of the ECO targets
+# below. Release 2.0 is a new layout from its own RTL, so RELEASE=2.0 (or a
+# target name ending in -2.0) runs synthesis, the layout stages, views and
+# checks in a build folder of its own. Any other RELEASE leaves them on 1.0.
+RELEASE ?= 1.1
+
+ifeq ($(RELEASE),2.0)
+BUILD   := build/$(BLOCK)-2.0
+DESIGN  := release/2.0/design.json
+CONFIG  := signoff/$(BLOCK)-2.0.toml
+else
 BUILD   := build/$(BLOCK)
+DESIGN  := design.json
+CONFIG  := signoff/$(BLOCK).toml
+endif
 STAMPS  := $(BUILD)/stamps
 LOGS    := $(BUILD)/logs
 SYNTH_DIR     := $(BUILD)/synth
@@ -18,7 +32,6 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(BLOCK).v
 SDC_FUNC  := constraints/$(BLOCK).func.sdc
 SDC_SHIFT := constraints/$(BLOCK).shift.sdc
 CONSTRAINTS := $(SDC_FUNC) $(SDC_SHIFT) constraints/longlife.tcl
-CONFIG := signoff/$(BLOCK).toml
 
 include tools/tools.mk
 
@@ -26,16 +39,43 @@ include tools/tools.mk
 # module for the views check and the picture
 PYTHON_EXE ?= python3
 
-# RTL sources, from design.json once it exists
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDE := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+# RTL sources, from the release's design file once it exists
+ifneq ($(wildcard $(DESIGN)),)
+RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_INCLUDE := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("inc") or []))')
 ifeq ($(strip $(RTL_FILES)),)
-$(error design.json lists no RTL files)
+$(error $(DESIGN) lists no RTL files)
 endif
 else
 RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
 RTL_INCLUDE :=
+endif
+
+# What a release adds to the generic targets: its sources, settings read
+# after the block's own, the release whose pins and outline it keeps, its
+# committed views, and further cases and checks of its own
+ifeq ($(RELEASE),2.0)
+RELEASE_SOURCES := build/release-2.0
+SOURCES_DONE := $(RELEASE_SOURCES)/sources.done
+RELEASE_SETTINGS := flow/$(BLOCK)-2.0/setup.tcl
+RELEASE_SCRIPTS = $(wildcard flow/$(BLOCK)-2.0/*.tcl)
+RELEASE_START := build/$(BLOCK)_eco-1.2
+START_DEF := $(RELEASE_START)/final/$(BLOCK).def
+VIEWS_DEST := views/2.0
+PICTURE := runs/layout_2.0.png
+SCAN_CASES := tests/cases/scan tests/cases/scan/2.0
+RELEASE_SIGNOFF_STEPS :=
+CI_SIGNOFF_ONLY := lock,design,bench
+else
+SOURCES_DONE :=
+RELEASE_SETTINGS :=
+RELEASE_SCRIPTS :=
+START_DEF :=
+VIEWS_DEST := views
+PICTURE := runs/layout_routed.png
+SCAN_CASES := tests/cases/scan
+RELEASE_SIGNOFF_STEPS :=
+CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 endif
 
 .PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report macro-paths unit-buses equiv-final \
@@ -52,8 +92,8 @@ define stamp
 endef
 
 # Synthesis
-$(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(wildcard design.json),$(shell $(SYNTH_VERSION) 2>&1 | head -1))
+$(STAMPS)/synth: $(SOURCES_DONE) FORCE
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(wildcard $(DESIGN)),$(shell $(SYNTH_VERSION) 2>&1 | head -1))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
@@ -67,13 +107,13 @@ synth: $(SYNTH_NETLIST)
 
 # Layout stages, each in its own session on the previous stage's database
 STAGES := floorplan place cts route finish
-LAYOUT_SCRIPTS = flow/lib/common.tcl $(filter-out $(ECO_SCRIPT),$(wildcard flow/$(BLOCK)/*.tcl)) $(wildcard $(PNR_HOOKS))
+LAYOUT_SCRIPTS = flow/lib/common.tcl $(filter-out $(ECO_SCRIPT),$(wildcard flow/$(BLOCK)/*.tcl)) $(wildcard $(PNR_HOOKS)) $(RELEASE_SCRIPTS)
 ECO_SCRIPT := flow/$(BLOCK)/eco.tcl
 STAGE_ENV = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) FLOW_DIR=flow NETLIST=$(SYNTH_NETLIST) \
-	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) RELEASE_SETTINGS=$(RELEASE_SETTINGS) \
 	SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
 
-input_floorplan := $(SYNTH_NETLIST)
+input_floorplan := $(SYNTH_NETLIST) $(START_DEF)
 input_place := $(BUILD)/floorplan.odb
 input_cts   := $(BUILD)/place.odb
 input_route := $(BUILD)/cts.odb
@@ -162,8 +202,8 @@ check-views: $(VIEWS)/$(BLOCK).gds
 	done
 
 update-views: $(VIEWS)/$(BLOCK).gds
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
+	mkdir -p $(VIEWS_DEST)
+	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) $(VIEWS_DEST)/
 
 # Equivalence of the placed netlist, scan inserted, with the RTL
 EQUIV_NAME ?= equiv
@@ -207,7 +247,8 @@ equiv-final: $(BUILD)/finish.odb
 # Sign-off, the whole run and the early checks of the placed design
 # Every stage to GDS, the sign-off command, then our own checks; each step runs
 # even after a failure and the summary says which missed
-SIGNOFF_STEPS := signoff-run equiv-final check-floorplan check-derates xcheck scan-sim trunk-report clock-report macro-paths check-views
+SIGNOFF_STEPS := signoff-run equiv-final check-floorplan check-derates xcheck scan-sim trunk-report clock-report macro-paths check-views \
+	$(RELEASE_SIGNOFF_STEPS)
 
 signoff: finish
 	@passed=0; failed=0; \
@@ -221,9 +262,10 @@ signoff: finish
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The views come first, since the sign-off holds the committed ones to them
+# The views come first, since the sign-off holds the committed ones to them,
+# and a release that keeps another's pins needs that layout built
 SIGNOFF_FLAGS ?=
-signoff-run: $(BUILD)/finish.odb $(VIEWS)/$(BLOCK).gds
+signoff-run: $(BUILD)/finish.odb $(VIEWS)/$(BLOCK).gds $(START_DEF)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 early: $(BUILD)/place.def
@@ -272,9 +314,9 @@ $(PLACED_NETLIST): $(BUILD)/place.odb scripts/export_netlist.tcl
 
 # A bad case is a sed script on a copy of the netlist, with the line of the
 # check's output that it must cause in its '# expect:' comment.
-# $(1) script, $(2) netlist, $(3) work folder, $(4) cases folder
+# $(1) script, $(2) netlist, $(3) work folder, $(4) cases folders
 define sim_cases
-	for case in $(wildcard $(4)/*.sed); do \
+	for case in $(foreach folder,$(4),$(wildcard $(folder)/*.sed)); do \
 		work=$(3)/$$(basename $$case .sed); \
 		expect=$$(sed -n 's/^# expect: //p' $$case); \
 		mkdir -p $$work; \
@@ -294,7 +336,7 @@ endef
 
 scan-sim: $(PLACED_NETLIST)
 	$(SIM_ENV) $(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --work $(SCAN_SIM)/place
-	$(call sim_cases,scripts/scan_shift_sim.py,$(PLACED_NETLIST),$(SCAN_SIM),tests/cases/scan)
+	$(call sim_cases,scripts/scan_shift_sim.py,$(PLACED_NETLIST),$(SCAN_SIM),$(SCAN_CASES))
 
 xcheck: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(SIM_ENV) $(PYTHON_EXE) scripts/xcheck_sim.py --netlist $(SYNTH_NETLIST) --work $(XCHECK)/synth
@@ -348,7 +390,7 @@ unit-buses: $(BUILD)/finish.odb
 
 # Picture of the routed layout for the README, by KLayout's Python module
 picture: $(BUILD)/route.odb
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD)/route.def --out runs/layout_routed.png
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD)/route.def --out $(PICTURE)
 
 # Routed timing against sign-off's, a session for each mode and corner, on
 # the layout that a slack run of the sign-off command has timed
@@ -377,7 +419,13 @@ timing-correlation: $(BUILD)/finish.odb
 # sources that the ECO starts from takes the release's patches in order, and
 # the patched model checks itself and writes every case of the release's
 # bench. A target name ending in -1.2 runs that target for release 1.2.
-RELEASE ?= 1.1
+%-1.2:
+	$(MAKE) --no-print-directory $* RELEASE=1.2
+
+%-2.0:
+	$(MAKE) --no-print-directory $* RELEASE=2.0
+
+ifneq ($(RELEASE),2.0)
 ECO_THREADS ?= 8
 ECO_UNIT_TB := tests/unit/judge_eco_tb.sv
 
@@ -432,7 +480,7 @@ ECO_UNIT_OLD := build/eco/src/rtl/judge.v
 ECO_UNIT_ARGS := --older 1.1 --newer 1.2
 ECO_UNIT_DEFINES := +define+JUDGE_PAIR_1_2
 else
-$(error RELEASE must be 1.1 or 1.2)
+$(error RELEASE must be 1.1, 1.2 or 2.0)
 endif
 
 ECO_SRC := $(ECO_SOURCES)/src
@@ -444,9 +492,6 @@ ECO_UNIT_OLD_NAME := judge_release_$(subst .,_,$(ECO_PREVIOUS))
 ECO_UNIT_NEW_NAME := judge_release_$(subst .,_,$(RELEASE))
 
 .PHONY: eco-sources eco-tolerance-mutant eco-bench-previous eco-bench-$(ECO_PREVIOUS) eco-judge-unit
-
-%-1.2:
-	$(MAKE) --no-print-directory $* RELEASE=1.2
 
 # 1.2 starts from 1.1's sources and layout
 ifneq ($(ECO_BASE_DONE),)
@@ -660,6 +705,55 @@ eco-signoff: eco
 eco-signoff-run: $(ECO)/finish.odb $(ECO_VIEWS)/$(BLOCK).gds
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
+# The ECO's bench as the sign-off runs it; its coverage and mutants are left
+# to the ECO's whole sign-off, to keep CI short
+eco-ci-signoff: $(ECO_SOURCES)/sources.done
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO)/signoff/ci
+endif
+
+# Release 2.0, a new layout of 1.2's channel. Its RTL is a copy of 1.2's
+# patched rtl/ with the patches of release/2.0 applied in the order of the
+# series file there, and its bench is 1.2's, cases and all. The floorplan
+# takes its pins from 1.2's final DEF, which the sign-off's frozen check
+# holds it to as well.
+ifeq ($(RELEASE),2.0)
+RELEASE_SRC := $(RELEASE_SOURCES)/src
+RELEASE_SERIES := release/2.0/series
+RELEASE_PATCHES = $(addprefix release/2.0/,$(shell sed -e 's/#.*//' $(RELEASE_SERIES)))
+BASE_SOURCES := build/eco-1.2
+
+.PHONY: sources
+
+$(BASE_SOURCES)/sources.done: FORCE
+	$(MAKE) --no-print-directory eco-sources RELEASE=1.2
+
+$(RELEASE_START)/finish.odb: FORCE
+	$(MAKE) --no-print-directory eco RELEASE=1.2
+
+$(START_DEF): $(RELEASE_START)/finish.odb
+
+$(STAMPS)/sources: $(BASE_SOURCES)/sources.done FORCE
+	$(call stamp,$(sort $(wildcard $(BASE_SOURCES)/src/rtl/*)) $(RELEASE_SERIES) $(RELEASE_PATCHES) $(wildcard release/2.0/*.patch),)
+
+# A patch left out of the series, or listed but missing, stops the copy
+$(SOURCES_DONE): $(STAMPS)/sources
+	rm -rf $(RELEASE_SRC) $@
+	for patch in $(wildcard release/2.0/*.patch); do \
+		grep -qx "$$(basename $$patch)" <(sed -e 's/#.*//' -e 's/[[:space:]]*$$//' $(RELEASE_SERIES)) \
+			|| { echo "$$patch is not in $(RELEASE_SERIES)"; exit 1; }; \
+	done
+	mkdir -p $(RELEASE_SRC)
+	cp -r $(BASE_SOURCES)/src/rtl $(RELEASE_SRC)/
+	for patch in $(RELEASE_PATCHES); do \
+		test -f $$patch || { echo "$$patch is listed in $(RELEASE_SERIES) but missing"; exit 1; }; \
+		patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_SRC) < $$patch; \
+	done
+	for file in $(RTL_FILES); do test -f $$file || { echo "$$file of $(DESIGN) is missing"; exit 1; }; done
+	touch $@
+
+sources: $(SOURCES_DONE)
+endif
+
 # Reference model
 model:
 	$(PYTHON_EXE) model/test_model.py
@@ -667,7 +761,8 @@ model:
 # What CI runs, every step even after a failure
 CI_STEPS := model ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim \
 	eco-sources eco-ci-signoff eco-bench-1.0 eco-judge-unit \
-	eco-sources-1.2 eco-ci-signoff-1.2 eco-bench-previous-1.2 eco-judge-unit-1.2 eco-tolerance-mutant-1.2
+	eco-sources-1.2 eco-ci-signoff-1.2 eco-bench-previous-1.2 eco-judge-unit-1.2 eco-tolerance-mutant-1.2 \
+	sources-2.0 ci-signoff-2.0
 
 ci:
 	@passed=0; failed=0; \
@@ -681,15 +776,10 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-
-# The ECO's bench as the sign-off runs it; its coverage and mutants are left
-# to the ECO's whole sign-off, to keep CI short
-eco-ci-signoff: $(ECO_SOURCES)/sources.done
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO)/signoff/ci
+ci-signoff: $(SOURCES_DONE)
+	signoff run $(CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/ci
 
 clean:
-	rm -rf $(BUILD) build/$(BLOCK)_eco build/$(BLOCK)_eco-1.2 build/eco build/eco-1.2
+	rm -rf build/$(BLOCK) build/$(BLOCK)_eco build/$(BLOCK)_eco-1.2 build/eco build/eco-1.2 build/$(BLOCK)-2.0 build/release-2.0
 
 FORCE:
