@@ -2,9 +2,10 @@
 // name nootka_gtc drives the bench from the next release and runs the previous
 // release beside it on the same inputs. Every functional output port is
 // compared in the middle of every cycle of its clock, and so are the output
-// ports of the accumulator and the normalizer. The accumulator's rows that
-// carry no field are compared by their tags only, since the next release
-// neither reads nor writes them.
+// ports of the accumulator and the normalizer. The accumulator's macro words
+// that hold no field are compared by their tags only, since the next release
+// neither reads nor writes them, and so are the fields above the last shift
+// on tot_data.
 `timescale 1ns/1ps
 
 module nootka_gtc #(
@@ -41,7 +42,17 @@ module nootka_gtc #(
 );
 
     localparam SHIFTS = (2 * RY + 1) * (2 * RX + 1);
-    localparam ROWS = (SHIFTS + 2 + 3) / 4;
+    localparam FIELDS = SHIFTS + 2;
+
+    function automatic logic [2:0] words_used(input logic [2:0] row);
+        for (int macro = 0; macro < 3; macro++)
+            words_used[macro] = 4 * row + (32 * macro) / 24 < FIELDS;
+    endfunction
+
+    function automatic logic [95:0] fields_used(input logic [2:0] row);
+        for (int bit_index = 0; bit_index < 96; bit_index++)
+            fields_used[bit_index] = 4 * row + bit_index / 24 < FIELDS;
+    endfunction
 
     wire        prev_img_tready;
     wire        prev_ref_tready;
@@ -110,9 +121,9 @@ module nootka_gtc #(
     end
 
     // Accumulator ports
-    wire        next_a_en = u_next.u_accumulator.acc_a_en;
+    wire [2:0]  next_a_en = u_next.u_accumulator.acc_a_en;
     wire [8:0]  next_a_addr = u_next.u_accumulator.acc_a_addr;
-    wire        next_b_en = u_next.u_accumulator.acc_b_en;
+    wire [2:0]  next_b_en = u_next.u_accumulator.acc_b_en;
     wire [8:0]  next_b_addr = u_next.u_accumulator.acc_b_addr;
     wire [95:0] next_b_din = u_next.u_accumulator.acc_b_din;
     wire        prev_a_en = u_prev.u_accumulator.acc_a_en;
@@ -131,19 +142,22 @@ module nootka_gtc #(
     wire [95:0] next_tot_data = u_next.u_accumulator.tot_data;
     wire [95:0] prev_tot_data = u_prev.u_accumulator.tot_data;
 
-    wire        prev_a_used = prev_a_en && ({29'd0, prev_a_addr[2:0]} < ROWS);
-    wire        prev_b_used = prev_b_en && ({29'd0, prev_b_addr[2:0]} < ROWS);
+    wire [2:0]  prev_a_used = prev_a_en ? words_used(prev_a_addr[2:0]) : 3'd0;
+    wire [2:0]  prev_b_used = prev_b_en ? words_used(prev_b_addr[2:0]) : 3'd0;
+    wire [95:0] b_mask = {{32{prev_b_used[2]}}, {32{prev_b_used[1]}}, {32{prev_b_used[0]}}};
+    wire [95:0] tot_mask = fields_used(prev_tot_row);
 
     always @(negedge clk) begin
         if (next_a_en !== prev_a_used) mismatch("acc_a_en", next_a_en, prev_a_used);
-        if (prev_a_used && next_a_addr !== prev_a_addr) mismatch("acc_a_addr", next_a_addr, prev_a_addr);
+        if (prev_a_used != 3'd0 && next_a_addr !== prev_a_addr) mismatch("acc_a_addr", next_a_addr, prev_a_addr);
         if (next_b_en !== prev_b_used) mismatch("acc_b_en", next_b_en, prev_b_used);
-        if (prev_b_used && next_b_addr !== prev_b_addr) mismatch("acc_b_addr", next_b_addr, prev_b_addr);
-        if (prev_b_used && next_b_din !== prev_b_din) mismatch("acc_b_din", next_b_din, prev_b_din);
+        if (prev_b_used != 3'd0 && next_b_addr !== prev_b_addr) mismatch("acc_b_addr", next_b_addr, prev_b_addr);
+        if ((next_b_din & b_mask) !== (prev_b_din & b_mask)) mismatch("acc_b_din", next_b_din & b_mask, prev_b_din & b_mask);
         if (next_tags !== prev_tags) mismatch("tot tags", next_tags, prev_tags);
-        if (prev_tot_valid && {29'd0, prev_tot_row} < ROWS) begin
+        if (prev_tot_valid && tot_mask != 96'd0) begin
             total_rows = total_rows + 1;
-            if (next_tot_data !== prev_tot_data) mismatch("tot_data", next_tot_data, prev_tot_data);
+            if ((next_tot_data & tot_mask) !== (prev_tot_data & tot_mask))
+                mismatch("tot_data", next_tot_data & tot_mask, prev_tot_data & tot_mask);
         end
     end
 

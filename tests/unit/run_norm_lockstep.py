@@ -83,8 +83,10 @@ def prepare(args):
                 sys.exit(f"{path}: instance of {name} left unrenamed")
 
     mutation = delay_enable(work / "next", args.late) if args.late else None
+    lockstep_top = work / LOCKSTEP_TOP.name
+    shutil.copy(LOCKSTEP_TOP, lockstep_top)
     kit = [line for line in (args.next / BENCH_LIST).read_text().splitlines() if line.startswith("-v ")]
-    files = kit + [str(path) for path in next_files + prev_files] + [str(LOCKSTEP_TOP), str(args.next / BENCH)]
+    files = kit + [str(path) for path in next_files + prev_files] + [str(lockstep_top), str(args.next / BENCH)]
     file_list = work / "files.f"
     file_list.write_text("\n".join(files) + "\n")
     return file_list, mutation
