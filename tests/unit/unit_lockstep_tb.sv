@@ -219,15 +219,8 @@ module unit_lockstep_tb;
 
     // Comparison
 
-    // The flops of both hold unknown values until the first core reset, and
-    // the old delay line flushes them out without one, so the comparison
-    // starts at that reset.
-    bit     reset_seen = 1'b0;
     longint cycles = 0;
     longint mismatches = 0;
-
-    always @(negedge `CHIP.core_rst_n)
-        reset_seen = 1'b1;
 
     `define COMPARE(unit, name) \
         if (u_``unit.name !== `CHIP.u_``unit.name) begin \
@@ -243,7 +236,9 @@ module unit_lockstep_tb;
                    `CHIP.RX, `CHIP.RY, RX, RY);
     end
 
-    always @(negedge `CHIP.clk) if (reset_seen) begin
+    // From the first cycle, so unknown values before the first reset must
+    // match as well
+    always @(negedge `CHIP.clk) begin
         cycles++;
 
         `COMPARE(correlator, corr_ref_en)
