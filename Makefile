@@ -64,7 +64,7 @@ START_DEF := $(RELEASE_START)/final/$(BLOCK).def
 VIEWS_DEST := views/2.0
 PICTURE := runs/layout_2.0.png
 SCAN_CASES := tests/cases/scan tests/cases/scan/2.0
-RELEASE_SIGNOFF_STEPS :=
+RELEASE_SIGNOFF_STEPS := lockstep lockstep-cases power-report
 CI_SIGNOFF_ONLY := lock,design,bench
 else
 SOURCES_DONE :=
@@ -418,9 +418,9 @@ timing-correlation: $(BUILD)/finish.odb
 # run of 1.2's bench on the database's own netlist gives the activity, and a
 # layout session reads it with the database's parasitics. POWER_RECORD names
 # the sign-off record that the figure is set against.
-POWER_DB ?= build/$(BLOCK)_eco-1.2/finish.odb
+POWER_DB ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/finish.odb,build/$(BLOCK)_eco-1.2/finish.odb)
 POWER_OUT ?= build/power/$(notdir $(abspath $(dir $(POWER_DB))))-$(basename $(notdir $(POWER_DB)))
-POWER_RECORD ?= $(if $(filter build/$(BLOCK)_eco-1.2/finish.odb,$(POWER_DB)),$(BLOCK)-eco-1.2)
+POWER_RECORD ?= $(if $(filter build/$(BLOCK)_eco-1.2/finish.odb,$(POWER_DB)),$(BLOCK)-eco-1.2,$(if $(filter build/$(BLOCK)-2.0/finish.odb,$(POWER_DB)),$(BLOCK)-2.0))
 POWER_COMPARE ?= $(if $(POWER_RECORD),$(wildcard build/signoff/$(POWER_RECORD)/power/instances.tsv))
 POWER_SPEF ?=
 POWER_THREADS ?= 4
@@ -885,7 +885,7 @@ model:
 CI_STEPS := model ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim \
 	eco-sources eco-ci-signoff eco-bench-1.0 eco-judge-unit \
 	eco-sources-1.2 eco-ci-signoff-1.2 eco-bench-previous-1.2 eco-judge-unit-1.2 eco-tolerance-mutant-1.2 \
-	sources-2.0 ci-signoff-2.0
+	sources-2.0 ci-signoff-2.0 lockstep lockstep-cases
 
 ci:
 	@passed=0; failed=0; \
