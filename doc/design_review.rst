@@ -824,3 +824,182 @@ Not examined
 * LOST saturating at 65535, and FRAMES, LOST and END_LOST read in the middle
   of a run beyond the one probe of R-38.
 * The status copies on the ring side.
+
+Review of the release 2.0 change
+--------------------------------
+
+Release 2.0 is the 1.2 channel rebuilt from RTL with its power recovered
+(release/2.0/README.rst). A reading of the plan for it gave five cases, Q1 to
+Q5. Each is listed with the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A pending row for ``power_mw`` or for a bench item turns 2.0's
+       release run into a failure, since a release run allows nothing open.
+     - high
+     - 2.0 is released only with nothing open. Had three attempts missed
+       57.0 mW, the best layout would have been recorded with the goal
+       pending and 1.2 kept as the current release.
+     - The verdict of 2.0's release run (runs/power_2.0.rst, Runs)
+   * - Q2
+     - Power read at placement, or on another netlist's activity, shows no
+       saving: there is no clock tree before clock tree synthesis, and 1.2's
+       activity cannot annotate 2.0's new gates.
+     - high
+     - The flow's power report was first set against the sign-off's 63.4 mW
+       on 1.2's layout, with the annotated share of pins. Every trial was
+       measured on its own netlist's activity, by the sign-off's power check
+       on the routed trial.
+     - runs/power_correlation_1.2.rst, and the trials of
+       runs/power_2.0.rst
+   * - Q3
+     - Editing the shared flow re-lays 1.0, so 1.0, 1.1 and 1.2 no longer
+       rebuild, since 1.0's stages are stamped on flow/, constraints/ and the
+       synthesis script, and both ECOs start from 1.0's database.
+     - high
+     - 2.0's settings are in flow/nootka_gtc-2.0, which only 2.0's targets
+       read. The three shared files that changed (common.tcl, route.tcl and
+       the block's floorplan.tcl) leave 1.0's results byte for byte the same.
+     - 1.0, 1.1 and 1.2 rebuilt with every database, DEF, netlist, SPEF and
+       view compared, and their release runs with views rebuilt
+   * - Q4
+     - Comparing scan out in the RTL lockstep cannot fail, because the RTL
+       ties scan_out off and no run raises scan_en.
+     - medium
+     - The lockstep leaves scan_out out. The scan shift simulation of 2.0's
+       netlist has a bad case with a new gate's test enable tied low.
+     - tests/cases/scan/2.0, rejected on 2.0's netlist
+   * - Q5
+     - A script of our own for pins and outline would duplicate a sign-off
+       check.
+     - medium
+     - signoff/nootka_gtc-2.0.toml holds ports, pins, pin order and outline
+       with ``[frozen]`` from 1.2's final DEF, and nothing else.
+     - The frozen items of 2.0's sign-off run
+
+Gates and enables of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new gate is the ``clock_gate`` cell with its test enable on
+``test_mode``, so it is open in scan shift, and every gated register keeps its
+asynchronous reset where 1.2 gave it one. A gate never stands between a flop
+and its reset. The table gives, for each measure, the bank and its enable and
+when the bank must load or may hold. "Exact" means the enable is the set of
+cycles in which 1.2's register could change, so the bank holds 1.2's value in
+every cycle and no reader can tell. Where the enable is narrower, every reader
+of the bank is qualified by a valid that is low in the cycles the bank now
+holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 26 40
+
+   * - Measure
+     - Bank
+     - Enable
+     - Load and hold
+   * - N1
+     - Normalizer score stages: part, norm, scale, pair, row best and peak
+       (838 flops, six gates)
+     - A stage's own valid (``lane_scored``, ``part_scored`` and so on)
+     - Loads on each scored row of a tile on line 7, one stage a cycle. Holds
+       in the line gap and on lines 0 to 6, where no stage output is read.
+       Four banks that 1.2 cleared with the first clock edge now reset
+       asynchronously, so they never hold X behind a closed gate.
+   * - N2
+     - Accumulator update data: wait, add, half and sum registers (436
+       flops, four gates)
+     - The stage's valid on a row below 5
+     - Loads on rows 0 to 4 of every drain. Holds on rows 5 and 6, which
+       carry no field at 15 shifts, and between drains.
+   * - N3
+     - Accumulator macro accesses
+     - Per macro, the words of a row that carry a field
+     - Rows 5 and 6 are never read or written, nor row 4 in macros 1 and 2
+       (fields 17 to 19). The normalizer reads those fields only into lanes
+       of shifts 15 and above, which are never valid, so the unwritten words
+       reach no output. ``tot_valid``, ``tot_row`` and ``norm_row_done`` keep
+       1.2's timing.
+   * - J1
+     - Tolerance macro port A
+     - Pixel 2k only
+     - One read a word pair. The read of pixel 2k+1 in 1.2 fell one cycle
+       after the read of the same word, with the buffer half fixed at the
+       line start and no write into the judged half, so the wrapper's read
+       register already holds the word.
+   * - R1 to R3
+     - Ring ``status_hold`` (clk), ``status_copy`` and ``shadow`` (ring_clk)
+     - ``status_load``, ``status_take``, ``write_accept``
+     - Exact. The crossing structure of the status copy and the commit
+       capture is unchanged.
+   * - J2 to J9
+     - Judge record data, output register, LOST and FRAMES counts, frame
+       runs, tile position, run start and length, fetch state
+     - The bank's own load condition
+     - Exact. Back-pressure acts only through the queue pop, the queue full
+       flag and the record and tile go pulses, which are these enables.
+   * - J10, W1
+     - Judge first stage and warp data stages
+     - Any valid of the stages
+     - Holds in the line gap. Every reader is qualified by the valid behind
+       it.
+   * - S1 to S4
+     - Smoother row-store read, blend sums and steps, job registers, tile
+       request tags
+     - A read this cycle, ``blend_active``, ``peak_valid`` or a store write,
+       ``tile_req``
+     - Exact, but for S1 and S2. S1 holds between reads, and the entries load
+       only in the cycle after a read. S2 holds outside a blend, and each
+       blend reloads its sums and steps at ``start_x``.
+   * - W2 to W5
+     - Warp reference addresses, issue registers, fetch state, line limits
+     - The bank's own load condition
+     - Exact.
+   * - C1
+     - Correlator windows, rebuilt as five taps a line fed from two strip
+       words
+     - Words on a segment's word load, taps on the pixel gate
+     - Words load once a segment and at the window's start in the gap before
+       a line. Column 63 keeps word 63 with copies of pixel 511.
+   * - C2 to C4
+     - Correlator taps, lane, product and sum stages
+     - The valid entering each stage
+     - Holds in pixel bubbles, the line gap and frame gaps, where no reader
+       takes the stage.
+   * - C5
+     - Correlator fetch state and reference addresses
+     - Line start, fetch start, issue and request
+     - Exact.
+   * - C6
+     - Correlator delay line, pixel and start bits (26 gates)
+     - The valid entering each stage
+     - The valid bits stay on the free clock, and a stage's data is read only
+       where its valid is set.
+   * - I1, I2
+     - Input unit image-delay assembly (a byte at a time) and writer state
+     - A valid pixel at byte k, the existing write gate
+     - Pixels arrive in x order without gaps within a line. Every writer load
+       was already under the write gate's conditions.
+   * - L1
+     - Line control counts of reference lines taken and room
+     - Any of the ten pulses that move them
+     - Exact. A pulse missing from the list would freeze a count, and every
+       run exercises each of them.
+
+The cases of the plan were run as follows. Reset, frame start and the line
+gap occur in every run of the bench. A commit is test=settings and test=ring,
+a core reset inside a frame is test=core_reset and test=reset_sweep,
+back-pressure is test=backpressure, test=saturation and test=end_order, and
+scan shift is the scan shift simulation of the netlist. The last frame of
+test=reset_sweep runs with test_mode high, so every gate is open in it. Each
+unit's patch was first run in a lockstep of its own against 1.2's unit in the
+full bench, and then the whole of 2.0's RTL against 1.2's (make lockstep,
+runs/power_2.0.rst), with the bad cases of tests/cases/lockstep.

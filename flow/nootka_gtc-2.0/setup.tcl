@@ -6,3 +6,12 @@
 # netlist. The outline follows from the frozen cell area as in 1.0, and the
 # macro rows from the settings of flow/nootka_gtc/setup.tcl.
 set ::blk(pin_def) build/nootka_gtc_eco-1.2/final/nootka_gtc.def
+
+# Clock tree
+# The routed lead of u_acc_sram0 came out at 0.505 ns with 1.0's aim of
+# 0.4 ns, because routing adds about 0.05 ns to the lead of the tree step's
+# estimate. Aiming at 0.35 ns leaves that in hand below the 0.5 ns limit.
+# The tree and route stages read the block's clock settings after this file,
+# so a write trace puts the release's aim back whenever they set theirs.
+set ::blk(macro_lead_aim) 0.35
+trace add variable ::blk(macro_lead_aim) write {apply {{args} {set ::blk(macro_lead_aim) 0.35}}}
