@@ -7,6 +7,19 @@
 # macro rows from the settings of flow/nootka_gtc/setup.tcl.
 set ::blk(pin_def) build/nootka_gtc_eco-1.2/final/nootka_gtc.def
 
+# Placement
+# test_mode reaches every clock gate, about 70 more than in 1.2, and its
+# buffer tree is repaired only at placement, before case analysis holds it
+# constant. Routed without a margin it came out 5 ps over the slew limit at
+# three gates, so placement's repair keeps a 20% slew margin in this release.
+rename repair_design release_repair_design
+proc repair_design {args} {
+    if {[llength $args] == 0 && [file tail [info script]] eq "place.tcl"} {
+        set args {-slew_margin 20}
+    }
+    release_repair_design {*}$args
+}
+
 # Clock tree
 # The routed lead of u_acc_sram0 came out at 0.505 ns with 1.0's aim of
 # 0.4 ns, because routing adds about 0.05 ns to the lead of the tree step's
