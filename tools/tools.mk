@@ -43,3 +43,19 @@ tool-versions:
 	@$(PNR_VERSION) | head -1
 	@$(EQUIV_VERSION) | head -1
 	@$(SIM_VERSION) | head -1
+
+# Equivalence of two releases' RTL (scripts/equiv_releases.py): the newer
+# side's reference against the older side's synthesis, each a template whose
+# {fields} the script fills in
+RELEASES_THREADS ?= 4
+RELEASES_LIBS = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+RELEASES_REF_UNIT = gatesyn ref --top {top} --threads $(RELEASES_THREADS) $(foreach lib,$(RELEASES_LIBS),--lib $(lib)) \
+	-o {out} --findings {findings} {files}
+RELEASES_REF_BLOCK = gatesyn ref --top {top} --threads $(RELEASES_THREADS) $(foreach lib,$(RELEASES_LIBS),--lib $(lib)) \
+	$(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) -o {out} --findings {findings} {files}
+RELEASES_SYNTH = BLOCK={top} SYNTH_DIR={out} THREADS=$(RELEASES_THREADS) SDC_FUNC=$(SDC_FUNC) \
+	RTL_FILES="{files}" RTL_INCLUDE= $(SYNTH_CMD)
+RELEASES_EQUIV = $(EQUIV_CMD) {job}
+RELEASES_JOB := tools/equiv_releases.yml
+RELEASES_SUMMARY = $(PYTHON_EXE) tools/equiv_summary.py {work} {exit}
