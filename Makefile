@@ -877,6 +877,34 @@ lockstep-cases: $(LOCKSTEP)/passed
 		fi; \
 	done
 
+# Output equivalence of 1.2's RTL and 2.0's from reset, with registers free,
+# for the whole block and each unit. The older side is synthesized and the
+# newer side's reference is the golden. Changed units may differ where a
+# measure of 2.0 changes what a port shows (EQUIV_RELEASES_EXPECT), unchanged
+# modules must come out equal, and a broken copy of 2.0's ring must differ.
+EQUIV_RELEASES := build/equiv_releases
+EQUIV_RELEASES_UNITS ?= line_control stream_in correlator accumulator normalizer smoother warp judge ring \
+	clock_gate prefix_adder reset_sync sync_cell sram_sp_512x64 sram_tp_512x32
+EQUIV_RELEASES_FILES := $(shell $(PYTHON_EXE) -c 'import json, os; print(" ".join(os.path.basename(name) for name in json.load(open("release/2.0/design.json"))["files"]))')
+EQUIV_RELEASES_BUDGET ?= 1200
+EQUIV_RELEASES_UNIT_BUDGET ?= 300
+EQUIV_RELEASES_EXPECT := accumulator=not-equivalent:acc_a_en,acc_b_en
+EQUIV_RELEASES_CASES := equiv_ring_hold_late:ring:tests/cases/lockstep/ring_hold_gate_late.sed
+EQUIV_RELEASES_FLAGS ?=
+
+.PHONY: equiv-releases
+
+equiv-releases: eco-sources-1.2 sources-2.0
+	rm -f $(EQUIV_RELEASES)/results.txt
+	$(PYTHON_EXE) scripts/equiv_releases.py --older build/eco-1.2/src/rtl --newer build/release-2.0/src/rtl \
+		--files "$(EQUIV_RELEASES_FILES)" --block $(BLOCK) --units "$(EQUIV_RELEASES_UNITS)" \
+		--whole-budget $(EQUIV_RELEASES_BUDGET) --unit-budget $(EQUIV_RELEASES_UNIT_BUDGET) --threads $(RELEASES_THREADS) \
+		$(foreach lib,$(RELEASES_LIBS),--lib $(lib)) --removed-ports $(SCAN_OUTPUTS) \
+		$(foreach item,$(EQUIV_RELEASES_EXPECT),--expect $(item)) $(foreach item,$(EQUIV_RELEASES_CASES),--bad-case $(item)) \
+		--work $(EQUIV_RELEASES) --job $(RELEASES_JOB) --ref-block '$(RELEASES_REF_BLOCK)' --ref-unit '$(RELEASES_REF_UNIT)' \
+		--synth '$(RELEASES_SYNTH)' --equiv '$(RELEASES_EQUIV)' --summary '$(RELEASES_SUMMARY)' \
+		--drop-ports '$(PYTHON_EXE) scripts/drop_ports.py' $(EQUIV_RELEASES_FLAGS)
+
 # Reference model
 model:
 	$(PYTHON_EXE) model/test_model.py
