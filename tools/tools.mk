@@ -58,4 +58,5 @@ RELEASES_SYNTH = BLOCK={top} SYNTH_DIR={out} THREADS=$(RELEASES_THREADS) SDC_FUN
 	RTL_FILES="{files}" RTL_INCLUDE= $(SYNTH_CMD)
 RELEASES_EQUIV = $(EQUIV_CMD) {job}
 RELEASES_JOB := tools/equiv_releases.yml
+RELEASES_JOB_UNRESET := tools/equiv_releases_unreset.yml
 RELEASES_SUMMARY = $(PYTHON_EXE) tools/equiv_summary.py {work} {exit}
