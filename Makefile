@@ -890,6 +890,7 @@ EQUIV_RELEASES_BUDGET ?= 1200
 EQUIV_RELEASES_UNIT_BUDGET ?= 300
 EQUIV_RELEASES_EXPECT := accumulator=not-equivalent:acc_a_en,acc_b_en
 EQUIV_RELEASES_CASES := equiv_ring_hold_late:ring:tests/cases/lockstep/ring_hold_gate_late.sed
+EQUIV_RELEASES_WITHOUT := accumulator_data:accumulator:acc_a_en,acc_b_en
 EQUIV_RELEASES_FLAGS ?=
 
 .PHONY: equiv-releases
@@ -901,7 +902,9 @@ equiv-releases: eco-sources-1.2 sources-2.0
 		--whole-budget $(EQUIV_RELEASES_BUDGET) --unit-budget $(EQUIV_RELEASES_UNIT_BUDGET) --threads $(RELEASES_THREADS) \
 		$(foreach lib,$(RELEASES_LIBS),--lib $(lib)) --removed-ports $(SCAN_OUTPUTS) \
 		$(foreach item,$(EQUIV_RELEASES_EXPECT),--expect $(item)) $(foreach item,$(EQUIV_RELEASES_CASES),--bad-case $(item)) \
-		--work $(EQUIV_RELEASES) --job $(RELEASES_JOB) --ref-block '$(RELEASES_REF_BLOCK)' --ref-unit '$(RELEASES_REF_UNIT)' \
+		$(foreach item,$(EQUIV_RELEASES_WITHOUT),--without $(item)) \
+		--work $(EQUIV_RELEASES) --job $(RELEASES_JOB) --job-unreset $(RELEASES_JOB_UNRESET) \
+		--ref-block '$(RELEASES_REF_BLOCK)' --ref-unit '$(RELEASES_REF_UNIT)' \
 		--synth '$(RELEASES_SYNTH)' --equiv '$(RELEASES_EQUIV)' --summary '$(RELEASES_SUMMARY)' \
 		--drop-ports '$(PYTHON_EXE) scripts/drop_ports.py' $(EQUIV_RELEASES_FLAGS)
 

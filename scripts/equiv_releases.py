@@ -15,17 +15,19 @@ HELD_LOW = ("test_mode", "scan_en", "test_enable")
 
 
 def read_header(path, module):
-    text = re.sub(r"//[^\n]*", "", Path(path).read_text())
+    text = re.sub(r"/\*.*?\*/", "", re.sub(r"//[^\n]*", "", Path(path).read_text()), flags=re.S)
     match = re.search(rf"\bmodule\s+{module}\b\s*(#\s*\((.*?)\))?\s*\((.*?)\);", text, re.S)
     if not match:
         sys.exit(f"equiv_releases: no module {module} in {path}")
-    parameters = re.findall(r"parameter\s+(\w+)\s*=", match.group(2) or "")
+    defaults = dict(re.findall(r"parameter\s+(?:integer\s+)?(\w+)\s*=\s*(\d+)", match.group(2) or ""))
+    parameters = list(defaults)
     ports = []
     for item in match.group(3).split(","):
-        words = re.match(r"\s*(input|output|inout)\s+(?:wire|reg)?\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(\w+)\s*$", item)
+        words = re.match(r"\s*(input|output|inout)\s+(?:wire|reg)?\s*(\[\s*([^:\]]+):([^\]]+)\])?\s*(\w+)\s*$", item)
         if not words:
             sys.exit(f"equiv_releases: cannot read port '{item.strip()}' of {module}")
-        width = int(words.group(3)) - int(words.group(4)) + 1 if words.group(2) else 1
+        bound = lambda text: int(eval(re.sub(r"\b[A-Za-z_]\w*\b", lambda name: defaults[name.group(0)], text)))
+        width = bound(words.group(3)) - bound(words.group(4)) + 1 if words.group(2) else 1
         ports.append((words.group(1), width, words.group(5)))
     return parameters, ports
 
@@ -36,7 +38,7 @@ def top_parameters(path):
     return dict(re.findall(r"parameter\s+(\w+)\s*=\s*(\d+)", match.group(1))) if match else {}
 
 
-def write_wrapper(path, unit, source, ports, values):
+def write_wrapper(path, unit, source, ports, values, dropped=()):
     """A top of the newer unit's ports around either side's unit, with the
     block's parameter values. A one-bit output that the newer side widened is
     copied to every bit, as the block connects it."""
@@ -44,8 +46,12 @@ def write_wrapper(path, unit, source, ports, values):
     own = {name: (direction, width) for direction, width, name in own_ports}
     lines = [f"module equiv_{unit} ("]
     lines.append(",\n".join(
-        f"    {direction} wire {f'[{width - 1}:0] ' if width > 1 else ''}{name}" for direction, width, name in ports))
+        f"    {direction} wire {f'[{width - 1}:0] ' if width > 1 else ''}{name}"
+        for direction, width, name in ports if name not in dropped))
     lines.append(");")
+    for direction, width, name in ports:
+        if name in dropped:
+            lines.append(f"    wire {f'[{width - 1}:0] ' if width > 1 else ''}{name};")
     connections = []
     for direction, width, name in own_ports:
         newer = next((port for port in ports if port[2] == name), None)
@@ -93,7 +99,7 @@ def job_text(template, top, ports, libraries, threads, budget):
     return text
 
 
-def compare(args, name, unit, older_files, newer_files, newer_source, budget):
+def compare(args, name, unit, older_files, newer_files, newer_source, budget, dropped=()):
     work = (args.work / name).resolve()
     shutil.rmtree(work, ignore_errors=True)
     (work / "in").mkdir(parents=True)
@@ -108,8 +114,9 @@ def compare(args, name, unit, older_files, newer_files, newer_source, budget):
         _, ports = read_header(newer_source, unit)
         values = top_parameters(next(path for path in newer_files if path.endswith(f"/{args.block}.v")))
         older_source = next(path for path in older_files if path.endswith(f"/{unit}.v"))
-        write_wrapper(work / "older_top.v", unit, older_source, ports, values)
-        write_wrapper(work / "newer_top.v", unit, newer_source, ports, values)
+        write_wrapper(work / "older_top.v", unit, older_source, ports, values, dropped)
+        write_wrapper(work / "newer_top.v", unit, newer_source, ports, values, dropped)
+        ports = [port for port in ports if port[2] not in dropped]
         older_extra, newer_extra = [str(work / "older_top.v")], [str(work / "newer_top.v")]
 
     started = time.time()
@@ -131,7 +138,7 @@ def compare(args, name, unit, older_files, newer_files, newer_source, budget):
     else:
         shutil.copy(netlist, work / "in" / "netlist.v")
 
-    template = Path(args.job).read_text()
+    template = Path(args.job if any(port[2] in RESETS for port in ports) else args.job_unreset).read_text()
     (work / "job.yml").write_text(job_text(template, top, ports, args.lib, args.threads, budget))
     exit_code = run(args.equiv.format(job="job.yml"), work / "run.log", cwd=work, timeout=budget + 600)
     seconds = time.time() - started
@@ -159,9 +166,12 @@ def main():
                         help="ROW=not equivalent:PORT,PORT for a difference that is there by design")
     parser.add_argument("--bad-case", action="append", default=[],
                         help="ROW:UNIT:SED, a broken copy of the newer unit that must differ")
+    parser.add_argument("--without", action="append", default=[],
+                        help="ROW:UNIT:PORT,PORT, a unit compared with these outputs left out")
     parser.add_argument("--skip-whole", action="store_true")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--job", required=True)
+    parser.add_argument("--job-unreset", required=True, help="job for a module without a reset")
     parser.add_argument("--ref-block", required=True)
     parser.add_argument("--ref-unit", required=True)
     parser.add_argument("--synth", required=True)
@@ -188,7 +198,7 @@ def main():
     for unit in args.units.split():
         source = str((args.newer / f"{unit}.v").resolve())
         same = Path(args.older / f"{unit}.v").read_bytes() == Path(source).read_bytes()
-        rows.append((unit, unit, newer_files, source, "unchanged" if same else "changed", args.unit_budget))
+        rows.append((unit, unit, newer_files, source, "unchanged" if same else "changed", args.unit_budget, ()))
     for item in args.bad_case:
         row, unit, script = item.split(":")
         copy = args.work / "bad_cases" / row
@@ -200,14 +210,18 @@ def main():
             sys.exit(f"equiv_releases: bad case {script} changed nothing")
         files = [str((copy / name).resolve()) for name in names]
         rows.append((row, unit, files, str((copy / f"{unit}.v").resolve()), f"bad case, {Path(script).name}",
-                     args.unit_budget))
+                     args.unit_budget, ()))
+    for item in args.without:
+        row, unit, outputs = item.split(":")
+        rows.append((row, unit, newer_files, str((args.newer / f"{unit}.v").resolve()), f"without {outputs}",
+                     args.unit_budget, tuple(outputs.split(","))))
     if not args.skip_whole:
         rows.append((args.block, args.block, newer_files, str((args.newer / f"{args.block}.v").resolve()),
-                     "whole block", args.whole_budget))
+                     "whole block", args.whole_budget, ()))
 
     results, failures = [], 0
-    for row, unit, files, source, kind, budget in rows:
-        outcome, outputs, reason, seconds = compare(args, row, unit, older_files, files, source, budget)
+    for row, unit, files, source, kind, budget, dropped in rows:
+        outcome, outputs, reason, seconds = compare(args, row, unit, older_files, files, source, budget, dropped)
         if kind.startswith("bad case"):
             verdict = "rejected" if outcome == "not equivalent" else "MISSED"
         elif kind == "unchanged":
