@@ -882,13 +882,15 @@ lockstep-cases: $(LOCKSTEP)/passed
 # newer side's reference is the golden. Changed units may differ where a
 # measure of 2.0 changes what a port shows (EQUIV_RELEASES_EXPECT), unchanged
 # modules must come out equal, and a broken copy of 2.0's ring must differ.
+# The macros are compared at their pins, so the whole block differs wherever
+# 2.0 leaves an accumulator word or a tolerance read out.
 EQUIV_RELEASES := build/equiv_releases
 EQUIV_RELEASES_UNITS ?= line_control stream_in correlator accumulator normalizer smoother warp judge ring \
 	clock_gate prefix_adder reset_sync sync_cell sram_sp_512x64 sram_tp_512x32
 EQUIV_RELEASES_FILES := $(shell $(PYTHON_EXE) -c 'import json, os; print(" ".join(os.path.basename(name) for name in json.load(open("release/2.0/design.json"))["files"]))')
 EQUIV_RELEASES_BUDGET ?= 1200
 EQUIV_RELEASES_UNIT_BUDGET ?= 300
-EQUIV_RELEASES_EXPECT := accumulator=not-equivalent:acc_a_en,acc_b_en
+EQUIV_RELEASES_EXPECT := accumulator=not-equivalent:acc_a_en,acc_b_en judge=not-equivalent:tol_a_ nootka_gtc=not-equivalent:$$box.cell:RM_IHPSG13_2P_512x32
 EQUIV_RELEASES_CASES := equiv_ring_hold_late:ring:tests/cases/lockstep/ring_hold_gate_late.sed
 EQUIV_RELEASES_WITHOUT := accumulator_data:accumulator:acc_a_en,acc_b_en
 EQUIV_RELEASES_FLAGS ?=
@@ -901,7 +903,7 @@ equiv-releases: eco-sources-1.2 sources-2.0
 		--files "$(EQUIV_RELEASES_FILES)" --block $(BLOCK) --units "$(EQUIV_RELEASES_UNITS)" \
 		--whole-budget $(EQUIV_RELEASES_BUDGET) --unit-budget $(EQUIV_RELEASES_UNIT_BUDGET) --threads $(RELEASES_THREADS) \
 		$(foreach lib,$(RELEASES_LIBS),--lib $(lib)) --removed-ports $(SCAN_OUTPUTS) \
-		$(foreach item,$(EQUIV_RELEASES_EXPECT),--expect $(item)) $(foreach item,$(EQUIV_RELEASES_CASES),--bad-case $(item)) \
+		$(foreach item,$(EQUIV_RELEASES_EXPECT),--expect '$(item)') $(foreach item,$(EQUIV_RELEASES_CASES),--bad-case $(item)) \
 		$(foreach item,$(EQUIV_RELEASES_WITHOUT),--without $(item)) \
 		--work $(EQUIV_RELEASES) --job $(RELEASES_JOB) --job-unreset $(RELEASES_JOB_UNRESET) \
 		--ref-block '$(RELEASES_REF_BLOCK)' --ref-unit '$(RELEASES_REF_UNIT)' \
