@@ -893,6 +893,9 @@ EQUIV_RELEASES_UNIT_BUDGET ?= 300
 EQUIV_RELEASES_EXPECT := accumulator=not-equivalent:acc_a_en,acc_b_en judge=not-equivalent:tol_a_ nootka_gtc=not-equivalent:$$box.cell:RM_IHPSG13_2P_512x32
 EQUIV_RELEASES_CASES := equiv_ring_hold_late:ring:tests/cases/lockstep/ring_hold_gate_late.sed
 EQUIV_RELEASES_WITHOUT := accumulator_data:accumulator:acc_a_en,acc_b_en
+# The input unit raises frame_take only with line_take, and a unit top with
+# both free would let line control see a frame start without a line start
+EQUIV_RELEASES_DRIVE := line_control:frame_take=frame_take&line_take
 EQUIV_RELEASES_FLAGS ?=
 
 .PHONY: equiv-releases
@@ -905,6 +908,7 @@ equiv-releases: eco-sources-1.2 sources-2.0
 		$(foreach lib,$(RELEASES_LIBS),--lib $(lib)) --removed-ports $(SCAN_OUTPUTS) \
 		$(foreach item,$(EQUIV_RELEASES_EXPECT),--expect '$(item)') $(foreach item,$(EQUIV_RELEASES_CASES),--bad-case $(item)) \
 		$(foreach item,$(EQUIV_RELEASES_WITHOUT),--without $(item)) \
+		$(foreach item,$(EQUIV_RELEASES_DRIVE),--drive '$(item)') \
 		--work $(EQUIV_RELEASES) --job $(RELEASES_JOB) --job-unreset $(RELEASES_JOB_UNRESET) \
 		--ref-block '$(RELEASES_REF_BLOCK)' --ref-unit '$(RELEASES_REF_UNIT)' \
 		--synth '$(RELEASES_SYNTH)' --equiv '$(RELEASES_EQUIV)' --summary '$(RELEASES_SUMMARY)' \

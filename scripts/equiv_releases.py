@@ -38,7 +38,7 @@ def top_parameters(path):
     return dict(re.findall(r"parameter\s+(\w+)\s*=\s*(\d+)", match.group(1))) if match else {}
 
 
-def write_wrapper(path, unit, source, ports, values, dropped=()):
+def write_wrapper(path, unit, source, ports, values, dropped=(), driven=None):
     """A top of the newer unit's ports around either side's unit, with the
     block's parameter values. A one-bit output that the newer side widened is
     copied to every bit, as the block connects it."""
@@ -57,7 +57,9 @@ def write_wrapper(path, unit, source, ports, values, dropped=()):
         newer = next((port for port in ports if port[2] == name), None)
         if newer is None:
             sys.exit(f"equiv_releases: {unit} port {name} is missing on the newer side")
-        if newer[1] == width:
+        if direction == "input" and name in (driven or {}):
+            connections.append(f"        .{name} ({driven[name]})")
+        elif newer[1] == width:
             connections.append(f"        .{name} ({name})")
         elif direction == "output" and width == 1:
             lines.append(f"    wire {name}_bit;")
@@ -114,8 +116,9 @@ def compare(args, name, unit, older_files, newer_files, newer_source, budget, dr
         _, ports = read_header(newer_source, unit)
         values = top_parameters(next(path for path in newer_files if path.endswith(f"/{args.block}.v")))
         older_source = next(path for path in older_files if path.endswith(f"/{unit}.v"))
-        write_wrapper(work / "older_top.v", unit, older_source, ports, values, dropped)
-        write_wrapper(work / "newer_top.v", unit, newer_source, ports, values, dropped)
+        driven = args.driven.get(unit)
+        write_wrapper(work / "older_top.v", unit, older_source, ports, values, dropped, driven)
+        write_wrapper(work / "newer_top.v", unit, newer_source, ports, values, dropped, driven)
         ports = [port for port in ports if port[2] not in dropped]
         older_extra, newer_extra = [str(work / "older_top.v")], [str(work / "newer_top.v")]
 
@@ -168,6 +171,8 @@ def main():
                         help="ROW:UNIT:SED, a broken copy of the newer unit that must differ")
     parser.add_argument("--without", action="append", default=[],
                         help="ROW:UNIT:PORT,PORT, a unit compared with these outputs left out")
+    parser.add_argument("--drive", action="append", default=[],
+                        help="UNIT:PORT=EXPRESSION, an input as the block drives it, on both sides")
     parser.add_argument("--skip-whole", action="store_true")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--job", required=True)
@@ -180,6 +185,11 @@ def main():
     parser.add_argument("--drop-ports", required=True)
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
+    args.driven = {}
+    for item in args.drive:
+        unit, rest = item.split(":", 1)
+        port, expression = rest.split("=", 1)
+        args.driven.setdefault(unit, {})[port] = expression
 
     names = args.files.split()
     older_files = [str((args.older / name).resolve()) for name in names]
