@@ -17,7 +17,12 @@ Each unit is compared inside a small top with the unit's own ports, which
 passes the block's RX = 2 and RY = 1. 2.0's accumulator has three bits each
 for ``acc_a_en`` and ``acc_b_en`` and a ``test_mode`` input, so 1.2's one-bit
 enables are copied to all three bits, as 1.2's top connects them to the three
-macros. ``test_mode`` and ``scan_en`` are held at 0, both clocks are listed,
+macros. Line control's ``frame_take`` is driven as ``frame_take &
+line_take`` on both sides, because the input unit raises it only together
+with ``line_take`` (``frame_take = line_take && !img_cont``). With the two
+free, 1.2's ``pending`` is set by a frame start alone, while 2.0 moved it
+behind the count gate, whose enable holds ``line_take`` and not
+``frame_take``. ``test_mode`` and ``scan_en`` are held at 0, both clocks are listed,
 and the resets are asserted at the start. A module without a reset
 (``clock_gate``, ``prefix_adder``) is compared once its registers have
 settled. The whole block is compared with ``scan_out`` taken off both sides.
@@ -36,7 +41,8 @@ The checker stops at the first difference, so each row names one output.
 "By design" means the first difference lies on a port that a measure of the
 design review (section Gates and enables of release 2.0) changes. It is not a
 proof of anything else in that unit. The target fails on every other row
-that is not equivalent, on no answer, and on a run that could not be made.
+that is not equivalent, on no answer, and on a run that could not be made,
+so it ends with 12 rows passed and 6 failed.
 
 .. list-table::
    :header-rows: 1
@@ -48,23 +54,21 @@ that is not equivalent, on no answer, and on a run that could not be made.
      - Seconds
      - Reading
    * - line_control
-     - not equivalent
-     - ``jdg_next_valid``, frame 44
-     - 4
-     - Not explained. L1 is given as exact, and this is a valid, not data
-       behind a valid. The checker names ``jdg_next_strip`` (moved behind the
-       count gate in 2.0) as the suspect. A replay of the checker's trace on
-       both RTL units did not show the two apart, so the trace as read may be
-       incomplete. Open.
+     - equivalent
+     -
+     - 10
+     - With ``frame_take`` driven as the block drives it. With it free, the
+       first run differed at ``jdg_next_valid`` in frame 44, through
+       ``pending`` as described above, which the block never shows.
    * - stream_in
      - no answer
      -
-     - 276
+     - 271
      - No relation between the registers found within the budget.
    * - correlator
      - not equivalent
      - ``drain_data[102]``, frame 125
-     - 27
+     - 32
      - Suspect is the delay line (C6). Data behind ``drain_valid``, which C2
        to C6 let hold where no valid is set. Not checked against the valid
        in the trace.
@@ -89,13 +93,13 @@ that is not equivalent, on no answer, and on a run that could not be made.
    * - smoother
      - not equivalent
      - ``disp_dx[0]``, frame 30
-     - 8
+     - 9
      - ``disp_dx`` is behind a new gate. Data behind ``disp_valid`` (S1, S2).
        Not checked against the valid in the trace.
    * - warp
      - not equivalent
      - ``warp_data[4]``, frame 34
-     - 9
+     - 8
      - Data behind ``warp_valid`` (W1, stages that hold in the line gap).
        Not checked against the valid in the trace.
    * - judge
@@ -118,7 +122,7 @@ that is not equivalent, on no answer, and on a run that could not be made.
    * - ring with the snapshot gate a cycle late
      - not equivalent
      - ``ring_out_data[2]``, frame 39
-     - 15
+     - 11
      - Bad case, rejected as it must be.
    * - nootka_gtc (whole block)
      - not equivalent
@@ -130,8 +134,9 @@ that is not equivalent, on no answer, and on a run that could not be made.
 What it cannot show
 -------------------
 
-Only the ring and the unchanged modules are proved. No row proves that 2.0
-is the same as 1.2 at the block's ports.
+Only line control, the ring and the unchanged modules are proved, and line
+control only with its frame start tied to a line start. No row proves that
+2.0 is the same as 1.2 at the block's ports.
 
 * The whole block cannot pass here. The macros are compared at their pins,
   and 2.0 changes the accumulator and tolerance macro accesses by design (N3,
@@ -143,8 +148,9 @@ is the same as 1.2 at the block's ports.
   Their equivalence under a valid is shown only by the lockstep simulation
   of the twelve runs, not by this check.
 * A unit's inputs are free, so a sequence that the block's other units never
-  produce can still give a difference. The line control difference may be
-  such a case, but that was not shown.
+  produce can still give a difference, as line control's did. Any further
+  such relation must be added by hand, on both sides, and is then assumed,
+  not proved.
 * The input unit and the normalizer gave no answer in 300 s, so nothing is
   known of them from this check.
 * Under asynchronous resets the checker applies the reset at once and counts
