@@ -205,6 +205,32 @@ update-views: $(VIEWS)/$(BLOCK).gds
 	mkdir -p $(VIEWS_DEST)
 	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) $(VIEWS_DEST)/
 
+# Port timing of two committed views at the port budgets' loads, after the
+# comparison is seen to reject each of its bad inputs
+PORT_TIMING_BEFORE ?= views/1.2
+PORT_TIMING_AFTER ?= views/2.0
+PORT_TIMING_WORK := build/port_timing
+
+.PHONY: port-timing
+
+port-timing:
+	for case in tests/cases/port_timing/*.sed; do \
+		work=$(PORT_TIMING_WORK)/cases/$$(basename $$case .sed); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		target=$$(sed -n 's/^# target: //p' $$case); \
+		rm -rf $$work; mkdir -p $$work; \
+		cp $(PORT_TIMING_AFTER)/$(BLOCK).*.lib $$work/; \
+		sed -f $$case $(PORT_TIMING_AFTER)/$$target > $$work/$$target; \
+		if $(PYTHON_EXE) scripts/port_timing.py $(PORT_TIMING_BEFORE) $$work > $$work/check.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -qF "$$expect" $$work/check.log; then \
+			tail -5 $$work/check.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
+		else \
+			echo "bad case $$case rejected ($$expect)"; \
+		fi; \
+	done
+	$(PYTHON_EXE) scripts/port_timing.py $(PORT_TIMING_BEFORE) $(PORT_TIMING_AFTER) | tee $(PORT_TIMING_WORK)/report.txt
+
 # Equivalence of the placed netlist, scan inserted, with the RTL
 EQUIV_NAME ?= equiv
 EQUIV := $(BUILD)/$(EQUIV_NAME)
