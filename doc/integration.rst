@@ -97,6 +97,258 @@ changes the following:
      - 57 added, 42 removed, none moved or resized, 157 nets rerouted
        (sign-off's count).
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.2's channel, made from RTL with its
+power recovered ("Release 2.0: power recovery"). It replaces 1.2 in the chip
+with the same pins and outline. Its views are written by ``make views-2.0``
+into ``build/nootka_gtc-2.0/views``, and its LEF and Liberty models are
+committed under ``views/2.0/``. For the chip, it changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 against 1.2
+   * - Power
+     - Lower at the same function. For the workload figure of 2.0, see the
+       power record. Release 1.2 gave 63.4 mW at sign-off, at the typical
+       corner in the func mode.
+   * - Function
+     - Unchanged, cycle for cycle, at every port. 1.2's RTL and 2.0's run
+       side by side in one simulation under 1.2's testbench (the lockstep),
+       and their ports agree in every cycle of every case of the twelve
+       bench runs.
+   * - Pins and outline
+     - Unchanged. The sign-off's frozen check holds ports, pins, pin order
+       and outline to 1.2's final DEF. The LEF differs from 1.2's only in
+       the antenna figures of the pins, so the supply pins and obstructions
+       are 1.2's as well.
+   * - Timing models
+     - New, since the layout is new. The table below gives each port group's
+       worst figures at one operating point, against 1.2's models. Every
+       chip timing run must read 2.0's models in place of 1.2's.
+   * - Scan
+     - Chains 0 to 6 hold 1651 flops each on clk and chain 7 holds 152 on
+       ring_clk, and all 11,709 flops are on a chain (scan shift simulation
+       of 2.0's placed netlist). 1.2 had 1650, 1650, 1650, 1651, 1651, 1650,
+       1651 and 152 flops, 11,705 in all.
+
+The timing figures are read from the Liberty tables of each corner with an
+input transition of 0.1 ns on every pin, data and clock alike, and each
+output loaded with its port budget's load (5 fF on img_*, 10 fF on ref_*,
+ring_in_*, ring_out_* and the scan, test and reset ports, 20 fF on
+defect_*). Each table is interpolated in its own indices. A figure is the
+worst over the group's pins and over the late and early arcs, which is the
+largest value, except for the minimum clock tree path, where it is the
+smallest. Each cell gives 2.0's figure and, in parentheses, its change from
+1.2 (ps for times, fF for capacitance). ``make port-timing`` prints the
+figures of both releases side by side, with the pin that sets each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - img_*
+     - Clock to output, rise (ns)
+     - 2.896 (-34.6)
+     - 1.861 (-20.6)
+     - 1.259 (+2.3)
+   * - img_*
+     - Clock to output, fall (ns)
+     - 2.884 (-23.6)
+     - 1.851 (-15.1)
+     - 1.249 (+1.8)
+   * - img_*
+     - Setup (ns)
+     - 1.647 (-144.0)
+     - 0.917 (-86.1)
+     - 0.591 (-75.5)
+   * - img_*
+     - Hold (ns)
+     - 0.962 (+16.8)
+     - 0.553 (+32.5)
+     - 0.401 (+19.2)
+   * - img_*
+     - Input capacitance (fF)
+     - 52.2 (+29.8)
+     - 52.3 (+29.7)
+     - 52.5 (+29.6)
+   * - ref_*
+     - Clock to output, rise (ns)
+     - 2.975 (+109.9)
+     - 1.909 (+72.0)
+     - 1.287 (+48.1)
+   * - ref_*
+     - Clock to output, fall (ns)
+     - 2.980 (+85.0)
+     - 1.904 (+51.4)
+     - 1.284 (+37.5)
+   * - ref_*
+     - Setup (ns)
+     - 1.534 (-268.9)
+     - 0.838 (-162.2)
+     - 0.545 (-108.3)
+   * - ref_*
+     - Hold (ns)
+     - 1.016 (+55.3)
+     - 0.586 (+35.4)
+     - 0.432 (+30.0)
+   * - ref_*
+     - Input capacitance (fF)
+     - 41.4 (-18.7)
+     - 41.6 (-18.6)
+     - 41.8 (-18.6)
+   * - defect_*
+     - Clock to output, rise (ns)
+     - 3.366 (+405.2)
+     - 2.147 (+242.9)
+     - 1.439 (+150.5)
+   * - defect_*
+     - Clock to output, fall (ns)
+     - 3.434 (+455.5)
+     - 2.197 (+287.7)
+     - 1.468 (+176.1)
+   * - defect_*
+     - Setup (ns)
+     - 0.610 (-567.7)
+     - 0.309 (-331.8)
+     - 0.209 (-217.1)
+   * - defect_*
+     - Hold (ns)
+     - 1.238 (+386.1)
+     - 0.721 (+236.4)
+     - 0.509 (+149.6)
+   * - defect_*
+     - Input capacitance (fF)
+     - 162.4 (+118.0)
+     - 162.6 (+118.0)
+     - 162.8 (+118.1)
+   * - ring_in_*
+     - Setup (ns)
+     - 3.146 (+501.7)
+     - 1.812 (+253.3)
+     - 1.186 (+176.3)
+   * - ring_in_*
+     - Hold (ns)
+     - 0.423 (+169.4)
+     - 0.219 (+84.3)
+     - 0.178 (+67.2)
+   * - ring_in_*
+     - Input capacitance (fF)
+     - 43.8 (-79.1)
+     - 43.9 (-79.3)
+     - 44.1 (-79.4)
+   * - ring_out_*
+     - Clock to output, rise (ns)
+     - 2.168 (+601.8)
+     - 1.380 (+369.3)
+     - 0.933 (+252.5)
+   * - ring_out_*
+     - Clock to output, fall (ns)
+     - 2.199 (+658.9)
+     - 1.406 (+413.9)
+     - 0.950 (+279.5)
+   * - scan_*, test_mode
+     - Clock to output, rise (ns)
+     - 3.239 (+329.4)
+     - 2.061 (+196.5)
+     - 1.381 (+127.1)
+   * - scan_*, test_mode
+     - Clock to output, fall (ns)
+     - 3.279 (+424.6)
+     - 2.085 (+260.7)
+     - 1.395 (+163.8)
+   * - scan_*, test_mode
+     - Setup (ns)
+     - 1.018 (-426.8)
+     - 0.556 (-298.5)
+     - 0.337 (-213.8)
+   * - scan_*, test_mode
+     - Hold (ns)
+     - 1.352 (+316.2)
+     - 0.794 (+190.2)
+     - 0.568 (+130.6)
+   * - scan_*, test_mode
+     - Input capacitance (fF)
+     - 68.9 (+29.8)
+     - 69.0 (+29.8)
+     - 69.2 (+29.8)
+   * - rst_n, ring_rst_n
+     - Setup (ns)
+     - -0.466 (-413.7)
+     - -0.343 (-285.2)
+     - -0.223 (-183.8)
+   * - rst_n, ring_rst_n
+     - Input capacitance (fF)
+     - 38.6 (-36.7)
+     - 39.8 (-36.1)
+     - 41.4 (-35.3)
+   * - clk
+     - Minimum pulse width (ns)
+     - 0.763 (+51.9)
+     - 0.430 (+59.3)
+     - 0.304 (+27.2)
+   * - clk
+     - Minimum period (ns)
+     - 7.879 (+80.9)
+     - 4.473 (+19.8)
+     - 3.017 (-29.3)
+   * - clk
+     - Clock tree path, max (ns)
+     - 1.996 (+146.9)
+     - 1.278 (+79.0)
+     - 0.851 (+39.6)
+   * - clk
+     - Clock tree path, min (ns)
+     - 1.386 (+118.2)
+     - 0.898 (+63.5)
+     - 0.605 (+35.6)
+   * - clk
+     - Input capacitance (fF)
+     - 21.9 (+1.1)
+     - 22.5 (+0.5)
+     - 23.3 (-0.3)
+   * - ring_clk
+     - Minimum pulse width (ns)
+     - 0.600 (+224.7)
+     - 0.323 (+116.1)
+     - 0.229 (+82.9)
+   * - ring_clk
+     - Minimum period (ns)
+     - 5.084 (+307.2)
+     - 3.086 (+152.8)
+     - 2.120 (+100.7)
+   * - ring_clk
+     - Clock tree path, max (ns)
+     - 1.465 (+776.6)
+     - 0.944 (+484.2)
+     - 0.647 (+326.0)
+   * - ring_clk
+     - Clock tree path, min (ns)
+     - 1.276 (+609.0)
+     - 0.827 (+384.0)
+     - 0.557 (+249.8)
+   * - ring_clk
+     - Input capacitance (fF)
+     - 16.6 (-3.2)
+     - 16.8 (-3.5)
+     - 17.1 (-4.0)
+
+The largest changes are on the defect stream and the ring. At the slow
+corner the defect_* outputs switch up to 456 ps later (3.434 ns from clk),
+the setup check of defect_tready falls by 568 ps and its hold check rises
+by 386 ps, and the ring_out_* outputs switch up to 659 ps later. ring_clk's
+clock tree path grows by 777 ps, to 1.465 ns. defect_tready now presents
+162 fF, against 44 fF in 1.2, which the chip's driver of that pin must be
+sized for. clk keeps a minimum period of 7.879 ns at the slow corner, below
+its 8.695 ns period, and ring_clk's is 5.084 ns.
+
 Delivered views
 ---------------
 
@@ -104,6 +356,10 @@ Delivered views
 ``build/nootka_gtc/views``. The LEF and the three Liberty models are also
 committed under ``views/`` and the sign-off command holds them equal to the
 build.
+Releases 1.1, 1.2 and 2.0 commit their LEF and Liberty models in folders
+of their own (``views/1.1/``, ``views/1.2/`` and ``views/2.0/``), written as
+their sections above describe. The other views of a release are in its build
+folder only.
 
 .. list-table::
    :header-rows: 1
