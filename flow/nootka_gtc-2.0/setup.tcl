@@ -21,9 +21,11 @@ proc repair_design {args} {
 }
 
 # Clock tree
-# The routed lead of u_acc_sram0 came out at 0.505 ns with 1.0's aim of
-# 0.4 ns, because routing adds about 0.05 ns to the lead of the tree step's
-# estimate. Aiming at 0.35 ns leaves that in hand below the 0.5 ns limit.
+# The routed lead of u_acc_sram2 came out at 0.516 ns with 1.0's aim of
+# 0.4 ns, because routing moves the tree step's estimate by up to 0.09 ns.
+# Aiming at 0.35 ns brings every lead but one well inside the 0.3 to 0.5 ns
+# range. A trim buffer moves a lead by about 0.11 ns, so no single aim keeps
+# every routed lead inside it (Known weaknesses).
 # The tree and route stages read the block's clock settings after this file,
 # so a write trace puts the release's aim back whenever they set theirs.
 set ::blk(macro_lead_aim) 0.35
