@@ -112,9 +112,11 @@ committed under ``views/2.0/``. For the chip, it changes the following:
    * - Item
      - Release 2.0 against 1.2
    * - Power
-     - Lower at the same function. For the workload figure of 2.0, see the
-       power record. Release 1.2 gave 63.4 mW at sign-off, at the typical
-       corner in the func mode.
+     - 43.3 mW on the sustained workload at the typical corner in the func
+       mode, against 1.2's 63.4 mW (sign-off's power check; run record
+       "Release 2.0: power recovery"). The clock network draws 8.7 mW and
+       the macros 9.1 mW. The chip's power grid and budget can take the lower
+       figure, and the static drop is as small as 1.2's.
    * - Function
      - Unchanged, cycle for cycle, at every port. 1.2's RTL and 2.0's run
        side by side in one simulation under 1.2's testbench (the lockstep),

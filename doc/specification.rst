@@ -420,8 +420,60 @@ their enable comes too late in the cycle for a gate:
      - A gate would cost about what the saved multiplexers do
 
 The ring node's shadow set and status copies and the judge's record and
-output registers load rarely but are not gated yet. The changes are listed in
-the run record of clock gating.
+output registers load rarely but are not gated in releases 1.0 to 1.2. The
+changes are listed in the run record of clock gating.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 reads each reason of the list above again and gates every bank
+whose value no reader takes in the cycles it now holds. 345 gates cover
+11,204 of the 11,709 flops (95.7%). The new gates and their enables are
+listed in the design review (Gates and enables of release 2.0), and their
+measured savings in the run record of release 2.0's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Newly gated
+     - Gate enable
+   * - correlator
+     - Windows (now five taps a line and two strip words), template taps,
+       lane pixels, products, cross sums, fetch state, delay-line data
+     - The valid entering each stage, the segment's word load
+   * - accumulator
+     - Read, add and sum registers of the update loop
+     - The stage's valid on a row that carries a field
+   * - normalizer
+     - Score stages, running best score and shift
+     - Each stage's valid
+   * - stream_in
+     - Pixel assembly, a byte at a time, and the writer state
+     - The pixel at byte k, the write gate
+   * - line_control
+     - Counts of reference lines taken and room
+     - Any pulse that moves them
+   * - smoother, warp, judge
+     - Row-store read, blend, job and tile registers, warp stages and
+       addresses, judge first stage, record, output, count and fetch
+       registers
+     - The bank's own load condition or the valid of its stage
+   * - ring
+     - Status snapshot (clk), status copy and shadow set (ring_clk)
+     - The snapshot load, the copy's take, a write (and the ring reset)
+
+Two memory accesses change with it. The judge reads the tolerance memory once
+a word pair, for pixel 2k, and takes pixel 2k+1 from the wrapper's read
+register, which holds the same word. The accumulator reads and writes only
+the words of a row that carry a field: rows 0 to 3 in all three macros and
+row 4 in macro 0. At 15 shifts, rows 5 and 6 and row 4's words in macros 1
+and 2 (fields 17 to 27) are never accessed, and the normalizer takes those
+fields only into lanes of shifts 15 and above, which are never valid.
+
+The banks still on the free clock are the delay line's valid bits, counters
+that count in most cycles (line gaps, line counts whose period exceeds a line),
+the valid and pulse flags that the enables come from, and the synchronizers.
 
 Clocks, resets and modes
 ------------------------
