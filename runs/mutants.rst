@@ -86,3 +86,44 @@ failure. The benches of 1.0 and 1.1 are locked and still let the mutant
 through. The recorded sign-off run of 1.2 drew the same mutant (mutant 32)
 and its bench caught it in test=numerics, so 1.2's run has the three
 survivors above and no fourth.
+
+Release 2.0
+-----------
+
+The recorded sign-off run of release 2.0 (signoff/nootka_gtc-2.0.toml) drew
+its mutants from 2.0's RTL and passed the check (@MUTANTS@). Five mutants
+survived. Three are the survivors above, drawn again at the same lines of
+2.0's files (warp.v ``clamp_x``, normalizer.v ``row_best_last``, accumulator.v
+``half_valid``), and the reasons above still hold. Two are new:
+
+.. code-block:: text
+
+   survivor 19 (all): rtl/line_control.v:198: u_line_control.stats_ahead[1] inverted
+   survivor 103 (control): rtl/smoother.v:374: u_smoother.job_tail stuck at 1 in
+       'store_write && job_tail', in the logic of u_smoother.job_ax
+
+Survivor 103 lies in logic that 2.0 moved behind a gate. In 1.2 the job
+registers ran on the free clock, so the mutant took the tail branch on every
+store write and the bench caught it. In 2.0 the block is clocked only on a
+peak or on the tail's own store write, and the mutated branch runs only when
+a store write of an inner job falls in the cycle of a peak. By our reading
+of the RTL, for a peak of column 1 to 63 the peak branch, later in the block,
+reloads every register that the mutant changed, and for a peak of column 0
+the changed job registers are reloaded by the next peak before a job reads
+them. That reading was not checked by simulation. The equivalence checker,
+run on the smoother alone with its inputs free (2.0's smoother against a copy
+with the mutant), finds them not equivalent at ``tile_low`` in 11 s, so the
+unit's ports can show it under some input sequence. We have not settled
+whether the normalizer can deliver such a sequence (a peak in the cycle of a
+store write with a tile read pending), and no test catches it. It stays open.
+
+Survivor 19 inverts bit 1 of the count of statistics rows ahead, which line
+control reads to let an image line 7 start only with its statistics row in
+hand. The mutant lets such a line start with no row ahead, which no run of the
+bench arranges: the reference stream always delivers statistics ahead of
+need. The logic is 1.2's, now behind the count gate, and the same mutant would
+survive 1.2's bench. The equivalence checker finds line control and the
+mutant's copy not equivalent at ``img_go`` in 35 s. A better test is a
+reference stream that holds a frame's statistics rows back so that image line
+7 has to wait, as the numerics run does for a tolerance line. It has not been
+written, so this survivor stays open too.
