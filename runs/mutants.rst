@@ -113,9 +113,12 @@ the changed job registers are reloaded by the next peak before a job reads
 them. That reading was not checked by simulation. The equivalence checker,
 run on the smoother alone with its inputs free (2.0's smoother against a copy
 with the mutant), finds them not equivalent at ``tile_low`` in 11 s, so the
-unit's ports can show it under some input sequence. We have not settled
-whether the normalizer can deliver such a sequence (a peak in the cycle of a
-store write with a tile read pending), and no test catches it. It stays open.
+unit's ports can show it under some input sequence. A probe in a copy of
+2.0's smoother counted the cycles in which a peak meets an inner job's store
+write: none in eleven of the twelve runs (saturation was not probed), so the
+bench never reaches the mutant's condition. Peaks come seven cycles apart and
+a job's store write follows its grant by a few cycles, but we have not shown
+that the two can never meet, and no test catches the mutant. It stays open.
 
 Survivor 19 inverts bit 1 of the count of statistics rows ahead, which line
 control reads to let an image line 7 start only with its statistics row in
