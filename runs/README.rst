@@ -48,6 +48,8 @@ release 1.1's, recorded by the ECO's whole run with ``--record`` at commit
 d8c2f7a (record "Release 1.1: frame-end order ECO") and committed in 51747f5.
 The rows named ``nootka_gtc-eco-1.2`` are release 1.2's, recorded by its
 ECO's whole run with ``--record`` at commit 5f8f315 (record "Release 1.2:
-lost-record count ECO") and committed in 1b42ca8.
+lost-record count ECO") and committed in 1b42ca8. The rows named
+``nootka_gtc-2.0`` are release 2.0's, recorded by its whole run with
+``--record`` at commit 83c49bc (record "Release 2.0: power recovery").
 The sign-off's record check holds later runs of each configuration to within
 2% of its rows.

@@ -310,7 +310,7 @@ Timing, stalls and deadline
      - 15 cycles
    * - Synthesis cells
      - 63,744
-     - 64,157
+     - 63,997
    * - Flops
      - 11,705
      - 11,709
@@ -399,6 +399,29 @@ bench and the electrical check, and passed everything else it ran.
   that adds or removes one trim buffer where a routed lead falls outside the
   range would close it and was not written. Sign-off's setup and hold pass
   at every corner with the lead as it is.
+
+Runs
+----
+
+The whole sign-off of the final layout with ``--record`` (``make
+signoff-run-2.0 SIGNOFF_FLAGS=--record`` at commit 83c49bc) ended SIGNOFF
+PASS: 31 checks passed, DRC with the kit's extra rules (3 of 3, 10,520 s) and
+LVS (11 of 11) among them, frozen 4 of 4 against 1.2's final DEF, goals 5 of
+5 with the power goal, and rebuilt 4 of 4. It wrote the 15 figures of
+``nootka_gtc-2.0`` into runs/signoff.csv and took 176 minutes at eight
+threads.
+
+.. code-block:: text
+
+   figures: bench_image_stall_cycles=0 bench_defect_latency_margin_cycles=15 synth_cells=63997
+     power_mw=43.283 period_ns=8.695 setup_slack_ns=0.82135 hold_slack_ns=0.08342
+   SIGNOFF PASS nootka_gtc-2.0: 31 passed; not applicable: levels, faults, record
+
+A clean checkout of commit cea0180 rebuilt 1.0, 1.1's and 1.2's ECOs and
+2.0's layout with ``make views-2.0`` in 14 minutes, and its views/2.0 LEF and
+Liberty came out byte for byte equal to the committed ones. The release run of
+2.0 (``make signoff-2.0 SIGNOFF_FLAGS=--release`` from a clean checkout of
+a commit with the record) has not been run, so 2.0 is not released yet.
 
 Checks
 ------

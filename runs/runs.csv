@@ -18,3 +18,7 @@ signoff_closing,signoff,63699,,0.869,0,0.089,1,0
 release_1.0,signoff,63699,,0.869,0,0.089,1,0
 eco_1.1,signoff,63633,,0.869,0,0.089,,0
 eco_1.2,signoff,63744,,0.870,0,0.089,,0
+power_2.0_t0,signoff,63754,,0.396,0,0.048,,
+power_2.0_t1,signoff,63780,,,,,,
+power_2.0_t2,signoff,64167,,0.940,0,0.076,,
+power_2.0,signoff,63997,,0.821,0,0.083,,0
