@@ -419,9 +419,17 @@ threads.
 
 A clean checkout of commit cea0180 rebuilt 1.0, 1.1's and 1.2's ECOs and
 2.0's layout with ``make views-2.0`` in 14 minutes, and its views/2.0 LEF and
-Liberty came out byte for byte equal to the committed ones. The release run of
-2.0 (``make signoff-2.0 SIGNOFF_FLAGS=--release`` from a clean checkout of
-a commit with the record) has not been run, so 2.0 is not released yet.
+Liberty came out byte for byte equal to the committed ones. ``make signoff-2.0
+SIGNOFF_FLAGS=--release`` then ran in that checkout. It was moved to commit
+53158e9, which adds only the record and documents, while the run was in DRC,
+so the record check read the committed record. The run ended SIGNOFF PASS
+(32 checks, record 17 of 17, rebuilt 4 of 4, DRC without the extra rules
+3 of 3, LVS 11 of 11). Of our own checks, the equivalence of the finished
+netlist, floorplan, derates, four-state reset, scan shift, trunk, macro paths
+and views passed, the clock report failed on u_ref_sram1's lead (0.299 ns),
+and the lockstep, its bad cases and the power report had not finished when
+the session ended. A release run that starts on a commit with the record is
+still to be done, so 2.0 is not released yet.
 
 Checks
 ------
