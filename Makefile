@@ -58,7 +58,9 @@ ifeq ($(RELEASE),2.0)
 RELEASE_SOURCES := build/release-2.0
 SOURCES_DONE := $(RELEASE_SOURCES)/sources.done
 RELEASE_SETTINGS := flow/$(BLOCK)-2.0/setup.tcl
-RELEASE_SCRIPTS = $(wildcard flow/$(BLOCK)-2.0/*.tcl)
+RELEASE_SCRIPTS := $(RELEASE_SETTINGS)
+# The routed macro clock lead ECO follows the router in the route stage
+stage_eco_route := flow/$(BLOCK)-2.0/lead.tcl
 RELEASE_START := build/$(BLOCK)_eco-1.2
 START_DEF := $(RELEASE_START)/final/$(BLOCK).def
 VIEWS_DEST := views/2.0
@@ -121,12 +123,14 @@ input_finish := $(BUILD)/route.odb
 
 define layout_stage
 $(STAMPS)/$(1): $(input_$(1)) FORCE
-	$$(call stamp,$(input_$(1)) flow/lib/$(1).tcl $$(LAYOUT_SCRIPTS) $$(CONSTRAINTS),$$(shell $$(PNR_VERSION) 2>&1 | head -1))
+	$$(call stamp,$(input_$(1)) flow/lib/$(1).tcl $$(stage_eco_$(1)) $$(LAYOUT_SCRIPTS) $$(CONSTRAINTS),$$(shell $$(PNR_VERSION) 2>&1 | head -1))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
 	$$(STAGE_ENV) $$(PNR_CMD) flow/lib/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
 		|| { tail -40 $(LOGS)/$(1).log; exit 1; }
+	$$(if $$(stage_eco_$(1)),$$(STAGE_ENV) $$(PNR_CMD) $$(stage_eco_$(1)) > $(LOGS)/$(1)_eco.log 2>&1 \
+		|| { tail -40 $(LOGS)/$(1)_eco.log; exit 1; })
 
 $(1): $(BUILD)/$(1).odb
 endef

@@ -25,7 +25,9 @@ proc repair_design {args} {
 # 0.4 ns, because routing moves the tree step's estimate by up to 0.09 ns.
 # Aiming at 0.35 ns brings every lead but one well inside the 0.3 to 0.5 ns
 # range. A trim buffer moves a lead by about 0.11 ns, so no single aim keeps
-# every routed lead inside it (Known weaknesses).
+# every routed lead inside it: the routed lead ECO of lead.tcl, which follows
+# the router, takes a trim buffer out or puts one in where a routed lead is
+# outside the range.
 # The tree and route stages read the block's clock settings after this file,
 # so a write trace puts the release's aim back whenever they set theirs.
 set ::blk(macro_lead_aim) 0.35
