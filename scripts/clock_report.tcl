@@ -112,7 +112,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file [file join $::platform IHP_rcx_patterns.rules]
+    extract_parasitics -ext_model_file [file join $::platform IHP_rcx_patterns.rules]
+    write_spef [file join $::build_dir clock_report.spef]
+    read_spef [file join $::build_dir clock_report.spef]
 } else {
     estimate_parasitics -placement
 }

@@ -17,7 +17,9 @@ read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
 read_mode_sdc $::env(SDC_FUNC)
 load_parasitics_model
-extract_parasitics -for_timing -ext_model_file [file join $::platform IHP_rcx_patterns.rules]
+extract_parasitics -ext_model_file [file join $::platform IHP_rcx_patterns.rules]
+write_spef [file join $::build_dir macro_paths.spef]
+read_spef [file join $::build_dir macro_paths.spef]
 hook_report_timing
 
 proc worst_slack {corner kind args} {

@@ -269,7 +269,9 @@ foreach item $::env(UNIT_BUSES) {
 set ::clock_tree_built 1
 read_mode_sdc $::env(SDC_FUNC)
 load_parasitics_model
-extract_parasitics -for_timing -ext_model_file [file join $::platform IHP_rcx_patterns.rules]
+extract_parasitics -ext_model_file [file join $::platform IHP_rcx_patterns.rules]
+write_spef [file join $::build_dir unit_buses.spef]
+read_spef [file join $::build_dir unit_buses.spef]
 hook_report_timing
 
 # Worst over the path groups, one path each
