@@ -907,6 +907,22 @@ lockstep-cases: $(LOCKSTEP)/passed
 		fi; \
 	done
 
+# Line control's statistics count mutant (bit 1 of stats_ahead inverted),
+# which 1.2's bench cannot reach because its statistics always arrive well
+# ahead of the image. A copy of the bench with tests/stats_hold/bench.patch
+# holds one statistics row of numerics back. The run must pass on 2.0 and 1.2
+# with the image line that needs the row started after its release, and fail
+# on a record on 2.0 with the mutant.
+STATS_MUTANT := build/stats_mutant
+
+.PHONY: stats-mutant
+
+stats-mutant: eco-sources-1.2 sources-2.0
+	@test "$(RELEASE)" = 2.0 || { echo "the statistics mutant runs on 2.0's RTL (make stats-mutant-2.0)"; exit 1; }
+	$(PYTHON_EXE) tests/stats_mutant.py --bench build/eco-1.2/src --cases build/eco-1.2/cases \
+		--older build/eco-1.2/src/rtl --newer $(RELEASE_SRC)/rtl --work $(STATS_MUTANT) \
+		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
+
 # Output equivalence of 1.2's RTL and 2.0's from reset, with registers free,
 # for the whole block and each unit. The older side is synthesized and the
 # newer side's reference is the golden. Changed units may differ where a
