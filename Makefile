@@ -66,7 +66,7 @@ START_DEF := $(RELEASE_START)/final/$(BLOCK).def
 VIEWS_DEST := views/2.0
 PICTURE := runs/layout_2.0.png
 SCAN_CASES := tests/cases/scan tests/cases/scan/2.0
-RELEASE_SIGNOFF_STEPS := lockstep lockstep-cases power-report
+RELEASE_SIGNOFF_STEPS := lockstep lockstep-cases stats-mutant power-report
 CI_SIGNOFF_ONLY := lock,design,bench
 else
 SOURCES_DONE :=
