@@ -126,10 +126,26 @@ that the two can never meet, and no test catches the mutant. It stays open.
 Survivor 19 inverts bit 1 of the count of statistics rows ahead, which line
 control reads to let an image line 7 start only with its statistics row in
 hand. The mutant lets such a line start with no row ahead, which no run of the
-bench arranges: the reference stream always delivers statistics ahead of
-need. The logic is 1.2's, now behind the count gate, and the same mutant would
-survive 1.2's bench. The equivalence checker finds line control and the
-mutant's copy not equivalent at ``img_go`` in 35 s. A better test is a
-reference stream that holds a frame's statistics rows back so that image line
-7 has to wait, as the numerics run does for a tolerance line. It has not been
-written, so this survivor stays open too.
+bench arranges. The bench's reference controller has no statistics hold, and
+with a monitor in line control the statistics row led the image line that
+needs it by 1,266 cycles or more in all twelve runs. The logic is 1.2's, now
+behind the count gate, and the same mutant would survive 1.2's bench. The
+equivalence checker finds line control and the mutant's copy not equivalent
+at ``img_go`` in 35 s.
+
+``make stats-mutant-2.0`` (tests/stats_hold, in CI and in 2.0's own checks)
+kills it with a copy of 1.2's bench that holds statistics row 1 of frame 1 of
+the numerics run until 700 cycles after image line 14 starts. The mutant is
+written as the mutation tool draws it, bit 1 inverted at the register's
+output. On 2.0's and 1.2's sources the run passes and image line 15 waits 729
+cycles past the row's release. With the mutant, line 15 starts before the
+release and the run fails on a record:
+
+.. code-block:: text
+
+   2.0-mutant: STATS HOLD frame 1: statistics row 1 released at cycle 24643, image line 15 started at cycle 24471
+   BENCH FAIL frame 1: defect record 40130634, expected 40130635 (at 239695.1 ns)
+   2.0-mutant: numerics failed with 10 record mismatches
+
+The sign-off's mutant check runs the locked bench, so it still counts
+survivor 19 as a survivor. The held bench covers one row of one run.
