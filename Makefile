@@ -907,6 +907,25 @@ lockstep-cases: $(LOCKSTEP)/passed
 		fi; \
 	done
 
+# Survivor 103 of 2.0's mutant check, job_tail stuck at 1 in the smoother's
+# tail branch. The prover shows on the accumulator, normalizer and smoother
+# (tests/formal) that the mutant changes no port of the smoother. Two bad
+# inputs must fail: totals that bypass the accumulator break the proof's
+# invariant, and a fault in the job logic reaches a port. The prover's cover
+# traces are replayed in the simulator with the kit's clock gate, to hold its
+# model of the RTL to the simulator's. One task runs at a time on one thread.
+SMOOTHER_MUTANT := build/smoother_mutant
+PROVER ?= sby
+
+.PHONY: smoother-mutant-2.0
+
+smoother-mutant-2.0: sources-2.0
+	$(PYTHON_EXE) tests/formal/run_smoother_mutant.py --rtl build/release-2.0/src/rtl \
+		--work $(SMOOTHER_MUTANT) --prover $(PROVER) \
+		--cell-model $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+		--cell-model $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+		-- $(call SIM_BENCH,{files},testbench,{cache},1)
+
 # Output equivalence of 1.2's RTL and 2.0's from reset, with registers free,
 # for the whole block and each unit. The older side is synthesized and the
 # newer side's reference is the golden. Changed units may differ where a
