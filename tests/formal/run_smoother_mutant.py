@@ -27,6 +27,9 @@ PEAK_DATA = ("peak_row3", "peak_first_row", "peak_dx", "peak_dy", "peak_low")
 
 RTL_FILES = ("accumulator.v", "prefix_adder.v", "normalizer.v", "smoother.v")
 
+# Run only when named, since it takes about 16 minutes
+ON_REQUEST = ("pair_test_mode",)
+
 # Task, top, mode and engine, prover options, extra script lines, and what
 # must come of it: pass, or fail with the named assertion
 TASKS = (
@@ -35,6 +38,10 @@ TASKS = (
     ("chain_free_totals", "smoother_chain", "bmc", "smtbmc yices", {"depth": 30},
      ["chformal -remove smoother_chain/peak_spacing"], ("fail", "stale_unread")),
     ("pair", "smoother_pair", "prove", "smtbmc yices", {"depth": 4},
+     ["chformal -assert2assume smoother_pair/u_chain.peak_spacing smoother_pair/u_chain.stale_unread",
+      "cutpoint " + " ".join(f"smoother_pair/w:u_chain.{name}" for name in PEAK_DATA)],
+     ("pass", None)),
+    ("pair_test_mode", "smoother_pair", "prove", "smtbmc yices", {"depth": 4},
      ["chformal -assert2assume smoother_pair/u_chain.peak_spacing smoother_pair/u_chain.stale_unread",
       "cutpoint " + " ".join(f"smoother_pair/w:u_chain.{name}" for name in PEAK_DATA)],
      ("pass", None)),
@@ -61,11 +68,10 @@ def write_mutant(source, dest, module, site, replacement):
     dest.write_text(changed)
 
 
-def sby_text(top, mode, engine, options, extra, files, free_totals, mutant):
+def sby_text(top, mode, engine, options, extra, files, parameters, mutant):
     sources = list(RTL_FILES) + ["smoother_chain.sv"]
     if top == "smoother_pair":
         sources += [mutant, "smoother_pair.sv"]
-    parameters = " -G FREE_TOTALS=1" if free_totals else ""
     lines = ["[options]", f"mode {mode}"]
     lines += [f"{key} {value}" for key, value in options.items()]
     lines += ["", "[engines]", engine, "", "[script]", "read_verilog clock_gate.v",
@@ -146,7 +152,8 @@ def main():
             fail(f"no {name} in {args.rtl}")
     if shutil.which(args.prover) is None:
         fail(f"{args.prover} is not on PATH")
-    chosen = [task for task in TASKS if not args.tasks or task[0] in args.tasks.split(",")]
+    chosen = [task for task in TASKS
+              if (task[0] in args.tasks.split(",") if args.tasks else task[0] not in ON_REQUEST)]
     if not chosen:
         fail(f"no task named in {args.tasks}")
 
@@ -171,7 +178,8 @@ def main():
         if top == "smoother_pair":
             files[mutant] = sources / mutant
         job = args.work / f"{name}.sby"
-        job.write_text(sby_text(top, mode, engine, options, extra, files, name == "chain_free_totals", mutant))
+        parameters = {"chain_free_totals": " -G FREE_TOTALS=1", "pair_test_mode": " -G FREE_TEST_MODE=1"}.get(name, "")
+        job.write_text(sby_text(top, mode, engine, options, extra, files, parameters, mutant))
 
         started = time.time()
         log = args.work / f"{name}.log"
