@@ -27,7 +27,7 @@ PEAK_DATA = ("peak_row3", "peak_first_row", "peak_dx", "peak_dy", "peak_low")
 
 RTL_FILES = ("accumulator.v", "prefix_adder.v", "normalizer.v", "smoother.v")
 
-# Run only when named, since it takes about 16 minutes
+# Run only when named, since it takes about 20 minutes
 ON_REQUEST = ("pair_test_mode",)
 
 # Task, top, mode and engine, prover options, extra script lines, and what
