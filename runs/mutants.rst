@@ -106,22 +106,55 @@ the RAM rule. Five mutants survived in all. Three are the survivors above, drawn
        'store_write && job_tail', in the logic of u_smoother.job_ax
 
 Survivor 103 lies in logic that 2.0 moved behind a gate. In 1.2 the job
-registers ran on the free clock, so the mutant took the tail branch on every
-store write and the bench caught it. In 2.0 the block is clocked only on a
-peak or on the tail's own store write, and the mutated branch runs only when
-a store write of an inner job falls in the cycle of a peak. By our reading
-of the RTL, for a peak of column 1 to 63 the peak branch, later in the block,
-reloads every register that the mutant changed, and for a peak of column 0
-the changed job registers are reloaded by the next peak before a job reads
-them. That reading was not checked by simulation. The equivalence checker,
-run on the smoother alone with its inputs free (2.0's smoother against a copy
-with the mutant), finds them not equivalent at ``tile_low`` in 11 s, so the
-unit's ports can show it under some input sequence. A probe in a copy of
-2.0's smoother counted the cycles in which a peak meets an inner job's store
-write: none in eleven of the twelve runs (saturation was not probed), so the
-bench never reaches the mutant's condition. Peaks come seven cycles apart and
-a job's store write follows its grant by a few cycles, but we have not shown
-that the two can never meet, and no test catches the mutant. It stays open.
+registers ran on the free clock, and the tail branch also set ``job_wait``, so
+the mutant started a spurious column-63 job and the bench caught it. In 2.0
+``job_wait`` has a block of its own on the free clock, and the job block is
+clocked only on a peak or on the tail's own store write. The mutated branch
+changes the seven job registers (``job_tail``, ``job_col``, ``job_ax``,
+``job_bx``, ``job_ay``, ``job_by``, ``job_low_b``) only in a cycle where the
+gate is open, a store write is on and ``job_tail`` is low. For a peak of
+column 1 to 63 the peak branch reloads all seven in the same cycle. For a peak
+of column 0 the condition does occur (the tail job's store write lands on the
+next row's column-0 peak, seven cycles after the column-63 peak), but no job
+reads the changed registers before a later peak reloads them.
+
+``make smoother-mutant-2.0`` (tests/formal, among 2.0's own checks, not in
+CI) proves this with an open prover on the accumulator, normalizer and
+smoother chain, with the chain's inputs free apart from three limits of the
+specification: the run starts in reset, judged lines start at least 528
+cycles apart, and peaks come in column order. The last two are assumed, not
+proved from line control and the correlator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Expected
+     - Result (this commit's run)
+   * - chain: peaks at least 7 cycles apart, stale job registers never read
+       (``test_mode`` free)
+     - pass
+     - PASS, 4 s
+   * - reach: three cover points, each replayed in the simulator
+     - reached
+     - reached at steps 23, 27 and 27
+   * - chain with totals that bypass the accumulator (bad input)
+     - fail
+     - FAIL on ``stale_unread``
+   * - pair: 2.0's smoother and the mutant's copy, equal at every port
+       (induction of depth 4, ``test_mode`` low)
+     - pass
+     - PASS, 565 s
+   * - pair with ``job_wait`` reset to 1 as well (bad input)
+     - fail
+     - FAIL on ``ports_equal``
+
+The pair task with ``test_mode`` free passed once in 1,189 s and runs only on
+request. The equivalence checker, given the paced smoother, gave no answer in
+562 s, which is why this proof uses the open prover. On the smoother alone
+with a pacer, the invariant fails with peaks 4 cycles apart and holds from 5.
+The survivor therefore changes no output under those limits and stays a
+survivor of the sign-off's draw, with this proof beside it.
 
 Survivor 19 inverts bit 1 of the count of statistics rows ahead, which line
 control reads to let an image line 7 start only with its statistics row in
