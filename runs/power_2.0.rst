@@ -393,12 +393,15 @@ bench and the electrical check, and passed everything else it ran.
   either way. With 1.0's aim of 0.4 ns, u_acc_sram0 (T2) and u_acc_sram2
   (the final placement) came out at 0.505 and 0.516 ns, over the plan's
   0.5 ns. At an aim of 0.35 ns (and at 0.375 ns, which gave the same
-  trims) u_ref_sram1 comes out at 0.299 ns, 1 ps under the plan's 0.3 ns,
-  and the other nine between 0.34 and 0.47 ns. The recorded layout is the
-  one at 0.35 ns, so our clock report fails on u_ref_sram1. A routed ECO
-  that adds or removes one trim buffer where a routed lead falls outside the
-  range would close it and was not written. Sign-off's setup and hold pass
-  at every corner with the lead as it is.
+  trims) u_ref_sram1 came out at 0.299 ns, 1 ps under the plan's 0.3 ns, and
+  the other nine between 0.34 and 0.47 ns. A routed lead ECO now follows the
+  router in 2.0's route stage (flow/nootka_gtc-2.0/lead.tcl). It took out
+  u_ref_sram1's second trim buffer, and that lead went to 0.411 ns, so the
+  ten routed leads are 0.341 to 0.463 ns. Setup and hold at sign-off were
+  unchanged to the picosecond (+0.821 and +0.083 ns). The ECO was also run
+  with the range's top set to 0.45 ns, where it put a trim buffer in front of
+  u_ref_sram2 (0.463 to 0.313 ns), and with the bottom at 0.345 ns, where it
+  stopped because u_imgd_sram0 has no trim buffer to take out.
 
 Runs
 ----
