@@ -16,7 +16,7 @@ nootka_gtc,timed_endpoints,67376
 nootka_gtc,wire_length_um,4.5981e+06
 nootka_gtc-2.0,bench_defect_latency_margin_cycles,15
 nootka_gtc-2.0,bench_image_stall_cycles,0
-nootka_gtc-2.0,cell_area_um2,1.42618e+06
+nootka_gtc-2.0,cell_area_um2,1.42615e+06
 nootka_gtc-2.0,core_area_um2,4.89462e+06
 nootka_gtc-2.0,die_area_um2,5.01763e+06
 nootka_gtc-2.0,excepted_endpoints,19960
@@ -24,7 +24,7 @@ nootka_gtc-2.0,exceptions,16
 nootka_gtc-2.0,hold_slack_ns,0.08342
 nootka_gtc-2.0,max_delays_ns,8.695
 nootka_gtc-2.0,period_ns,8.695
-nootka_gtc-2.0,power_mw,43.2833
+nootka_gtc-2.0,power_mw,43.2731
 nootka_gtc-2.0,setup_slack_ns,0.821352
 nootka_gtc-2.0,synth_cells,63997
 nootka_gtc-2.0,timed_endpoints,68410
