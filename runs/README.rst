@@ -50,6 +50,8 @@ The rows named ``nootka_gtc-eco-1.2`` are release 1.2's, recorded by its
 ECO's whole run with ``--record`` at commit 5f8f315 (record "Release 1.2:
 lost-record count ECO") and committed in 1b42ca8. The rows named
 ``nootka_gtc-2.0`` are release 2.0's, recorded by its whole run with
-``--record`` at commit 83c49bc (record "Release 2.0: power recovery").
+``--record`` at commit d56cc26, after the routed lead ECO, and committed in
+be7085e (record "Release 2.0: power recovery"). They replaced the rows of
+the run at commit 83c49bc, on the layout before the ECO.
 The sign-off's record check holds later runs of each configuration to within
 2% of its rows.

@@ -90,12 +90,15 @@ survivors above and no fourth.
 Release 2.0
 -----------
 
-The recorded sign-off run of release 2.0 (signoff/nootka_gtc-2.0.toml) drew
-its mutants from 2.0's RTL and passed the check. Over all modules 27 of 30 mutants
-were caught, one hung the bench and two survived,
-with three proved equivalent and redrawn. In control logic 17 of 20 were
-caught and three survived, with two proved equivalent and one set aside by
-the RAM rule. Five mutants survived in all. Three are the survivors above, drawn again at the same lines of
+The recorded sign-off run of release 2.0 (signoff/nootka_gtc-2.0.toml, run
+at commit d56cc26 after the routed lead ECO) drew its mutants from 2.0's RTL
+and passed the check. Over all modules 28 of 30 mutants were caught and two
+survived, with three proved equivalent and redrawn. In control logic 17 of
+20 were caught and three survived, with two proved equivalent and one set
+aside by the RAM rule. The first record run, at commit 83c49bc, left the same
+five survivors, with 27 of 30 caught over all modules and one that hung the
+bench.
+Five mutants survived in all. Three are the survivors above, drawn again at the same lines of
 2.0's files (warp.v ``clamp_x``, normalizer.v ``row_best_last``, accumulator.v
 ``half_valid``), and the reasons above still hold. Two are new:
 

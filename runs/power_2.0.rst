@@ -406,33 +406,28 @@ bench and the electrical check, and passed everything else it ran.
 Runs
 ----
 
-The whole sign-off of the final layout with ``--record`` (``make
-signoff-run-2.0 SIGNOFF_FLAGS=--record`` at commit 83c49bc) ended SIGNOFF
-PASS: 31 checks passed, DRC with the kit's extra rules (3 of 3, 10,520 s) and
-LVS (11 of 11) among them, frozen 4 of 4 against 1.2's final DEF, goals 5 of
-5 with the power goal, and rebuilt 4 of 4. It wrote the 15 figures of
-``nootka_gtc-2.0`` into runs/signoff.csv and took 176 minutes at eight
-threads.
+The first whole sign-off of the final layout with ``--record`` (``make
+signoff-run-2.0 SIGNOFF_FLAGS=--record`` at commit 83c49bc, before the lead
+ECO) ended SIGNOFF PASS with 31 checks and 43.283 mW. A release run on a
+checkout of cea0180, moved to the record's commit 53158e9 while it was in
+DRC, also gave SIGNOFF PASS, but our clock report failed on u_ref_sram1's
+lead (0.299 ns), so that layout was not released.
+
+After the lead ECO the whole sign-off with ``--record`` ran again at commit
+d56cc26 and ended SIGNOFF PASS: 31 checks passed, DRC with the kit's extra
+rules (3 of 3, 10,671 s) and LVS (11 of 11) among them, frozen 4 of 4 against
+1.2's final DEF, goals 5 of 5 with the power goal, and rebuilt 4 of 4. It
+wrote the 15 figures of ``nootka_gtc-2.0`` into runs/signoff.csv (committed
+in be7085e) and took 178 minutes. Against the first record only the cell
+area (one trim buffer fewer) and the power (43.283 to 43.273 mW) changed.
 
 .. code-block:: text
 
    figures: bench_image_stall_cycles=0 bench_defect_latency_margin_cycles=15 synth_cells=63997
-     power_mw=43.283 period_ns=8.695 setup_slack_ns=0.82135 hold_slack_ns=0.08342
+     power_mw=43.273 period_ns=8.695 setup_slack_ns=0.82135 hold_slack_ns=0.08342
    SIGNOFF PASS nootka_gtc-2.0: 31 passed; not applicable: levels, faults, record
 
-A clean checkout of commit cea0180 rebuilt 1.0, 1.1's and 1.2's ECOs and
-2.0's layout with ``make views-2.0`` in 14 minutes, and its views/2.0 LEF and
-Liberty came out byte for byte equal to the committed ones. ``make signoff-2.0
-SIGNOFF_FLAGS=--release`` then ran in that checkout. It was moved to commit
-53158e9, which adds only the record and documents, while the run was in DRC,
-so the record check read the committed record. The run ended SIGNOFF PASS
-(32 checks, record 17 of 17, rebuilt 4 of 4, DRC without the extra rules
-3 of 3, LVS 11 of 11). Of our own checks, the equivalence of the finished
-netlist, floorplan, derates, four-state reset, scan shift, trunk, macro paths
-and views passed, the clock report failed on u_ref_sram1's lead (0.299 ns),
-and the lockstep, its bad cases and the power report had not finished when
-the session ended. A release run that starts on a commit with the record is
-still to be done, so 2.0 is not released yet.
+RELEASE_RUN_PARAGRAPH
 
 Checks
 ------
@@ -460,4 +455,9 @@ Checks
        gate's test enable tied low rejected
    * - Four-state reset check (``make xcheck-2.0``), floorplan, derates,
        trunk, clock, macro paths, views
-     - pass
+     - pass, with every macro clock lead 0.341 to 0.463 ns
+   * - Statistics hold test of mutant survivor 19 (``make stats-mutant-2.0``)
+     - passes on 2.0 and 1.2, fails on the mutant (runs/mutants.rst)
+   * - Proof that mutant survivor 103 reaches no smoother port (``make
+       smoother-mutant-2.0``)
+     - 5 of 5 tasks as expected, two of them bad inputs (runs/mutants.rst)

@@ -22,3 +22,4 @@ power_2.0_t0,signoff,63754,,0.396,0,0.048,,
 power_2.0_t1,signoff,63780,,,,,,
 power_2.0_t2,signoff,64167,,0.940,0,0.076,,
 power_2.0,signoff,63997,,0.821,0,0.083,,0
+power_2.0_lead,signoff,63997,,0.821,0,0.083,,0
