@@ -427,7 +427,7 @@ area (one trim buffer fewer) and the power (43.283 to 43.273 mW) changed.
      power_mw=43.273 period_ns=8.695 setup_slack_ns=0.82135 hold_slack_ns=0.08342
    SIGNOFF PASS nootka_gtc-2.0: 31 passed; not applicable: levels, faults, record
 
-RELEASE_RUN_PARAGRAPH
+The release run of this record from a clean checkout is given below once it has run.
 
 Checks
 ------
