@@ -427,7 +427,32 @@ area (one trim buffer fewer) and the power (43.283 to 43.273 mW) changed.
      power_mw=43.273 period_ns=8.695 setup_slack_ns=0.82135 hold_slack_ns=0.08342
    SIGNOFF PASS nootka_gtc-2.0: 31 passed; not applicable: levels, faults, record
 
-The release run of this record from a clean checkout is given below once it has run.
+The release runs were made from clean checkouts with their build folders
+empty. ``make signoff-2.0 SIGNOFF_FLAGS=--release`` at commit be7085e, which
+holds the record, built 1.0, 1.1's and 1.2's ECOs and 2.0's layout, and
+passed the sign-off with the release bars and all fourteen of our own checks
+in 83 minutes. Its DRC left out the kit's extra rules, as the sign-off command
+does for releases of over 10,000 cells. The recorded run ran them on the same
+layout. The release runs of 1.2, 1.1 and 1.0 ran one after another in one
+checkout of commit c673a81, which holds the lead ECO's change to the shared
+Makefile and the reports' new extraction. Later commits add only 2.0's own
+targets and documents.
+
+.. code-block:: text
+
+   2.0 at be7085e:  PASS  rebuilt 4 of 4, record 17 of 17
+                    SIGNOFF PASS nootka_gtc-2.0: 32 passed; not applicable: levels, faults
+                    clock report: every lead 0.341 to 0.463 ns, ok
+                    signoff: 15 passed, 0 failed
+   1.2 at c673a81:  SIGNOFF PASS nootka_gtc-eco-1.2: 32 passed; not applicable: levels, faults
+                    eco-signoff: 9 passed, 0 failed
+   1.1 at c673a81:  SIGNOFF PASS nootka_gtc-eco: 32 passed; not applicable: levels, faults
+                    eco-signoff: 9 passed, 0 failed
+   1.0 at c673a81:  SIGNOFF PASS nootka_gtc: 31 passed; not applicable: frozen, levels, faults
+                    signoff: 10 passed, 0 failed
+
+Each run's rebuilt check held its committed LEF and Liberty to the views that
+it wrote, and each checkout was left without a changed file.
 
 Checks
 ------
