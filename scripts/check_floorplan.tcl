@@ -8,6 +8,7 @@ foreach name {BLOCK FLOW_DIR STAGE_DB} {
 set ::env(BUILD_DIR) [file dirname $::env(STAGE_DB)]
 source [file join $::env(FLOW_DIR) lib common.tcl]
 source [file join $::block_dir scan.tcl]
+source [file join $::env(FLOW_DIR) lib setup_checks.tcl]
 
 load_libraries
 if {[string match *.def $::env(STAGE_DB)]} {
@@ -328,10 +329,16 @@ for {set index 0} {$index < $chains} {incr index} {
     set ends_on_sync [expr {$last ne "" && [regexp "\[./\]${first}${stage_tail}" [$last getName]]}]
     item [expr {!$ends_on_sync && $pair_fault eq ""}] "chain $index keeps synchronizer stages in order and does not end on a first stage $pair_fault"
 }
+# Spare flops stay off the chains until an ECO takes them
 set unchained 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        if {[string match spare_* [$inst getName]] && ![dict exists $chained [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
         incr scan_flops
         if {![dict exists $chained [$inst getName]]} {
             incr unchained
@@ -344,13 +351,25 @@ foreach inst [$block getInsts] {
         incr plain
     }
 }
-item [expr {$unchained == 0 && $scan_flops > 0}] "$scan_flops scan flops, $unchained outside the chains"
+item [expr {$unchained == 0 && $scan_flops > 0}] "$scan_flops scan flops, $unchained outside the chains ($spare_flops spare flops set apart)"
 item [expr {$plain == 0}] "flops without scan: $plain"
 
 # Scan enable reaches every flop through a buffer tree
 set enable_net [[$block findBTerm scan_en] getNet]
 set fanout [llength [net_sinks $enable_net]]
 item [expr {$fanout <= 32}] "scan_en drives $fanout loads directly"
+
+# Every register clocked, spare flops set apart
+read_mode_sdc $::env(SDC_FUNC)
+set setup_report [file join [file dirname $::env(STAGE_DB)] floorplan_check_setup.rpt]
+check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
+set channel [open $setup_report]
+lassign [setup_report_without_spares [string trim [read $channel]]] setup_text spare_pins
+close $channel
+if {$setup_text ne ""} {
+    puts $setup_text
+}
+item [expr {$setup_text eq ""}] "constraint checks: [llength [split $setup_text \n]] report lines, $spare_pins pins of spare cells set apart"
 
 puts "$::items items, $::misses missed"
 if {$::misses > 0} {

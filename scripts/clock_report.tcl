@@ -15,6 +15,12 @@ if {![file exists $::env(STAGE_DB)]} {
 }
 read_db $::env(STAGE_DB)
 
+# A known bad case may alter the design before the report
+if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
+    puts "case: $::env(CLOCK_CASE)"
+    source $::env(CLOCK_CASE)
+}
+
 # Flops behind a clock gate, by unit (the first level of the instance name).
 # A clock net is followed back through buffers and inverters to a gate, a port
 # or another driver.
@@ -59,10 +65,18 @@ proc behind_gate {net} {
     return $result
 }
 
+# Spare flops, whose clock pins are tied until an ECO takes them, are set
+# apart by name
 set units {}
+set spare_flops {}
+set flop_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [clock_gate_master $master]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops [$inst getName]
         continue
     }
     set clock_pin NULL
@@ -79,6 +93,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     lassign [dict get $units $unit] flops gated
     incr flops
+    lappend flop_clock_pins [list $inst $clock_pin]
     if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [behind_gate [$clock_pin getNet]]} {
         incr gated
     }
@@ -102,6 +117,31 @@ puts ""
 set ::clock_tree_built 1
 read_mode_sdc $::env(SDC_FUNC)
 load_parasitics_model
+
+# Every other flop takes one of the block's clocks
+set clocked [dict create]
+foreach clock $::blk(clock_ports) {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set clocked [get_full_name $pin] 1
+    }
+}
+set unclocked {}
+foreach item $flop_clock_pins {
+    lassign $item inst clock_pin
+    if {$clock_pin eq "NULL"} {
+        lappend unclocked "[$inst getName] (no clock pin)"
+        continue
+    }
+    set pin [get_full_name [sta_pin $inst [[$clock_pin getMTerm] getName]]]
+    if {![dict exists $clocked $pin]} {
+        lappend unclocked $pin
+    }
+}
+puts "flops on the block's clocks: [expr {[llength $flop_clock_pins] - [llength $unclocked]}] of [llength $flop_clock_pins], with [llength $spare_flops] spare flops set apart"
+if {[llength $unclocked] > 0} {
+    error "clock report: [llength $unclocked] flops take no clock, such as [lrange $unclocked 0 4]"
+}
+puts ""
 
 # Extracted wires once routed, estimates before
 set routed 0

@@ -251,9 +251,11 @@ def main():
             in_chains.setdefault(flop.name, []).append(index)
         results.append({"flops": flops, "domains": domains, "problems": problems})
 
-    # Every flop in exactly one chain
+    # Every flop in exactly one chain. Spare flops stay out of the chains
+    # until an ECO takes them, and are set apart by name.
     flops = [instance for instance in netlist.instances.values() if instance.cell.is_flop]
-    outside = [flop.name for flop in flops if flop.name not in in_chains]
+    spares = {flop.name for flop in flops if flop.name.startswith("spare_") and flop.name not in in_chains}
+    outside = [flop.name for flop in flops if flop.name not in in_chains and flop.name not in spares]
     shared = [name for name, chains in in_chains.items() if len(chains) > 1]
     coverage = []
     if outside:
@@ -298,7 +300,8 @@ def main():
         passed, failed = (passed, failed + 1) if problems else (passed + 1, failed)
     verdict = "FAIL" if coverage else "PASS"
     detail = ("  " + "; ".join(coverage)) if coverage else ""
-    print(f"flops: {len(flops) - len(outside)} of {len(flops)} in chains, {verdict}{detail}")
+    print(f"flops: {len(flops) - len(outside) - len(spares)} of {len(flops) - len(spares)} in chains "
+          f"({len(spares)} spare flops set apart), {verdict}{detail}")
     passed, failed = (passed, failed + 1) if coverage else (passed + 1, failed)
 
     print(f"{passed} passed, {failed} failed")

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $::block_dir scan.tcl]
+source [file join [file dirname [info script]] setup_checks.tcl]
 
 load_libraries
 read_stage floorplan
@@ -58,6 +59,10 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set channel [open $setup_report]
 set setup_text [string trim [read $channel]]
 close $channel
+lassign [setup_report_without_spares $setup_text] setup_text spare_pins
+if {$spare_pins > 0} {
+    stage_log "constraint checks: $spare_pins pins of spare cells set apart"
+}
 if {$setup_text ne ""} {
     puts $setup_text
     lappend failures "constraint checks report gaps (see $setup_report)"

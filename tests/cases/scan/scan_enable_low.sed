@@ -1,7 +1,7 @@
-# The first scan flop in the netlist has its scan enable tied low. The chain
-# still traces, so only the shift finds it.
+# The first scan flop in the netlist that is not a spare has its scan enable
+# tied low. The chain still traces, so only the shift finds it.
 # expect: FAIL .*bits wrong
-/^ *sg13g2_sdf/,/;/{
+/^ *sg13g2_sdf[^ ]* [^s]/,/;/{
   /\.SCE(/{
     x
     /^tied$/{
