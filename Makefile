@@ -13,13 +13,20 @@ SCAN_OUTPUTS := scan_out
 # RELEASE picks the release of the layout targets and of the ECO targets
 # below. Release 2.0 is a new layout from its own RTL, so RELEASE=2.0 (or a
 # target name ending in -2.0) runs synthesis, the layout stages, views and
-# checks in a build folder of its own. Any other RELEASE leaves them on 1.0.
+# checks in a build folder of its own. Release 2.1 lays out 2.0's netlist
+# again with spare cells, in a folder of its own. Any other RELEASE leaves
+# them on 1.0.
 RELEASE ?= 1.1
+LAYOUT_RELEASES := 2.0 2.1
 
 ifeq ($(RELEASE),2.0)
 BUILD   := build/$(BLOCK)-2.0
 DESIGN  := release/2.0/design.json
 CONFIG  := signoff/$(BLOCK)-2.0.toml
+else ifeq ($(RELEASE),2.1)
+BUILD   := build/$(BLOCK)-2.1
+DESIGN  := release/2.0/design.json
+CONFIG  := signoff/$(BLOCK)-2.1.toml
 else
 BUILD   := build/$(BLOCK)
 DESIGN  := design.json
@@ -27,7 +34,7 @@ CONFIG  := signoff/$(BLOCK).toml
 endif
 STAMPS  := $(BUILD)/stamps
 LOGS    := $(BUILD)/logs
-SYNTH_DIR     := $(BUILD)/synth
+SYNTH_DIR     := $(if $(filter 2.1,$(RELEASE)),build/$(BLOCK)-2.0,$(BUILD))/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(BLOCK).v
 SDC_FUNC  := constraints/$(BLOCK).func.sdc
 SDC_SHIFT := constraints/$(BLOCK).shift.sdc
@@ -68,6 +75,21 @@ PICTURE := runs/layout_2.0.png
 SCAN_CASES := tests/cases/scan tests/cases/scan/2.0
 RELEASE_SIGNOFF_STEPS := lockstep lockstep-cases stats-mutant smoother-mutant-2.0 power-report
 CI_SIGNOFF_ONLY := lock,design,bench
+else ifeq ($(RELEASE),2.1)
+RELEASE_SOURCES := build/release-2.0
+SOURCES_DONE := $(RELEASE_SOURCES)/sources.done
+RELEASE_SETTINGS := flow/$(BLOCK)-2.1/setup.tcl
+RELEASE_SCRIPTS := flow/$(BLOCK)-2.0/setup.tcl $(wildcard flow/$(BLOCK)-2.1/*.tcl)
+stage_eco_route := flow/$(BLOCK)-2.0/lead.tcl
+RELEASE_START := build/$(BLOCK)-2.0
+START_DEF := $(RELEASE_START)/final/$(BLOCK).def
+VIEWS_DEST := views/2.1
+PICTURE := runs/layout_2.1.png
+PICTURE_FLAGS := --islands
+SCAN_CASES := tests/cases/scan tests/cases/scan/2.0 tests/cases/scan/2.1
+FLOORPLAN_CASES := tests/cases/floorplan tests/cases/floorplan/2.1
+RELEASE_SIGNOFF_STEPS := power-report spare-map
+CI_SIGNOFF_ONLY := lock,design,bench
 else
 SOURCES_DONE :=
 RELEASE_SETTINGS :=
@@ -79,6 +101,7 @@ SCAN_CASES := tests/cases/scan
 RELEASE_SIGNOFF_STEPS :=
 CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 endif
+FLOORPLAN_CASES ?= tests/cases/floorplan
 
 .PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report macro-paths unit-buses equiv-final \
 	check-derates check-floorplan scan-sim xcheck model ci ci-signoff tool-versions clean FORCE \
@@ -93,7 +116,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Synthesis
+# Synthesis. Release 2.1 takes 2.0's netlist as it is.
+ifeq ($(RELEASE),2.1)
+$(SYNTH_NETLIST): FORCE
+	$(MAKE) --no-print-directory synth RELEASE=2.0
+
+$(SOURCES_DONE): FORCE
+	$(MAKE) --no-print-directory sources RELEASE=2.0
+
+$(RELEASE_START)/finish.odb: FORCE
+	$(MAKE) --no-print-directory finish RELEASE=2.0
+
+$(START_DEF): $(RELEASE_START)/finish.odb
+else
 $(STAMPS)/synth: $(SOURCES_DONE) FORCE
 	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(wildcard $(DESIGN)),$(shell $(SYNTH_VERSION) 2>&1 | head -1))
 
@@ -104,6 +139,8 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" \
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.rpt
+
+endif
 
 synth: $(SYNTH_NETLIST)
 
@@ -120,10 +157,12 @@ input_place := $(BUILD)/floorplan.odb
 input_cts   := $(BUILD)/place.odb
 input_route := $(BUILD)/cts.odb
 input_finish := $(BUILD)/route.odb
+# Files that a stage script sources besides the shared ones
+stage_sources_place := flow/lib/setup_checks.tcl
 
 define layout_stage
 $(STAMPS)/$(1): $(input_$(1)) FORCE
-	$$(call stamp,$(input_$(1)) flow/lib/$(1).tcl $$(stage_eco_$(1)) $$(LAYOUT_SCRIPTS) $$(CONSTRAINTS),$$(shell $$(PNR_VERSION) 2>&1 | head -1))
+	$$(call stamp,$(input_$(1)) flow/lib/$(1).tcl $$(stage_sources_$(1)) $$(stage_eco_$(1)) $$(LAYOUT_SCRIPTS) $$(CONSTRAINTS),$$(shell $$(PNR_VERSION) 2>&1 | head -1))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
@@ -180,6 +219,19 @@ $(VIEWS)/$(BLOCK).gds: $(STAMPS)/views
 	$(call write_views,$(BUILD),$(VIEWS),$(VIEWS_WORK))
 
 views: $(VIEWS)/$(BLOCK).gds
+
+# 2.1's base layers as a listing, since its LEF and Liberty cannot show a
+# moved cell, and an ECO on it must start from exactly these
+ifeq ($(RELEASE),2.1)
+VIEWS_COMMITTED += $(BLOCK).base_layers.txt
+
+$(VIEWS)/$(BLOCK).base_layers.txt: $(VIEWS)/$(BLOCK).gds scripts/base_listing.py
+	$(PYTHON_EXE) scripts/base_listing.py --def $(BUILD)/final/$(BLOCK).def --out $@
+
+views: $(VIEWS)/$(BLOCK).base_layers.txt
+update-views: $(VIEWS)/$(BLOCK).base_layers.txt
+signoff-run: $(VIEWS)/$(BLOCK).base_layers.txt
+endif
 
 # The views check on its bad inputs, then the committed views refreshed
 check-views: $(VIEWS)/$(BLOCK).gds
@@ -319,14 +371,16 @@ check-derates: $(SYNTH_NETLIST)
 
 check-floorplan: $(BUILD)/place.odb
 	$(STAGE_ENV) STAGE_DB=$(BUILD)/place.odb $(PNR_CMD) scripts/check_floorplan.tcl
-	for case in $(wildcard tests/cases/floorplan/*.tcl); do \
+	for case in $(foreach folder,$(FLOORPLAN_CASES),$(wildcard $(folder)/*.tcl)); do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		test -n "$$expect" || { echo "bad case $$case has no expect line"; exit 1; }; \
 		if $(STAGE_ENV) STAGE_DB=$(BUILD)/place.odb FLOORPLAN_CASE=$$case \
 			$(PNR_CMD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_case.log 2>&1; then \
 			echo "bad case $$case was accepted"; exit 1; \
-		elif ! grep -q '^FAIL ' $(BUILD)/floorplan_case.log; then \
-			tail -20 $(BUILD)/floorplan_case.log; echo "bad case $$case failed without a missed item"; exit 1; \
+		elif ! grep -qE "^$$expect" $(BUILD)/floorplan_case.log; then \
+			tail -20 $(BUILD)/floorplan_case.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
 		else \
-			echo "bad case $$case rejected"; \
+			echo "bad case $$case rejected ($$expect)"; \
 		fi; \
 	done
 
@@ -391,6 +445,18 @@ CLOCK_DB ?= $(BUILD)/finish.odb
 
 clock-report: $(CLOCK_DB)
 	$(STAGE_ENV) STAGE_DB=$(CLOCK_DB) $(PNR_CMD) scripts/clock_report.tcl
+	for case in $(wildcard tests/cases/clock/*.tcl); do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		test -n "$$expect" || { echo "bad case $$case has no expect line"; exit 1; }; \
+		if $(STAGE_ENV) STAGE_DB=$(CLOCK_DB) CLOCK_CASE=$$case \
+			$(PNR_CMD) scripts/clock_report.tcl > $(BUILD)/clock_case.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -q "$$expect" $(BUILD)/clock_case.log; then \
+			tail -20 $(BUILD)/clock_case.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
+		else \
+			echo "bad case $$case rejected ($$expect)"; \
+		fi; \
+	done
 
 # SRAM read and write slack and the macro clock lead that timing allows
 macro-paths: $(BUILD)/finish.odb
@@ -418,9 +484,25 @@ unit-buses: $(BUILD)/finish.odb
 		fi; \
 	done
 
+# Spare cells of the finished layout: islands, types by unit region, reach
+# and the clock connection of each island, then the check on a layout
+# without spares (2.0's), which it must reject
+SPARE_MAP := $(BUILD)/spare_map
+
+.PHONY: spare-map
+
+spare-map: $(BUILD)/finish.odb
+	mkdir -p $(SPARE_MAP)
+	$(PYTHON_EXE) scripts/spare_map.py --def $(BUILD)/final/$(BLOCK).def | tee $(SPARE_MAP)/report.txt
+	if $(PYTHON_EXE) scripts/spare_map.py --def $(RELEASE_START)/final/$(BLOCK).def > $(SPARE_MAP)/case.log 2>&1; then \
+		echo "bad case $(RELEASE_START)/final/$(BLOCK).def was accepted"; exit 1; \
+	fi
+	grep -q 'FAIL no spare cells' $(SPARE_MAP)/case.log
+	echo "bad case $(RELEASE_START)/final/$(BLOCK).def rejected (no spare cells)"
+
 # Picture of the routed layout for the README, by KLayout's Python module
 picture: $(BUILD)/route.odb
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD)/route.def --out $(PICTURE)
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD)/route.def --out $(PICTURE) $(PICTURE_FLAGS)
 
 # Routed timing against sign-off's, a session for each mode and corner, on
 # the layout that a slack run of the sign-off command has timed
@@ -448,9 +530,9 @@ timing-correlation: $(BUILD)/finish.odb
 # run of 1.2's bench on the database's own netlist gives the activity, and a
 # layout session reads it with the database's parasitics. POWER_RECORD names
 # the sign-off record that the figure is set against.
-POWER_DB ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/finish.odb,build/$(BLOCK)_eco-1.2/finish.odb)
+POWER_DB ?= $(if $(filter $(LAYOUT_RELEASES),$(RELEASE)),$(BUILD)/finish.odb,build/$(BLOCK)_eco-1.2/finish.odb)
 POWER_OUT ?= build/power/$(notdir $(abspath $(dir $(POWER_DB))))-$(basename $(notdir $(POWER_DB)))
-POWER_RECORD ?= $(if $(filter build/$(BLOCK)_eco-1.2/finish.odb,$(POWER_DB)),$(BLOCK)-eco-1.2,$(if $(filter build/$(BLOCK)-2.0/finish.odb,$(POWER_DB)),$(BLOCK)-2.0))
+POWER_RECORD ?= $(if $(filter build/$(BLOCK)_eco-1.2/finish.odb,$(POWER_DB)),$(BLOCK)-eco-1.2,$(foreach release,$(LAYOUT_RELEASES),$(if $(filter build/$(BLOCK)-$(release)/finish.odb,$(POWER_DB)),$(BLOCK)-$(release))))
 POWER_COMPARE ?= $(if $(POWER_RECORD),$(wildcard build/signoff/$(POWER_RECORD)/power/instances.tsv))
 POWER_SPEF ?=
 POWER_THREADS ?= 4
@@ -521,7 +603,10 @@ power-report-cases: $(POWER_OUT)/pins.saif
 %-2.0:
 	$(MAKE) --no-print-directory $* RELEASE=2.0
 
-ifneq ($(RELEASE),2.0)
+%-2.1:
+	$(MAKE) --no-print-directory $* RELEASE=2.1
+
+ifeq ($(filter $(LAYOUT_RELEASES),$(RELEASE)),)
 ECO_THREADS ?= 8
 ECO_UNIT_TB := tests/unit/judge_eco_tb.sv
 
@@ -576,7 +661,7 @@ ECO_UNIT_OLD := build/eco/src/rtl/judge.v
 ECO_UNIT_ARGS := --older 1.1 --newer 1.2
 ECO_UNIT_DEFINES := +define+JUDGE_PAIR_1_2
 else
-$(error RELEASE must be 1.1, 1.2 or 2.0)
+$(error RELEASE must be 1.1, 1.2, 2.0 or 2.1)
 endif
 
 ECO_SRC := $(ECO_SOURCES)/src
@@ -1005,6 +1090,7 @@ ci-signoff: $(SOURCES_DONE)
 	signoff run $(CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/ci
 
 clean:
-	rm -rf build/$(BLOCK) build/$(BLOCK)_eco build/$(BLOCK)_eco-1.2 build/eco build/eco-1.2 build/$(BLOCK)-2.0 build/release-2.0
+	rm -rf build/$(BLOCK) build/$(BLOCK)_eco build/$(BLOCK)_eco-1.2 build/eco build/eco-1.2 build/$(BLOCK)-2.0 build/release-2.0 \
+		build/$(BLOCK)-2.1
 
 FORCE:

@@ -1003,3 +1003,79 @@ test=reset_sweep runs with test_mode high, so every gate is open in it. Each
 unit's patch was first run in a lockstep of its own against 1.2's unit in the
 full bench, and then the whole of 2.0's RTL against 1.2's (make lockstep,
 runs/power_2.0.rst), with the bad cases of tests/cases/lockstep.
+
+Review of the release 2.1 and 2.2 plan
+--------------------------------------
+
+Release 2.1 lays out 2.0's netlist again with spare cells in its base layers,
+and release 2.2 is to be a metal-only change of 2.1 made with them (FRAMES
+counted when a frame-end record is made, and STATUS bit 5 while it waits).
+Two readings of the plan gave six cases, K1 to K6. Cases of 2.2 that need
+2.2's layout are still open, and their rows say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A used spare flop finds no clock sink to join in metal. Leaves are
+       clustered at eight under the fanout limit, and a spare buffer made
+       into a new leaf adds a cell and puts its input on a trunk net.
+     - high
+     - The tree is built with every spare flop as a sink, and the flops leave
+       their leaves again afterwards. A free sink, or a leaf buffer with its
+       output open, is left on the ungated tree near every island, on
+       ring_clk as well near the ring (floorplan document, Spare cells).
+     - ``make spare-map-2.1`` (every island's connection within 250 um, and
+       a layout without spares rejected). 2.2's electrical, trunk and clock
+       checks are not run yet.
+   * - K2
+     - The lockstep of 2.0 and 2.2 cannot pass on a correct 2.2, since a
+       read of FRAMES differs by design, and a bit 5 set a cycle late is seen
+       only by chance.
+     - high
+     - FRAMES and bit 5 of both copies are compared in every clk cycle under
+       FRAMES of 2.2 = FRAMES of 2.0 + bit 5, the status copies and replies
+       at their snapshot, everything else exactly.
+     - Not run yet (2.2's lockstep and its late-bit-5 bad case)
+   * - K3
+     - Nothing ties 2.2's base layers to the 2.1 that was released, since
+       the LEF and Liberty cannot show a moved cell.
+     - high
+     - 2.1 commits a listing of its base layers (views/2.1), written by make
+       and held by a rebuilt item of 2.1's sign-off. 2.2's change must stop
+       on a start that gives another listing.
+     - The rebuilt items of 2.1's runs. 2.2's stop on a start with a moved
+       cell is not run yet.
+   * - K4
+     - A used spare flop left off the chains relaxes full scan, and the chip
+       needs the new chain lengths.
+     - high
+     - Both new flops are to be stitched in metal into chains of their own
+       clocks, with shift hold at the fast corner, and every chain length
+       goes into 2.2's integration notes.
+     - Not run yet (the scan shift simulation of 2.2's netlist)
+   * - K5
+     - The crossings check fails on the new status bit, whose two flops keep
+       their spare names.
+     - medium
+     - 2.2's configuration adds both flops to the status snapshot's
+       qualified entry, and the copy flop loads only under the status copy's
+       own condition.
+     - Not run yet (the crossings check of 2.2's sign-off)
+   * - K6
+     - 2.1's placement checks stop on the spare flops, whose clock pins are
+       tied, and the floorplan and scan check fails on flops off the chains.
+     - medium
+     - Spares are made in the place stage, and the place stage's constraint
+       checks, the floorplan and scan check, the scan shift check and the
+       clock report set ``spare_`` instances apart by name.
+     - Bad cases with a non-spare flop unclocked or off a chain:
+       tests/cases/floorplan/flop_unclocked.tcl and 2.1/spare_renamed.tcl,
+       tests/cases/scan/2.1/spare_renamed.sed and
+       tests/cases/clock/flop_unclocked.tcl, each rejected on 2.1's layout

@@ -368,3 +368,130 @@ stages of each synchronizer (sync_cell and reset_sync) stay together, first
 stage then second, so that a first stage never ends a chain and drives only
 its second stage. scan_en gets its buffer tree from the design repair after
 placement.
+
+Spare cells
+-----------
+
+From release 2.1 the base layers carry spare cells, so that a later change
+can be made in the metal layers alone. The spares sit in islands on a grid
+over the channel. Each island holds the same 26 cells, and every input is tied
+to one of the island's own tie cells while every output is left open. The
+figures behind the plan come from ``scripts/spare_survey.py``, run on 2.0's
+final layout and on the final layouts of the 1.1 and 1.2 ECOs.
+
+.. list-table:: One island
+   :header-rows: 1
+
+   * - Type
+     - Cells
+     - Why
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 3 each
+     - A third of the 72 gates that the 1.1 and 1.2 ECOs added were 2-input
+       NAND and NOR gates (24), and the complex gates among the rest (a221oi,
+       nand3, nand4, nor3, 14 in all) break down into them
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 2 each
+     - 16 of the 72 were AOI21 and OAI21
+   * - sg13g2_inv_1, sg13g2_inv_4
+     - 2 and 1
+     - Inverters made 6 of the 72, and AND, OR and XNOR come from NAND, NOR
+       and XOR with one more
+   * - sg13g2_buf_2, sg13g2_buf_8
+     - 1 each
+     - Repeaters for a long connection, below
+   * - sg13g2_mux2_1
+     - 1
+     - Loads a spare flop on its bank's load condition where the bank's own
+       clock is gated
+   * - sg13g2_xor2_1
+     - 1
+     - Counters and compares (4 of the 72 were XOR or XNOR)
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - The block's own scan flop with reset. 1.1 added one register, and a
+       status bit that crosses to ring_clk needs one in each domain
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 5 and 1
+     - Eight loads each at most, the fanout limit of the library. The tiehi
+       takes the flops' resets and the NAND inputs, so that a NAND can stand
+       in for an inverter by moving one input
+
+Both earlier ECOs changed the judge only. Their new cells lay 26 um (1.1) and
+35 um (1.2) from the nearest cell they joined, at the median, and 81 and 248
+um at the most. A new cell's farthest connection ran up to 544 and 666 um,
+always on a net that already had many loads (``end_arm``, the judge's reset),
+which the new cell joins at its nearest point. The pitch therefore follows
+from the reach of the weakest spare gate. At the slow corner with the
+end-of-life derate, the 0.8 ns transition limit becomes 0.75 ns, and with a
+0.2 ns input the sg13g2_o21ai_1 then drives 47 fF, which is 274 um of signal
+wire. An island every 180 um east to west and every 150 um north to south
+puts every point of a grid cell within 165 um (Manhattan) of the cell's
+centre, so either leg of a connection through the island stays within that
+reach. A longer connection takes the island's sg13g2_buf_2 (1,360 um) or
+sg13g2_buf_8 (5,400 um).
+
+The island's size follows from the largest change so far. 1.2's 57 gates come
+to about 75 cells of the spare types, and the judge's region alone holds 11
+islands with 187 logic spares, so a change of that size can be made within
+about 300 um of its logic. 1.1's change (15 gates and a register) fits in one
+or two islands. Flops are 13% of the logic cells and 2 of an island's 19
+logic spares.
+
+Only grid cells that hold 60 placed cells or more get an island, at the centre
+of those cells, so the empty corners of the core and the macro halos get none.
+On 2.1's layout this gives the counts below (``make spare-map-2.1``).
+
+.. list-table:: Spares of release 2.1
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Islands
+     - 115, of which 8 hold a flop for ring_clk
+   * - Spare cells
+     - 2,875 (2,185 logic spares and 690 tie cells)
+   * - Share of the cells
+     - 3.2% of 89,405 cells (fill and macros left out)
+   * - Share of the cell area
+     - 2.7% (38,810 um2)
+   * - Distance from a logic cell to the nearest island
+     - 60 um at the median, 338 um at the most (an output port buffer at
+       the east edge)
+
+The spares are made in the place stage, right after the timing-driven global
+placement, and legalized with everything else. Every spare instance name
+begins with ``spare_`` and holds its island (``spare_x07y2_nand2_1``). Spare
+gates and ties, and the tie nets, are marked dont_touch, so that repair leaves
+them alone. The spare flops are left free for the tree builder. The checks
+that look at every flop set the ``spare_`` instances apart by name and still
+fail on any other flop that is unclocked or off a chain: the place stage's
+constraint checks, the floorplan and scan check, the scan shift check and the
+clock report. Each has a bad case with such a flop. The synthesized cells,
+which the specification's cell ceiling counts, do not change, since the
+spares are added at layout.
+
+A spare flop has its clock pin tied, so it draws no clock power and is no
+clock sink. A flop that an ECO takes must still reach a clock in metal alone,
+and a leaf cannot simply take one more sink, because leaves are clustered at
+eight and the fanout limit of eight holds on clocks too. A new leaf made from
+a spare buffer would put that buffer's input on a trunk net, which the rule
+holds to Metal4 and Metal5. So the tree is built with every spare flop as a
+sink of clk, or of ring_clk for one flop of each island within 150 um of a
+ring_clk register. Once the tree is built and the macros have taken their tree
+nets, each spare flop leaves its leaf again and its clock pin goes back to its
+tie. This leaves a free sink on a leaf near every island, or, where the tree
+builder grouped only spare flops, a leaf buffer whose output is open. Both are
+on the ungated tree, so a used spare flop is loaded through the island's mux
+wherever its bank's own clock is gated. ``make spare-map-2.1`` lists the
+connection of every island and fails if one has none within 250 um. At that
+distance the weakest clock buffer of the tree (sg13g2_buf_2) still meets the
+0.4 ns clock slew limit with eight sinks. On 2.1's layout 95 tree nets serve
+the 115 islands, 29 of them leaf buffers with open outputs, and their power is
+part of 2.1's power figure.
+
+Release 2.1 also commits a listing of its base layers
+(views/2.1/nootka_gtc.base_layers.txt, written by ``scripts/base_listing.py``
+from the final DEF): every instance with its master, place and orientation,
+fill and spares included. The LEF and Liberty cannot show a moved cell, so
+the listing is what a metal-only change of 2.1 is held to.

@@ -1,6 +1,6 @@
 """Picture of a placed or routed layout: macros, cells by unit and the clock trunk
 
-$PYTHON_EXE scripts/layout_picture.py --def LAYOUT.def --out PICTURE.png [--mark CHANGES --window X0,Y0,X1,Y1]
+$PYTHON_EXE scripts/layout_picture.py --def LAYOUT.def --out PICTURE.png [--mark CHANGES --window X0,Y0,X1,Y1] [--islands]
 """
 import argparse
 import collections
@@ -29,6 +29,7 @@ UNITS = [
     ("SRAM wrappers", "#8c564b"),
     ("clock tree", "#404040"),
     ("other", "#c8c8c8"),
+    ("spare cells", "#ff0000"),
 ]
 COLOURS = dict(UNITS)
 
@@ -164,6 +165,8 @@ def clock_trunk(ports, components, nets, outputs):
 
 def unit_of_name(name):
     """Unit from the first level of a hierarchical name, or None"""
+    if name.startswith("spare_"):
+        return "spare cells"
     if "." not in name:
         return None
     top = name.split(".", 1)[0]
@@ -245,6 +248,7 @@ def main():
     parser.add_argument("--mark", help="ECO change list; its added cells are drawn in red and framed")
     parser.add_argument("--window", help="x0,y0,x1,y1 in um, or 'marked' for the marked cells and "
                         "30 um round them: draw only this part of the die")
+    parser.add_argument("--islands", action="store_true", help="frame each island of spare cells")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
@@ -343,6 +347,21 @@ def main():
         label = db.DText(f"ECO ({len(marked)} cells)", db.DTrans(db.DVector(frame.right, frame.top)))
         top.shapes(text_layer).insert(label)
 
+    # A frame round each island of spare cells (spare_ISLAND_...)
+    islands = collections.defaultdict(db.DBox)
+    if args.islands:
+        for name, (master, x, y, orient) in components.items():
+            if name.startswith("spare_"):
+                w, h = sizes[master]
+                islands[name.split("_")[1]] += db.DBox(x, y, x + w, y + h)
+        if not islands:
+            fail("no spare cells to frame")
+        margin = 0.004 * drawn_width
+        for area in islands.values():
+            frame = area.enlarged(margin, margin)
+            top.shapes(frame_layer).insert(db.DPath([frame.p1, db.DPoint(frame.right, frame.bottom), frame.p2,
+                                                     db.DPoint(frame.left, frame.top), frame.p1], 0.0015 * drawn_width))
+
     # Legend under the die, two rows
     swatch = 0.012 * width
     pitch = width / 7.0
@@ -356,6 +375,8 @@ def main():
         else:
             top.shapes(layer_of[unit]).insert(box)
         text = unit if unit == "clock trunk" else f"{unit} ({counts[unit]:,})"
+        if unit == "spare cells" and islands:
+            text = f"spares ({len(islands)} islands)"
         label = db.DText(text, db.DTrans(db.DVector(x + 1.5 * swatch, y + swatch / 2)))
         label.valign = db.VAlign.VAlignCenter
         top.shapes(text_layer).insert(label)
