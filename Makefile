@@ -979,6 +979,29 @@ equiv-releases: eco-sources-1.2 sources-2.0
 		--synth '$(RELEASES_SYNTH)' --equiv '$(RELEASES_EQUIV)' --summary '$(RELEASES_SUMMARY)' \
 		--drop-ports '$(PYTHON_EXE) scripts/drop_ports.py' $(EQUIV_RELEASES_FLAGS)
 
+# Release 2.2's RTL, a metal-only change of 2.1's layout, whose RTL is 2.0's.
+# Its sources are a copy of 2.0's patched RTL with release/2.2/status.patch
+# applied, and its bench is 1.2's.
+RELEASE_22 := build/release-2.2
+RELEASE_22_PATCH := release/2.2/status.patch
+RELEASE_22_DESIGN := release/2.2/design.json
+RELEASE_22_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(RELEASE_22_DESIGN)"))["files"]))')
+
+.PHONY: release-sources-2.2
+
+$(RELEASE_22)/stamps/sources: sources-2.0 FORCE
+	$(call stamp,$(sort $(wildcard build/release-2.0/src/rtl/*)) $(RELEASE_22_PATCH) $(RELEASE_22_DESIGN),)
+
+$(RELEASE_22)/sources.done: $(RELEASE_22)/stamps/sources
+	rm -rf $(RELEASE_22)/src $@
+	mkdir -p $(RELEASE_22)/src
+	cp -r build/release-2.0/src/rtl $(RELEASE_22)/src/
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_22)/src < $(RELEASE_22_PATCH)
+	for file in $(RELEASE_22_FILES); do test -f $$file || { echo "$$file of $(RELEASE_22_DESIGN) is missing"; exit 1; }; done
+	touch $@
+
+release-sources-2.2: $(RELEASE_22)/sources.done
+
 # Reference model
 model:
 	$(PYTHON_EXE) model/test_model.py
