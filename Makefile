@@ -1002,6 +1002,25 @@ $(RELEASE_22)/sources.done: $(RELEASE_22)/stamps/sources
 
 release-sources-2.2: $(RELEASE_22)/sources.done
 
+# FRAMES and STATUS bit 5 of 2.2 held to the frame-end record's life in the
+# judge, and bit 5's two flops to the status snapshot, by a checker bound into
+# 1.2's bench. The bad cases of tests/unit/judge_status_cases must each fail
+# with their own line, 2.0's RTL among them. A run of the simulator counts for
+# two threads.
+RELEASE_22_CHECK := $(RELEASE_22)/status_check
+RELEASE_22_CHECK_TESTS ?= end_order backpressure
+RELEASE_22_THREADS ?= 4
+RELEASE_22_PERIOD_NS := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(RELEASE_22_DESIGN)"))["clocks"][0]["period_ns"])')
+
+.PHONY: release-status-check-2.2
+
+release-status-check-2.2: $(RELEASE_22)/sources.done
+	$(PYTHON_EXE) tests/unit/run_judge_status.py --newer $(RELEASE_22)/src/rtl --older build/release-2.0/src/rtl \
+		--bench-files build/eco-1.2/src/tb/nootka_gtc_tb.f --work $(RELEASE_22_CHECK) \
+		--tests "$(RELEASE_22_CHECK_TESTS)" --period-ns $(RELEASE_22_PERIOD_NS) \
+		--jobs $$(( $(RELEASE_22_THREADS) / 2 > 0 ? $(RELEASE_22_THREADS) / 2 : 1 )) \
+		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
+
 # Reference model
 model:
 	$(PYTHON_EXE) model/test_model.py
