@@ -431,6 +431,19 @@ an earlier frame-end record was dropped in its favour. Every lost or dropped
 record, of any kind, adds one to LOST and sets STATUS bit 4; a dropped frame-end
 record also adds one to END_LOST.
 
+In release 2.2 FRAMES counts a frame-end record in the cycle it is made, and
+STATUS bit 5 is high from the next cycle until the record enters the queue or
+is dropped. While it waits for room or for its last tile row, the record is
+already in FRAMES and bit 5 tells firmware that it has not entered yet. A
+record dropped in favour of a newer one leaves bit 5 high, because the newer
+record waits in its place. From the cycle after a record is made, FRAMES less
+bit 5 is the number of frame-end records that have entered the queue or been
+dropped, mod 256. Releases before 2.2 count a frame-end record only as it
+enters the queue or is dropped, and read bit 5 as 0, so their FRAMES is that
+number. For example, while frame 0's frame-end record waits for room, release
+2.2 reads FRAMES as 1 with bit 5 high, and release 2.0 reads FRAMES as 0. Once
+the record has entered, both read 1 and bit 5 is low.
+
 So, with ``defect_tready`` held low from a time when the queue and the output
 register are empty and no frame-end record waits, records enter in the order
 they are made, frame-end records included, until 17 have entered (16 in the
@@ -544,14 +557,15 @@ Registers
      - r
      - 0x00
      - [0] image frame active, [1] judged frame active, [2] ALIGNED,
-       [3] FRAMING (sticky), [4] lost records (sticky)
+       [3] FRAMING (sticky), [4] lost records (sticky), [5] frame-end
+       record waiting (release 2.2, 0 in earlier releases)
    * - 0x11
      - FRAMES
      - r
      - 0x00
-     - Frame-end records made, mod 256, each counted as it enters the queue
-       or is dropped, so a record still waiting for room or for its last
-       tile row is not yet counted
+     - Frame-end records made, mod 256, each counted in the cycle it is made
+       (release 2.2). Earlier releases count it as it enters the queue or is
+       dropped, so a record still waiting is not yet counted there
    * - 0x12
      - LOST_LO
      - r
@@ -589,7 +603,9 @@ meets a frame start in the same cycle applies to the next frame.
 
 Status registers 0x10 to 0x14 and 0x19 to 0x1F are copies of core state that the ring side
 refreshes continuously by a handshake. A read returns a copy at most 16
-``ring_clk`` cycles old.
+``ring_clk`` cycles old. Every copy is taken from one core cycle, so STATUS bit
+5 and FRAMES of the same copy agree. Note that a read of STATUS and a read of
+FRAMES are two messages and can return different copies.
 
 Resets
 ------
