@@ -11,6 +11,8 @@ module judge_status_check (
     input logic        end_arm,
     input logic        end_drop,
     input logic        end_wait_record,
+    input logic        end_wait_tile,
+    input logic        queue_full,
     input logic        queue_push,
     input logic [32:0] queue_data,
     input logic [7:0]  st_frames,
@@ -24,6 +26,8 @@ module judge_status_check (
     int dropped = 0;
     int wait_cycles = 0;
     int held_cycles = 0;
+    int tile_cycles = 0;
+    int room_cycles = 0;
     int long_waits = 0;
     int longest_wait = 0;
 
@@ -65,6 +69,8 @@ module judge_status_check (
                 wait_length++;
             end
             if (end_wait_record) held_cycles++;
+            if (outstanding > 0 && end_wait_tile) tile_cycles++;
+            if (outstanding > 0 && !end_wait_tile && queue_full) room_cycles++;
             if (end_enters || end_drop) begin
                 if (wait_length > 1) long_waits++;
                 if (wait_length > longest_wait) longest_wait = wait_length;
@@ -85,8 +91,8 @@ module judge_status_check (
     end
 
     final
-        $display("JUDGE STATUS: %0d made, %0d entered, %0d dropped, %0d cycles waiting, %0d waits longer than a cycle (longest %0d), %0d cycles behind a defect record, %0d errors",
-                 made, entered, dropped, wait_cycles, long_waits, longest_wait, held_cycles, errors);
+        $display("JUDGE STATUS: %0d made, %0d entered, %0d dropped, %0d cycles waiting (%0d for a tile row, %0d for room), %0d waits longer than a cycle (longest %0d), %0d cycles behind a defect record, %0d errors",
+                 made, entered, dropped, wait_cycles, tile_cycles, room_cycles, long_waits, longest_wait, held_cycles, errors);
 
 endmodule
 
@@ -96,6 +102,8 @@ bind judge judge_status_check u_status_check (
     .end_arm        (end_arm),
     .end_drop       (end_drop),
     .end_wait_record(end_wait_record),
+    .end_wait_tile  (end_wait_tile),
+    .queue_full     (queue_full),
     .queue_push     (queue_push),
     .queue_data     (queue_data),
     .st_frames      (st_frames),

@@ -12,12 +12,13 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 
-JUDGE = re.compile(r"^JUDGE STATUS: (\d+) made, (\d+) entered, (\d+) dropped, (\d+) cycles waiting, "
+JUDGE = re.compile(r"^JUDGE STATUS: (\d+) made, (\d+) entered, (\d+) dropped, (\d+) cycles waiting \((\d+) for a tile row, (\d+) for room\), "
                    r"(\d+) waits longer than a cycle \(longest (\d+)\), (\d+) cycles behind a defect record, (\d+) errors")
 RING = re.compile(r"^RING STATUS: (\d+) loads, (\d+) copies, (\d+) copies with bit 5 high, (\d+) errors")
 
 # What the good runs must reach between them, so that a pass is not vacuous
 COVERAGE = (("made", "frame-end records made"), ("dropped", "frame-end records dropped"),
+            ("tile", "waits for a tile row"), ("room", "waits for room"),
             ("long", "waits longer than a cycle"), ("held", "cycles behind a defect record"),
             ("wait_copies", "status copies with bit 5 high"))
 
@@ -65,14 +66,17 @@ def simulate(test, files, folder, args):
             status = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
                                     timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
-            status = None
+            status = "timeout"
+        except OSError as error:
+            out.write(f"{error}\n")
+            status = "not started"
     lines = log.read_text().splitlines()
     judge = next((JUDGE.match(line) for line in lines if JUDGE.match(line)), None)
     ring = next((RING.match(line) for line in lines if RING.match(line)), None)
     result = {
         "test": test,
         "seconds": time.monotonic() - began,
-        "status": "timeout" if status is None else str(status),
+        "status": str(status),
         "bench": "BENCH PASS" in lines,
         "judge": judge,
         "ring": ring,
@@ -81,7 +85,7 @@ def simulate(test, files, folder, args):
         "log": log,
     }
     result["passed"] = (status == 0 and result["bench"] and judge is not None and ring is not None
-                        and judge.group(8) == "0" and ring.group(4) == "0" and not result["failures"])
+                        and judge.group(10) == "0" and ring.group(4) == "0" and not result["failures"])
     return result
 
 
@@ -178,8 +182,10 @@ def main():
         if judge:
             totals["made"] += int(judge.group(1))
             totals["dropped"] += int(judge.group(3))
-            totals["long"] += int(judge.group(5))
-            totals["held"] += int(judge.group(7))
+            totals["tile"] += int(judge.group(5))
+            totals["room"] += int(judge.group(6))
+            totals["long"] += int(judge.group(7))
+            totals["held"] += int(judge.group(9))
         if ring:
             totals["wait_copies"] += int(ring.group(3))
         state = "PASS" if run["passed"] else "FAIL"
