@@ -1064,6 +1064,48 @@ equiv-releases: eco-sources-1.2 sources-2.0
 		--synth '$(RELEASES_SYNTH)' --equiv '$(RELEASES_EQUIV)' --summary '$(RELEASES_SUMMARY)' \
 		--drop-ports '$(PYTHON_EXE) scripts/drop_ports.py' $(EQUIV_RELEASES_FLAGS)
 
+# Release 2.2's RTL, a metal-only change of 2.1's layout, whose RTL is 2.0's.
+# Its sources are a copy of 2.0's patched RTL with release/2.2/status.patch
+# applied, and its bench is 1.2's.
+RELEASE_22 := build/release-2.2
+RELEASE_22_PATCH := release/2.2/status.patch
+RELEASE_22_DESIGN := release/2.2/design.json
+RELEASE_22_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(RELEASE_22_DESIGN)"))["files"]))')
+
+.PHONY: release-sources-2.2
+
+$(RELEASE_22)/stamps/sources: sources-2.0 FORCE
+	$(call stamp,$(sort $(wildcard build/release-2.0/src/rtl/*)) $(RELEASE_22_PATCH) $(RELEASE_22_DESIGN),)
+
+$(RELEASE_22)/sources.done: $(RELEASE_22)/stamps/sources
+	rm -rf $(RELEASE_22)/src $@
+	mkdir -p $(RELEASE_22)/src
+	cp -r build/release-2.0/src/rtl $(RELEASE_22)/src/
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_22)/src < $(RELEASE_22_PATCH)
+	for file in $(RELEASE_22_FILES); do test -f $$file || { echo "$$file of $(RELEASE_22_DESIGN) is missing"; exit 1; }; done
+	touch $@
+
+release-sources-2.2: $(RELEASE_22)/sources.done
+
+# FRAMES and STATUS bit 5 of 2.2 held to the frame-end record's life in the
+# judge, and bit 5's two flops to the status snapshot, by a checker bound into
+# 1.2's bench. The bad cases of tests/unit/judge_status_cases must each fail
+# with their own line, 2.0's RTL among them. A run of the simulator counts for
+# two threads.
+RELEASE_22_CHECK := $(RELEASE_22)/status_check
+RELEASE_22_CHECK_TESTS ?= end_order backpressure
+RELEASE_22_THREADS ?= 4
+RELEASE_22_PERIOD_NS := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(RELEASE_22_DESIGN)"))["clocks"][0]["period_ns"])')
+
+.PHONY: release-status-check-2.2
+
+release-status-check-2.2: $(RELEASE_22)/sources.done
+	$(PYTHON_EXE) tests/unit/run_judge_status.py --newer $(RELEASE_22)/src/rtl --older build/release-2.0/src/rtl \
+		--bench-files build/eco-1.2/src/tb/nootka_gtc_tb.f --work $(RELEASE_22_CHECK) \
+		--tests "$(RELEASE_22_CHECK_TESTS)" --period-ns $(RELEASE_22_PERIOD_NS) \
+		--jobs $$(( $(RELEASE_22_THREADS) / 2 > 0 ? $(RELEASE_22_THREADS) / 2 : 1 )) \
+		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
+
 # Reference model
 model:
 	$(PYTHON_EXE) model/test_model.py
