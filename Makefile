@@ -1089,7 +1089,7 @@ release-sources-2.2: $(RELEASE_22)/sources.done
 
 # FRAMES and STATUS bit 5 of 2.2 held to the frame-end record's life in the
 # judge, and bit 5's two flops to the status snapshot, by a checker bound into
-# 1.2's bench. The bad cases of tests/unit/judge_status_cases must each fail
+# 1.2's bench. The bad cases of tests/cases/judge_status must each fail
 # with their own line, 2.0's RTL among them. A run of the simulator counts for
 # two threads.
 RELEASE_22_CHECK := $(RELEASE_22)/status_check
@@ -1114,7 +1114,7 @@ model:
 CI_STEPS := model ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim \
 	eco-sources eco-ci-signoff eco-bench-1.0 eco-judge-unit \
 	eco-sources-1.2 eco-ci-signoff-1.2 eco-bench-previous-1.2 eco-judge-unit-1.2 eco-tolerance-mutant-1.2 \
-	sources-2.0 ci-signoff-2.0 lockstep lockstep-cases stats-mutant-2.0
+	sources-2.0 ci-signoff-2.0 lockstep lockstep-cases stats-mutant-2.0 release-status-check-2.2
 
 ci:
 	@passed=0; failed=0; \

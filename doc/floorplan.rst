@@ -450,14 +450,15 @@ On 2.1's layout this gives the counts below (``make spare-map-2.1``).
    * - Islands
      - 115, of which 8 hold a flop for ring_clk
    * - Spare cells
-     - 2,875 (2,185 logic spares and 690 tie cells)
+     - 2,875 (2,185 logic spares and 690 tie cells), and 91 leaf buffers
+       with open outputs as clock room (below)
    * - Share of the cells
-     - 3.2% of 89,405 cells (fill and macros left out)
+     - 3.5% of 85,900 cells (fill and macros left out)
    * - Share of the cell area
-     - 2.7% (38,810 um2)
+     - 2.8% (39,636 um2)
    * - Distance from a logic cell to the nearest island
-     - 60 um at the median, 338 um at the most (an output port buffer at
-       the east edge)
+     - 60 um at the median, 339 um at the most (a hold buffer at the
+       core's west edge, beyond the first column of islands)
 
 The spares are made in the place stage, right after the timing-driven global
 placement, and legalized with everything else. Every spare instance name
@@ -476,19 +477,26 @@ clock sink. A flop that an ECO takes must still reach a clock in metal alone,
 and a leaf cannot simply take one more sink, because leaves are clustered at
 eight and the fanout limit of eight holds on clocks too. A new leaf made from
 a spare buffer would put that buffer's input on a trunk net, which the rule
-holds to Metal4 and Metal5. So the tree is built with every spare flop as a
-sink of clk, or of ring_clk for one flop of each island within 150 um of a
-ring_clk register. Once the tree is built and the macros have taken their tree
-nets, each spare flop leaves its leaf again and its clock pin goes back to its
-tie. This leaves a free sink on a leaf near every island, or, where the tree
-builder grouped only spare flops, a leaf buffer whose output is open. Both are
-on the ungated tree, so a used spare flop is loaded through the island's mux
-wherever its bank's own clock is gated. ``make spare-map-2.1`` lists the
-connection of every island and fails if one has none within 250 um. At that
-distance the weakest clock buffer of the tree (sg13g2_buf_2) still meets the
-0.4 ns clock slew limit with eight sinks. On 2.1's layout 95 tree nets serve
-the 115 islands, 29 of them leaf buffers with open outputs, and their power is
-part of 2.1's power figure.
+holds to Metal4 and Metal5. So once the tree is built and the macros have
+taken their tree nets, each spare flop is given clock room in the tree stage:
+a free sink on an ungated leaf within 120 um, or, where none is left, a leaf
+buffer of its own island (``spare_ISLAND_clock_clk``, sg13g2_buf_2) whose
+output is open, hung on the nearest ungated tree net with room. The flops of
+the islands within 150 um of a ring_clk register get their room on ring_clk.
+The room is taken on the ungated tree, so a used spare flop is loaded through
+the island's mux wherever its bank's own clock is gated. ``make
+spare-map-2.1`` gives every spare flop its connection, nearest first and
+within the fanout limit, and fails if one has none within 150 um. On 2.1's
+layout 139 spare flops have a free sink on a leaf and 91 leaf buffers were
+added for the rest, and the spare map serves the 230 flops from 111 tree
+nets. The open leaf buffers toggle with the clock, and their power is part of
+2.1's power figure.
+
+A first layout built the tree with every spare flop as a sink and took them
+off afterwards. The tree builder then grouped the spare flops into 195 more
+leaves than 2.0 has, since 96% of the block's flops are behind clock gates and
+the ungated tree had only 79 leaves, so that approach was dropped for its
+clock power.
 
 Release 2.1 also commits a listing of its base layers
 (views/2.1/nootka_gtc.base_layers.txt, written by ``scripts/base_listing.py``

@@ -95,13 +95,15 @@ def main():
              if name not in macros and name not in spares and not FILL.fullmatch(master)]
     spare_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in spares)
     logic_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in logic)
-    types = collections.Counter(components[name][0] for name in spares)
+    clock_buffers = {name for name in spares if "_clock_" in name}
+    types = collections.Counter(components[name][0] for name in spares - clock_buffers)
     print(f"spare_map: {args.layout}")
     print(f"{len(spares)} spare cells in {len(islands)} islands, {100.0 * len(spares) / (len(spares) + len(logic)):.2f}% "
           f"of the {len(spares) + len(logic)} cells and {spare_area:.0f} um2, "
           f"{100.0 * spare_area / (spare_area + logic_area):.2f}% of the cell area (fill and macros left out)")
     for master, count in sorted(types.items()):
         print(f"  {master:20s} {count:6d}")
+    print(f"  {'leaf buffers':20s} {len(clock_buffers):6d}  (clock room for spare flops, outputs open)")
 
     # Reach: every logic cell to the nearest island's centre
     island_names = sorted(islands)
@@ -139,7 +141,8 @@ def main():
     island_count = collections.Counter(region_of.values())
     for island in island_names:
         for name in islands[island]:
-            by_region[region_of[island]][components[name][0]] += 1
+            if name not in clock_buffers:
+                by_region[region_of[island]][components[name][0]] += 1
     for region in sorted(by_region, key=lambda item: -island_count[item]):
         row = "".join(f"{by_region[region][master]:10d}" for master in columns)
         print(f"{region:16s}{island_count[region]:8d}{row}")

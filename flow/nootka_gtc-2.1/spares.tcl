@@ -7,7 +7,7 @@ set ::spare(pitch_x) 180.0
 set ::spare(pitch_y) 150.0
 set ::spare(min_cells) 60
 set ::spare(ring_reach) 150.0
-set ::spare(clock_reach) 150.0
+set ::spare(clock_reach) 120.0
 set ::spare(clock_buffer) sg13g2_buf_2
 set ::spare(tie_fanout) 8
 set ::spare(gates) {
@@ -197,7 +197,8 @@ proc spare_insert {} {
     }
 }
 
-# Clock room for the spare flops. Each spare flop's clock pin stays tied, but
+# Clock room for the spare flops, within 120 um so that legalization keeps
+# every connection inside the spare map's 150 um. Each spare flop's clock pin stays tied, but
 # an ECO must be able to clock it in metal alone. Leaves are clustered at
 # eight under the fanout limit, so once the tree is built every spare flop is
 # given a free sink on an ungated leaf within reach, or, where none is left,
@@ -237,25 +238,26 @@ proc spare_clock_room {} {
     set added 0
     foreach port {clk ring_clk} {
         set kind [expr {$port eq "clk" ? "clk" : "ring"}]
-        set slots [dict create]
-        set hangs [dict create]
+
+        # Tree nets by name: the net, its loads, whether it is a leaf, and
+        # whether it is the open output of a leaf buffer added here
+        set tree [dict create]
         foreach item [spare_tree_nets $port] {
             lassign $item net loads registers
-            dict set hangs [$net getName] [list $net $loads]
-            if {$registers > 0} {
-                dict set slots [$net getName] [list $net [expr {$::blk(clock_fanout) - $loads}]]
-            }
+            dict set tree [$net getName] [list $net $loads [expr {$registers > 0}] 0]
         }
         foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [spare_cells]] {
             if {![spare_is_flop $inst] || ![string match *_flop_${kind}_* [$inst getName]]} {
                 continue
             }
             lassign [$inst getLocation] x y
+
+            # A free sink on a leaf, nearest first
             set best ""
             set best_distance $::spare(clock_reach)
-            dict for {name slot} $slots {
-                lassign $slot net room
-                if {$room < 1} {
+            dict for {name item} $tree {
+                lassign $item net loads leaf open
+                if {$loads >= $::blk(clock_fanout) || !($leaf || $open)} {
                     continue
                 }
                 set distance [lindex [net_nearest $net $x $y] 0]
@@ -265,19 +267,20 @@ proc spare_clock_room {} {
                 }
             }
             if {$best ne ""} {
-                lassign [dict get $slots $best] net room
-                dict set slots $best [list $net [expr {$room - 1}]]
+                lassign [dict get $tree $best] net loads leaf open
+                dict set tree $best [list $net [expr {$loads + 1}] $leaf $open]
                 incr taken
                 stage_log [format "spares: %s has a free sink on %s, %.0f um away" [$inst getName] $best $best_distance]
                 continue
             }
 
-            # A leaf buffer of the island's own, on the nearest tree net with room
+            # A leaf buffer of the island's own, on the nearest tree net with
+            # room that is not itself such a buffer's output
             set hang ""
             set hang_distance 1e9
-            dict for {name item} $hangs {
-                lassign $item net loads
-                if {$loads >= $::blk(clock_fanout)} {
+            dict for {name item} $tree {
+                lassign $item net loads leaf open
+                if {$loads >= $::blk(clock_fanout) || $open} {
                     continue
                 }
                 set distance [lindex [net_nearest $net $x $y] 0]
@@ -289,7 +292,8 @@ proc spare_clock_room {} {
             if {$hang eq ""} {
                 error "spares: no ungated $port tree net with room for [$inst getName]"
             }
-            lassign [dict get $hangs $hang] net loads
+            lassign [dict get $tree $hang] net loads leaf open
+            dict set tree $hang [list $net [expr {$loads + 1}] $leaf $open]
             regexp {^spare_([^_]+)_} [$inst getName] -> island
             set name spare_${island}_clock_${kind}
             for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
@@ -302,9 +306,7 @@ proc spare_clock_room {} {
             [$buffer findITerm X] connect $output
             spare_place $buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.78}]
             $buffer setDoNotTouch 1
-            dict set hangs $hang [list $net [expr {$loads + 1}]]
-            dict set hangs $name [list $output 0]
-            dict set slots $name [list $output [expr {$::blk(clock_fanout) - 1}]]
+            dict set tree $name [list $output 1 0 1]
             incr added
             stage_log [format "spares: %s takes a leaf buffer of its own, %s on %s (%.0f um away)" \
                 [$inst getName] $name $hang $hang_distance]

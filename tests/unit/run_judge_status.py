@@ -139,7 +139,7 @@ def main():
     parser.add_argument("--older", type=Path, required=True, help="folder of 2.0's RTL, for the bad case that runs on it")
     parser.add_argument("--bench-files", type=Path, required=True, help="the bench's file list")
     parser.add_argument("--checker", type=Path, default=ROOT / "tests" / "unit" / "judge_status_check.sv")
-    parser.add_argument("--cases", type=Path, default=ROOT / "tests" / "unit" / "judge_status_cases")
+    parser.add_argument("--cases", type=Path, default=ROOT / "tests" / "cases" / "judge_status")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--tests", required=True, help="bench runs of the good RTL, separated by spaces or commas")
     parser.add_argument("--period-ns", type=float, required=True)
