@@ -19,7 +19,21 @@ foreach macro $macros {
 
 # Cells kept for layout: antenna and supply cells, fill, delay cells for
 # hold repair, and the clock gate without a test enable
-set_dont_use {sg13g2_IOPad* sg13g2_antennanp sg13g2_sighold sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_dfrbp_2}
+set barred {sg13g2_IOPad* sg13g2_antennanp sg13g2_sighold sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_dfrbp_2}
+
+# SYNTH_GATES, where set, is the only logic that synthesis may use besides
+# registers, clock gates and ties. A metal-only ECO maps its cones onto
+# spare cells, so its cones are synthesized from the spares' own types.
+set gates {}
+if {[info exists ::env(SYNTH_GATES)]} { set gates $::env(SYNTH_GATES) }
+if {[llength $gates] > 0} {
+    lappend barred sg13g2_a2* sg13g2_and* sg13g2_buf_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_inv_* sg13g2_mux* \
+        sg13g2_nand* sg13g2_nor* sg13g2_o21ai_* sg13g2_or* sg13g2_xnor* sg13g2_xor*
+}
+set_dont_use $barred
+if {[llength $gates] > 0} {
+    unset_dont_use $gates
+}
 
 # Registers keep their names and polarity, so that sign-off's RTL check and
 # the equivalence job can pair them one to one
