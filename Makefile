@@ -14,8 +14,10 @@ SCAN_OUTPUTS := scan_out
 # below. Release 2.0 is a new layout from its own RTL, so RELEASE=2.0 (or a
 # target name ending in -2.0) runs synthesis, the layout stages, views and
 # checks in a build folder of its own. Release 2.1 lays out 2.0's netlist
-# again with spare cells, in a folder of its own. Any other RELEASE leaves
-# them on 1.0.
+# again with spare cells, in a folder of its own, and release 2.2 is a
+# metal-only ECO of that layout, made with its spares in a folder of its own
+# (its block of targets follows 2.2's sources below). Any other RELEASE
+# leaves them on 1.0.
 RELEASE ?= 1.1
 LAYOUT_RELEASES := 2.0 2.1
 
@@ -27,6 +29,10 @@ else ifeq ($(RELEASE),2.1)
 BUILD   := build/$(BLOCK)-2.1
 DESIGN  := release/2.0/design.json
 CONFIG  := signoff/$(BLOCK)-2.1.toml
+else ifeq ($(RELEASE),2.2)
+BUILD   := build/$(BLOCK)-2.2
+DESIGN  := release/2.2/design.json
+CONFIG  := signoff/$(BLOCK)-2.2.toml
 else
 BUILD   := build/$(BLOCK)
 DESIGN  := design.json
@@ -90,6 +96,18 @@ SCAN_CASES := tests/cases/scan tests/cases/scan/2.0 tests/cases/scan/2.1
 FLOORPLAN_CASES := tests/cases/floorplan tests/cases/floorplan/2.1
 RELEASE_SIGNOFF_STEPS := power-report spare-map
 CI_SIGNOFF_ONLY := lock,design,bench
+else ifeq ($(RELEASE),2.2)
+RELEASE_SOURCES := build/release-2.2
+SOURCES_DONE := $(RELEASE_SOURCES)/sources.done
+RELEASE_SETTINGS := flow/$(BLOCK)-2.2/setup.tcl
+RELEASE_SCRIPTS := flow/$(BLOCK)-2.0/setup.tcl $(wildcard flow/$(BLOCK)-2.1/*.tcl) $(wildcard flow/$(BLOCK)-2.2/*.tcl)
+RELEASE_START := build/$(BLOCK)-2.1
+START_DEF := $(RELEASE_START)/final/$(BLOCK).def
+VIEWS_DEST := views/2.2
+PICTURE := runs/layout_2.2.png
+SCAN_CASES := tests/cases/scan tests/cases/scan/2.0 tests/cases/scan/2.1
+RELEASE_SIGNOFF_STEPS :=
+CI_SIGNOFF_ONLY := lock,design,bench
 else
 SOURCES_DONE :=
 RELEASE_SETTINGS :=
@@ -144,8 +162,9 @@ endif
 
 synth: $(SYNTH_NETLIST)
 
-# Layout stages, each in its own session on the previous stage's database
-STAGES := floorplan place cts route finish
+# Layout stages, each in its own session on the previous stage's database.
+# Release 2.2 has none: its finished database comes from its ECO.
+STAGES := $(if $(filter 2.2,$(RELEASE)),,floorplan place cts route finish)
 LAYOUT_SCRIPTS = flow/lib/common.tcl $(filter-out $(ECO_SCRIPT),$(wildcard flow/$(BLOCK)/*.tcl)) $(wildcard $(PNR_HOOKS)) $(RELEASE_SCRIPTS)
 ECO_SCRIPT := flow/$(BLOCK)/eco.tcl
 STAGE_ENV = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) FLOW_DIR=flow NETLIST=$(SYNTH_NETLIST) \
@@ -606,7 +625,10 @@ power-report-cases: $(POWER_OUT)/pins.saif
 %-2.1:
 	$(MAKE) --no-print-directory $* RELEASE=2.1
 
-ifeq ($(filter $(LAYOUT_RELEASES),$(RELEASE)),)
+%-2.2:
+	$(MAKE) --no-print-directory $* RELEASE=2.2
+
+ifeq ($(filter $(LAYOUT_RELEASES) 2.2,$(RELEASE)),)
 ECO_THREADS ?= 8
 ECO_UNIT_TB := tests/unit/judge_eco_tb.sv
 
@@ -1105,6 +1127,171 @@ release-status-check-2.2: $(RELEASE_22)/sources.done
 		--tests "$(RELEASE_22_CHECK_TESTS)" --period-ns $(RELEASE_22_PERIOD_NS) \
 		--jobs $$(( $(RELEASE_22_THREADS) / 2 > 0 ? $(RELEASE_22_THREADS) / 2 : 1 )) \
 		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
+
+# Release 2.2: a metal-only ECO on 2.1's routed layout, made with 2.1's spare
+# cells alone. The layout session starts from 2.1's final DEF, which must
+# give the committed listing of 2.1's base layers. The cones come from 2.2's
+# RTL synthesized from the spare types only, and scripts/spare_eco.py maps
+# them onto the nearest free spares, so the ECO adds, removes, moves and
+# resizes no cell. The changed nets are routed in a session of their own on
+# the three lowest metals, with every other net held, and their wires spliced
+# into the edited DEF. Targets: make eco-2.2, views-2.2, signoff-2.2 and the
+# checks below with the suffix -2.2.
+ifeq ($(RELEASE),2.2)
+ECO22_LISTING := views/2.1/$(BLOCK).base_layers.txt
+ECO22_START_NETLIST := $(RELEASE_START)/final/$(BLOCK).v
+# The logic types of 2.1's spare islands (flow/nootka_gtc-2.1/spares.tcl)
+ECO22_GATES := sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_nand2_1 sg13g2_nor2_1 \
+	sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1
+ECO22_PREFIX := eco22_
+ECO22_PROVE_INPUTS := 24
+# Start nets whose new loads take a spare buffer, from the slews of a run
+ECO22_REPEAT := _013083_
+ECO22_SPARE_SYNTH := $(BUILD)/synth_spares
+ECO22_SCRIPTS := $(wildcard flow/$(BLOCK)-2.2/*.tcl)
+ECO22_EDITS := $(BUILD)/eco_edits.tcl
+ECO22_ENV = $(STAGE_ENV) START_DEF=$(START_DEF) BASE_LISTING=$(ECO22_LISTING) ECO_EDITS=$(ECO22_EDITS) \
+	PYTHON_EXE=$(PYTHON_EXE)
+ECO22_LEFS := $(KIT_LIB)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_LIB)/sg13g2_sram/lef/$(macro).lef)
+ECO22_SIGNOFF_OUT ?= build/signoff/$(BLOCK)-2.2
+SLOW_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: eco eco-synth eco-cones eco-spares eco-start-case eco-edit-equiv eco-scan-sim eco-xcheck eco-trunk-report \
+	eco-endpoint-slack
+
+$(RELEASE_START)/finish.odb: FORCE
+	$(MAKE) --no-print-directory finish RELEASE=2.1
+
+$(START_DEF) $(ECO22_START_NETLIST): $(RELEASE_START)/finish.odb
+
+# 2.2's RTL from the spare types alone, which only gives the ECO its cones;
+# the sign-off's netlist is 2.2's own synthesis (make synth-2.2)
+$(STAMPS)/synth_spares: $(SOURCES_DONE) FORCE
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(ECO22_GATES) $(shell $(SYNTH_VERSION) 2>&1 | head -1))
+
+$(ECO22_SPARE_SYNTH)/$(BLOCK).v: $(STAMPS)/synth_spares
+	rm -rf $(ECO22_SPARE_SYNTH)
+	mkdir -p $(ECO22_SPARE_SYNTH)
+	BLOCK=$(BLOCK) SYNTH_DIR=$(ECO22_SPARE_SYNTH) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) \
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" SYNTH_GATES="$(ECO22_GATES)" \
+	$(SYNTH_CMD) > $(ECO22_SPARE_SYNTH)/synth.log 2>&1 || { tail -30 $(ECO22_SPARE_SYNTH)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(ECO22_SPARE_SYNTH)/results.rpt
+
+eco-synth: $(SYNTH_NETLIST) $(ECO22_SPARE_SYNTH)/$(BLOCK).v
+
+# Cones against 2.1's final netlist, its spares left out. Changed pins are
+# first settled by moving start gate inputs onto proved equal nets, and new
+# registers behind a gate load through a mux on its enable.
+$(STAMPS)/cones: $(ECO22_SPARE_SYNTH)/$(BLOCK).v $(ECO22_START_NETLIST) FORCE
+	$(call stamp,$(ECO22_SPARE_SYNTH)/$(BLOCK).v $(ECO22_START_NETLIST) scripts/eco_cones.py,$(ECO22_PREFIX) $(ECO22_PROVE_INPUTS))
+
+$(BUILD)/cones.json: $(STAMPS)/cones
+	$(PYTHON_EXE) scripts/eco_cones.py --start $(ECO22_START_NETLIST) --patched $(ECO22_SPARE_SYNTH)/$(BLOCK).v \
+		--liberty $(SLOW_LIBERTY) --prefix $(ECO22_PREFIX) --prove-reuse $(ECO22_PROVE_INPUTS) --leave-out spare_ \
+		--rewire --json $@.new --out $(BUILD)/cones.tcl | tee $(BUILD)/cones.log
+	mv $@.new $@
+
+eco-cones: $(BUILD)/cones.json
+
+# Spares for the cones, the new flops' clock room, scan places and repeaters
+$(STAMPS)/spares: $(BUILD)/cones.json $(START_DEF) FORCE
+	$(call stamp,$(BUILD)/cones.json $(START_DEF) scripts/spare_eco.py,$(ECO22_PREFIX) $(ECO22_REPEAT))
+
+$(ECO22_EDITS): $(STAMPS)/spares
+	$(PYTHON_EXE) scripts/spare_eco.py --def $(START_DEF) --edit $(BUILD)/cones.json --liberty $(SLOW_LIBERTY) \
+		$(foreach lef,$(ECO22_LEFS),--lef $(lef)) --prefix $(ECO22_PREFIX) $(if $(ECO22_REPEAT),--repeat $(ECO22_REPEAT)) \
+		--out $@.new --report $(BUILD)/spares.txt
+	mv $@.new $@
+
+eco-spares: $(ECO22_EDITS)
+	sed '/^connect /d' $(BUILD)/spares.txt
+
+# The ECO: edits, route session, splice, then the finished files and checks
+$(STAMPS)/eco: $(ECO22_EDITS) $(START_DEF) FORCE
+	$(call stamp,$(ECO22_EDITS) $(START_DEF) $(ECO22_LISTING) $(ECO22_SCRIPTS) $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
+		scripts/base_listing.py scripts/def_splice.py,$(shell $(PNR_VERSION) 2>&1 | head -1))
+
+$(BUILD)/finish.odb: $(STAMPS)/eco
+	mkdir -p $(LOGS)
+	$(ECO22_ENV) $(PNR_CMD) flow/$(BLOCK)-2.2/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -30 $(LOGS)/eco.log; exit 1; }
+	$(ECO22_ENV) $(PNR_CMD) flow/$(BLOCK)-2.2/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 || { tail -30 $(LOGS)/eco_route.log; exit 1; }
+	$(PYTHON_EXE) scripts/def_splice.py --into $(BUILD)/eco_edited.def --routed $(BUILD)/eco_routed.def \
+		--nets $(BUILD)/eco_routed_nets.txt --branches $(BUILD)/eco_branch_nets.txt --out $(BUILD)/eco_spliced.def
+	$(ECO22_ENV) $(PNR_CMD) flow/$(BLOCK)-2.2/eco_finish.tcl > $(LOGS)/eco_finish.log 2>&1 || { tail -40 $(LOGS)/eco_finish.log; exit 1; }
+	grep -h '^== ECO' $(LOGS)/eco.log $(LOGS)/eco_route.log $(LOGS)/eco_finish.log
+
+$(BUILD)/final/$(BLOCK).def $(BUILD)/final/$(BLOCK).v: $(BUILD)/finish.odb
+
+finish: $(BUILD)/finish.odb
+eco: finish
+
+# The ECO on a start with one cell moved must stop at its first step
+ECO22_START_CASE := $(BUILD)/start_case
+
+eco-start-case: $(START_DEF) $(ECO22_EDITS)
+	for case in tests/cases/eco_start/*.sed; do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		work=$(ECO22_START_CASE)/$$(basename $$case .sed); \
+		rm -rf $$work; mkdir -p $$work; \
+		sed -f $$case $(START_DEF) > $$work/start.def; \
+		if cmp -s $(START_DEF) $$work/start.def; then echo "bad case $$case changed nothing"; exit 1; fi; \
+		if $(ECO22_ENV) BUILD_DIR=$$work START_DEF=$$work/start.def $(PNR_CMD) flow/$(BLOCK)-2.2/eco.tcl > $$work/eco.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -qE "$$expect" $$work/eco.log; then \
+			tail -20 $$work/eco.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
+		elif test -e $$work/eco_edited.def; then \
+			echo "bad case $$case went on past the start check"; exit 1; \
+		else \
+			grep -E '^only in|differs from' $$work/eco.log; \
+			echo "bad case $$case rejected ($$expect)"; \
+		fi; \
+	done
+
+# Equivalence of the edited netlist with 2.2's RTL, before any wire is drawn
+eco-edit-equiv: $(BUILD)/finish.odb
+	$(call prove_equal,$(BUILD)/equiv_edit,$(BUILD)/eco_edited.v,$(RTL_FILES),$(SYNTH_DIR)/hints)
+
+# Our checks on 2.2's layout
+$(BUILD)/final.v: $(BUILD)/finish.odb scripts/export_netlist.tcl
+	$(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb NETLIST_OUT=$@ \
+		$(PNR_CMD) scripts/export_netlist.tcl > $(LOGS)/export_final.log 2>&1 \
+		|| { tail -20 $(LOGS)/export_final.log; exit 1; }
+
+eco-scan-sim: $(BUILD)/final.v
+	$(SIM_ENV) $(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --work $(SCAN_SIM)/final \
+		--rtl $(RTL_FILES)
+	$(call sim_cases,scripts/scan_shift_sim.py,$(BUILD)/final.v,$(SCAN_SIM),$(SCAN_CASES))
+
+eco-xcheck: $(SYNTH_NETLIST) $(BUILD)/final.v
+	$(SIM_ENV) $(PYTHON_EXE) scripts/xcheck_sim.py --netlist $(SYNTH_NETLIST) --work $(XCHECK)/synth
+	$(SIM_ENV) $(PYTHON_EXE) scripts/xcheck_sim.py --netlist $(BUILD)/final.v --work $(XCHECK)/final
+
+eco-trunk-report: $(BUILD)/finish.odb
+	$(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb $(PNR_CMD) scripts/trunk_report.tcl
+	for case in $(wildcard tests/cases/trunk/*.tcl); do \
+		if $(STAGE_ENV) STAGE_DB=$(BUILD)/finish.odb TRUNK_CASE=$$case \
+			$(PNR_CMD) scripts/trunk_report.tcl > $(BUILD)/trunk_case.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		else \
+			echo "bad case $$case rejected"; \
+		fi; \
+	done
+
+# Setup and hold of every endpoint that the ECO changed, at both corners and
+# in both modes, from the sign-off's timing run (ECO22_SIGNOFF_OUT)
+eco-endpoint-slack: $(BUILD)/finish.odb
+	$(PYTHON_EXE) scripts/eco_endpoint_slack.py --endpoints $(BUILD)/eco_endpoints.txt --timing $(ECO22_SIGNOFF_OUT)/timing \
+		| tee $(BUILD)/eco_endpoint_slack.txt
+	if $(PYTHON_EXE) scripts/eco_endpoint_slack.py --endpoints tests/cases/eco_endpoints/unknown_pin.txt \
+		--timing $(ECO22_SIGNOFF_OUT)/timing > $(BUILD)/eco_endpoint_case.log 2>&1; then \
+		echo "bad case tests/cases/eco_endpoints/unknown_pin.txt was accepted"; exit 1; \
+	fi
+	grep -q 'have no slack in any mode or corner' $(BUILD)/eco_endpoint_case.log
+	echo "bad case tests/cases/eco_endpoints/unknown_pin.txt rejected"
+
+SIGNOFF_STEPS := signoff-run eco-endpoint-slack equiv-final eco-start-case check-derates eco-xcheck eco-scan-sim \
+	eco-trunk-report clock-report macro-paths check-views eco-spares
+endif
 
 # Reference model
 model:

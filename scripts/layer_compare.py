@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Wires and vias of two DEFs of one design compared layer by layer, for the masks an ECO may change."""
+
+import argparse
+import collections
+import re
+import sys
+
+POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)")
+
+
+def via_layers(name):
+    """Bottom metal, cut and top metal of a via by its name."""
+    found = re.match(r"(?i)via(\d)", name)
+    if found:
+        level = int(found.group(1))
+        top = f"Metal{level + 1}" if level < 5 else "TopMetal1"
+        return [f"Metal{level}", f"Via{level}", top]
+    found = re.match(r"(?i)topvia(\d)", name)
+    if found:
+        level = int(found.group(1))
+        return ["Metal5" if level == 1 else "TopMetal1", f"TopVia{level}", f"TopMetal{level}"]
+    return []
+
+
+def elements(path):
+    """Each net's wires and vias, by layer, and the special nets' text."""
+    result = collections.defaultdict(lambda: collections.defaultdict(set))
+    special = []
+    section, net = None, None
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("NETS", "SPECIALNETS", "VIAS"):
+                    section = words[0]
+                continue
+            if words[:2] == ["END", section]:
+                section = None
+                continue
+            if section in ("SPECIALNETS", "VIAS"):
+                special.append(line)
+                continue
+            if words[0] == "-":
+                net = words[1]
+                continue
+            if words[0] == "+" and len(words) > 1 and words[1] in ("ROUTED", "FIXED", "COVER"):
+                words = words[2:]
+            elif words[0] == "NEW":
+                words = words[1:]
+            else:
+                continue
+            layer = words[0]
+            text = " ".join(words[1:]).rstrip(" ;")
+            points = POINT.findall(text.split("RECT")[0])
+            rest = POINT.sub("", text).split()
+            if "RECT" in text:
+                result[net][layer].add(("rect", text))
+            elif len(points) >= 2:
+                result[net][layer].add(("wire", tuple(points)))
+            for word in rest:
+                if re.match(r"(?i)(top)?via\d", word):
+                    for via_layer in via_layers(word):
+                        result[net][via_layer].add(("via", word, points[-1] if points else None))
+    return result, special
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--final", required=True)
+    parser.add_argument("--allowed", nargs="+", required=True, help="layers that may change")
+    args = parser.parse_args()
+
+    start, start_special = elements(args.start)
+    final, final_special = elements(args.final)
+    changed = collections.defaultdict(set)
+    for net in set(start) | set(final):
+        for layer in set(start.get(net, {})) | set(final.get(net, {})):
+            if start.get(net, {}).get(layer, set()) != final.get(net, {}).get(layer, set()):
+                changed[layer].add(net)
+    layers = sorted(changed)
+    print(f"layer_compare: {args.final} against {args.start}")
+    for layer in layers:
+        nets = sorted(changed[layer])
+        print(f"  {layer:10s} {len(nets):5d} nets changed{'' if layer in args.allowed else ' (held)'}: {' '.join(nets[:6])}"
+              f"{' ...' if len(nets) > 6 else ''}")
+    faults = [layer for layer in layers if layer not in args.allowed]
+    if start_special != final_special:
+        faults.append("special nets and vias")
+        print("  special nets or the via definitions differ")
+    if faults:
+        sys.exit(f"layer_compare: FAIL wires changed on held layers: {', '.join(faults)}")
+    print(f"layer_compare: PASS only {', '.join(layers) or 'no layer'} changed, all of them allowed")
+
+
+if __name__ == "__main__":
+    main()
