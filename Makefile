@@ -1156,8 +1156,8 @@ ECO22_LEFS := $(KIT_LIB)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$
 ECO22_SIGNOFF_OUT ?= build/signoff/$(BLOCK)-2.2
 SLOW_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: eco eco-synth eco-cones eco-spares eco-start-case eco-edit-equiv eco-scan-sim eco-xcheck eco-trunk-report \
-	eco-endpoint-slack
+.PHONY: eco eco-synth eco-cones eco-spares eco-start-case eco-layers eco-edit-equiv eco-scan-sim eco-xcheck \
+	eco-trunk-report eco-endpoint-slack
 
 $(RELEASE_START)/finish.odb: FORCE
 	$(MAKE) --no-print-directory finish RELEASE=2.1
@@ -1247,6 +1247,29 @@ eco-start-case: $(START_DEF) $(ECO22_EDITS)
 		fi; \
 	done
 
+# Wires of the held layers in the final DEF against 2.1's, then the bad cases
+ECO22_LAYERS_ALLOWED := Metal1 Via1 Metal2 Via2 Metal3
+ECO22_LAYER_CASE := $(BUILD)/layer_case
+
+eco-layers: $(BUILD)/finish.odb
+	$(PYTHON_EXE) scripts/layer_compare.py --start $(START_DEF) --final $(BUILD)/final/$(BLOCK).def \
+		--allowed $(ECO22_LAYERS_ALLOWED) | tee $(BUILD)/layer_compare.txt
+	for case in tests/cases/eco_layers/*.sed; do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		work=$(ECO22_LAYER_CASE)/$$(basename $$case .sed); \
+		rm -rf $$work; mkdir -p $$work; \
+		sed -f $$case $(BUILD)/final/$(BLOCK).def > $$work/final.def; \
+		if cmp -s $(BUILD)/final/$(BLOCK).def $$work/final.def; then echo "bad case $$case changed nothing"; exit 1; fi; \
+		if $(PYTHON_EXE) scripts/layer_compare.py --start $(START_DEF) --final $$work/final.def \
+			--allowed $(ECO22_LAYERS_ALLOWED) > $$work/check.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -q "$$expect" $$work/check.log; then \
+			tail -10 $$work/check.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
+		else \
+			echo "bad case $$case rejected ($$expect)"; \
+		fi; \
+	done
+
 # Equivalence of the edited netlist with 2.2's RTL, before any wire is drawn
 eco-edit-equiv: $(BUILD)/finish.odb
 	$(call prove_equal,$(BUILD)/equiv_edit,$(BUILD)/eco_edited.v,$(RTL_FILES),$(SYNTH_DIR)/hints)
@@ -1289,8 +1312,8 @@ eco-endpoint-slack: $(BUILD)/finish.odb
 	grep -q 'have no slack in any mode or corner' $(BUILD)/eco_endpoint_case.log
 	echo "bad case tests/cases/eco_endpoints/unknown_pin.txt rejected"
 
-SIGNOFF_STEPS := signoff-run eco-endpoint-slack equiv-final eco-start-case check-derates eco-xcheck eco-scan-sim \
-	eco-trunk-report clock-report macro-paths check-views eco-spares
+SIGNOFF_STEPS := signoff-run eco-endpoint-slack equiv-final eco-start-case eco-layers check-derates eco-xcheck \
+	eco-scan-sim eco-trunk-report clock-report macro-paths check-views eco-spares
 endif
 
 # Reference model

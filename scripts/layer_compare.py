@@ -76,18 +76,34 @@ def main():
 
     start, start_special = elements(args.start)
     final, final_special = elements(args.final)
+
+    # A mask is its shapes, whatever net they belong to, so a renamed net
+    # changes no layer; the nets are listed for the record
+    shapes = {}
+    for label, design in (("start", start), ("final", final)):
+        counts = collections.defaultdict(collections.Counter)
+        for net, layers in design.items():
+            for layer, items in layers.items():
+                counts[layer].update(items)
+        shapes[label] = counts
     changed = collections.defaultdict(set)
     for net in set(start) | set(final):
         for layer in set(start.get(net, {})) | set(final.get(net, {})):
             if start.get(net, {}).get(layer, set()) != final.get(net, {}).get(layer, set()):
                 changed[layer].add(net)
-    layers = sorted(changed)
     print(f"layer_compare: {args.final} against {args.start}")
-    for layer in layers:
+    faults = []
+    for layer in sorted(set(shapes["start"]) | set(shapes["final"])):
+        before, after = shapes["start"].get(layer, collections.Counter()), shapes["final"].get(layer, collections.Counter())
+        if before == after:
+            continue
         nets = sorted(changed[layer])
-        print(f"  {layer:10s} {len(nets):5d} nets changed{'' if layer in args.allowed else ' (held)'}: {' '.join(nets[:6])}"
-              f"{' ...' if len(nets) > 6 else ''}")
-    faults = [layer for layer in layers if layer not in args.allowed]
+        held = layer not in args.allowed
+        if held:
+            faults.append(layer)
+        print(f"  {layer:10s} {sum((after - before).values()):6d} shapes added, {sum((before - after).values()):6d} removed, "
+              f"on {len(nets)} nets{' (held)' if held else ''}: {' '.join(nets[:6])}{' ...' if len(nets) > 6 else ''}")
+    layers = [layer for layer in sorted(shapes["final"]) if shapes["start"].get(layer) != shapes["final"].get(layer)]
     if start_special != final_special:
         faults.append("special nets and vias")
         print("  special nets or the via definitions differ")

@@ -34,17 +34,32 @@ proc find_inst {name} {
 }
 
 proc find_net {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-        set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name] ${name}_net] {
+        set net [[ord::get_db_block] findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
     }
-    return $net
+    return "NULL"
 }
 
 set start_cells [dict create]
 foreach inst [$top_block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+
+# Nets named as a cell
+# 2.1 names each spare tie net and open leaf buffer net after its cell, which
+# a Verilog reader refuses, so such a net takes a suffix. A net's name is no
+# part of any mask.
+set renamed 0
+foreach net [$top_block getNets] {
+    if {[$top_block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+stage_log "ECO: $renamed nets named as a cell take the suffix _net"
 
 # Connections
 source $::env(ECO_EDITS)
