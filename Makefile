@@ -1145,8 +1145,12 @@ ECO22_GATES := sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_nand2_
 	sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1
 ECO22_PREFIX := eco22_
 ECO22_PROVE_INPUTS := 24
-# Start nets whose new loads take a spare buffer, from the slews of a run
-ECO22_REPEAT := _013083_
+# Start nets whose new loads take a spare buffer whatever their estimate
+ECO22_REPEAT :=
+# Clocks whose new flop feeds its chain through a spare buffer, for hold: the
+# ring_clk flop's scan output missed hold into the next flop of chain 7 by
+# 27 ps at the fast corner, clocked by its island's own leaf buffer
+ECO22_SCAN_DELAY := ring_clk
 ECO22_SPARE_SYNTH := $(BUILD)/synth_spares
 ECO22_SCRIPTS := $(wildcard flow/$(BLOCK)-2.2/*.tcl)
 ECO22_EDITS := $(BUILD)/eco_edits.tcl
@@ -1193,13 +1197,25 @@ $(BUILD)/cones.json: $(STAMPS)/cones
 
 eco-cones: $(BUILD)/cones.json
 
+# Slew and load of every start net, which the choice of nets and repeaters
+# reads
+$(STAMPS)/survey: $(START_DEF) FORCE
+	$(call stamp,$(START_DEF) flow/$(BLOCK)-2.2/eco_survey.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS),$(shell $(PNR_VERSION) 2>&1 | head -1))
+
+$(BUILD)/eco_start_nets.txt: $(STAMPS)/survey
+	mkdir -p $(LOGS)
+	$(ECO22_ENV) $(PNR_CMD) flow/$(BLOCK)-2.2/eco_survey.tcl > $(LOGS)/eco_survey.log 2>&1 \
+		|| { tail -30 $(LOGS)/eco_survey.log; exit 1; }
+
 # Spares for the cones, the new flops' clock room, scan places and repeaters
-$(STAMPS)/spares: $(BUILD)/cones.json $(START_DEF) FORCE
-	$(call stamp,$(BUILD)/cones.json $(START_DEF) scripts/spare_eco.py,$(ECO22_PREFIX) $(ECO22_REPEAT))
+$(STAMPS)/spares: $(BUILD)/cones.json $(START_DEF) $(BUILD)/eco_start_nets.txt FORCE
+	$(call stamp,$(BUILD)/cones.json $(START_DEF) $(BUILD)/eco_start_nets.txt scripts/spare_eco.py,$(ECO22_PREFIX) $(ECO22_REPEAT) $(ECO22_SCAN_DELAY))
 
 $(ECO22_EDITS): $(STAMPS)/spares
 	$(PYTHON_EXE) scripts/spare_eco.py --def $(START_DEF) --edit $(BUILD)/cones.json --liberty $(SLOW_LIBERTY) \
-		$(foreach lef,$(ECO22_LEFS),--lef $(lef)) --prefix $(ECO22_PREFIX) $(if $(ECO22_REPEAT),--repeat $(ECO22_REPEAT)) \
+		$(foreach lef,$(ECO22_LEFS),--lef $(lef)) --prefix $(ECO22_PREFIX) --start-nets $(BUILD)/eco_start_nets.txt \
+		$(if $(ECO22_REPEAT),--repeat $(ECO22_REPEAT)) \
+		$(if $(ECO22_SCAN_DELAY),--scan-delay $(ECO22_SCAN_DELAY)) \
 		--out $@.new --report $(BUILD)/spares.txt
 	mv $@.new $@
 

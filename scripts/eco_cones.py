@@ -2,6 +2,7 @@
 """Functional patch for an ECO: the changed registers' fan-in cones, as a Tcl edit list."""
 
 import argparse
+import itertools
 import random
 import re
 import sys
@@ -545,33 +546,38 @@ def rewire_first(start, patched, cells, changed, start_regs, added, by_value, ma
                     names = [name for name in by_value[value] if name not in driven_here]
                     if names:
                         found.append((output, names))
-        # A select made of two start nets of the pin's own cone, where no
-        # single net carries it
-        pairs = []
+        # A select made of two or three start nets of the pin's own cone,
+        # where no single net carries it
+        selects = []
         if not found:
             local = set()
             start_after(net, {}, lambda current: local.add(current) or start.boundary_key(current) is not None)
             local = sorted(name for name in local
                            if name not in driven_here and start.value[name] not in (0, mask) and name not in clock_nets)
-            for output in new_outputs:
-                term = patched.value[output]
-                need_one = wanted & ~old
-                must_zero = term & ~wanted
-                ones = [name for name in local if start.value[name] & need_one == need_one]
-                for index, first in enumerate(ones):
-                    for second in ones[index + 1:]:
-                        if start.value[first] & start.value[second] & must_zero == 0:
-                            pairs.append((output, first, second))
-            values = {start.value[first] & start.value[second] for _, first, second in pairs}
+            for size in (2, 3):
+                for output in new_outputs:
+                    term = patched.value[output]
+                    need_one = wanted & ~old
+                    must_zero = term & ~wanted
+                    ones = [name for name in local if start.value[name] & need_one == need_one]
+                    for group in itertools.combinations(ones, size):
+                        value = mask
+                        for name in group:
+                            value &= start.value[name]
+                        if value & must_zero == 0:
+                            selects.append((output, group, value))
+                if selects:
+                    break
+            values = {value for _, _, value in selects}
             if len(values) > 1:
-                print(f"eco: {key[0]}/{key[1]} matches {len(values)} different two-net selects on the random patterns, "
-                      f"so none is taken")
+                print(f"eco: {key[0]}/{key[1]} matches {len(values)} different selects of {len(selects[0][1])} nets "
+                      f"on the random patterns, so none is taken")
                 continue
         if len(found) > 1:
             print(f"eco: {key[0]}/{key[1]} matches {len(found)} different AND-OR terms on the random patterns, "
                   f"so none is taken")
             continue
-        if not found and not pairs:
+        if not found and not selects:
             continue
         keep = f"start:{net}"
         reused[keep] = [net]
@@ -586,17 +592,24 @@ def rewire_first(start, patched, cells, changed, start_regs, added, by_value, ma
             made.append(("sg13g2_a21oi_1", {"A1": select, "A2": output, "B1": keep, "Y": nor_out}, origin))
             print(f"eco: {origin} takes the old value or {names[0]} and {output}")
         else:
-            output, first, second = pairs[0]
-            for name in (first, second):
+            output, group, _ = selects[0]
+            for name in group:
                 reused[f"start:{name}"] = [name]
                 unproved.append(f"start:{name}")
-            both_low = made_net(f"{origin} select")
-            both = made_net(f"{origin} select high")
-            made.append(("sg13g2_nand2_1", {"A": f"start:{first}", "B": f"start:{second}", "Y": both_low}, origin))
-            made.append(("sg13g2_inv_1", {"A": both_low, "Y": both}, origin))
-            made.append(("sg13g2_a21oi_1", {"A1": both, "A2": output, "B1": keep, "Y": nor_out}, origin))
-            print(f"eco: {origin} takes the old value or {first}, {second} and {output} "
-                  f"({len(pairs)} pairs of the same value)")
+            first = made_net(f"{origin} select")
+            made.append(("sg13g2_nand2_1", {"A": f"start:{group[0]}", "B": f"start:{group[1]}", "Y": first}, origin))
+            if len(group) == 2:
+                both = made_net(f"{origin} select high")
+                made.append(("sg13g2_inv_1", {"A": first, "Y": both}, origin))
+                made.append(("sg13g2_a21oi_1", {"A1": both, "A2": output, "B1": keep, "Y": nor_out}, origin))
+            else:
+                second = made_net(f"{origin} select with the new output")
+                term = made_net(f"{origin} term high")
+                made.append(("sg13g2_nand2_1", {"A": f"start:{group[2]}", "B": output, "Y": second}, origin))
+                made.append(("sg13g2_nor2_1", {"A": first, "B": second, "Y": term}, origin))
+                made.append(("sg13g2_nor2_1", {"A": keep, "B": term, "Y": nor_out}, origin))
+            print(f"eco: {origin} takes the old value or {', '.join(group)} and {output} "
+                  f"({len(selects)} selects of the same value)")
         made.append(("sg13g2_inv_1", {"A": nor_out, "Y": new_d}, origin))
         moved.append((key[0], key[1], new_d))
         settled.add(key)
@@ -767,6 +780,31 @@ def main():
                 value |= block << (index * BLOCK_BITS)
             return value
 
+        # A third block flips one input of a changed pin's cones at a time
+        # in its first two differing patterns, which shows each input that
+        # the change depends on there
+        single = []
+        for inst, pin in changed:
+            old_net = start_regs[inst.name].pins[pin]
+            keys = (patched.support(inst.pins[pin], 10 ** 6, {}) or frozenset()) | \
+                (start.support(old_net, 10 ** 6, {}) or frozenset())
+            differing = patched.value[inst.pins[pin]] ^ start.value[old_net]
+            own = [bit for bit in range(PATTERN_BITS) if differing >> bit & 1][:2]
+            room = PATTERN_BITS // len(changed)
+            for seed in own:
+                for key in sorted(keys)[:room // len(own)]:
+                    single.append((seed, key))
+        single = single[:PATTERN_BITS]
+        flipped_at = defaultdict(list)
+        for position, (_, key) in enumerate(single):
+            flipped_at[key].append(position)
+        runs = []
+        for position, (seed, _) in enumerate(single):
+            if runs and runs[-1][0] == seed and runs[-1][2] == position:
+                runs[-1][2] = position + 1
+            else:
+                runs.append([seed, position, position + 1])
+
         base = dict(drawn)
 
         def enriched(key):
@@ -779,15 +817,21 @@ def main():
                 for index, seed in enumerate(seeds):
                     if base[key] >> seed & 1:
                         value |= full_group << (index * group)
-                near[key] = base[key] | ((value ^ flips()) << PATTERN_BITS)
+                third = 0
+                for seed, first, last in runs:
+                    if base[key] >> seed & 1:
+                        third |= ((1 << (last - first)) - 1) << first
+                for position in flipped_at.get(key, []):
+                    third ^= 1 << position
+                near[key] = base[key] | ((value ^ flips()) << PATTERN_BITS) | (third << (2 * PATTERN_BITS))
             return near[key]
 
         near = {}
-        mask = (1 << (2 * PATTERN_BITS)) - 1
+        mask = (1 << (3 * PATTERN_BITS)) - 1
         start.evaluate(enriched, mask)
         patched.evaluate(enriched, mask)
         print(f"eco: {len(set(seeds))} patterns where a changed pin differs, copied {group} times each for every "
-              f"changed pin with inputs flipped")
+              f"changed pin with inputs flipped, and {len(single)} with one input of its cones flipped")
 
     # Existing start nets by value, for reuse; constants and clocks are left out
     clock_nets = set()

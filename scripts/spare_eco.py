@@ -23,9 +23,25 @@ REACH_SHARE = 0.8
 # Extra distance (um) at which a sg13g2_buf_8 serves as a repeater before a
 # sg13g2_buf_2, since it draws more power
 BIG_BUFFER_UM = 40.0
+# Slew (ns) that a start net may reach by estimate before its new loads take
+# a repeater: the specification's 0.8 ns less 10%. Sign-off's slow corner
+# takes 1.12 times the extracted load, and read 0.827 ns where the layout
+# session's extraction read 0.781 ns on the same net.
+SLEW_TARGET = 0.8 * 0.9
+# A new branch of a start net runs longer than the straight distance once the
+# net is routed again round the held wires (0.76 ns read where 0.72 was
+# estimated with the straight distance)
+DETOUR = 1.5
+# Weight of a slow start net's new connection in the choice of spares, at the
+# slew target
+PULL = 8.0
+# Extra distance (um) at which two inverters serve as a repeater before a
+# buffer: they take two cells and their own wire
+INVERTER_PAIR_UM = 60.0
 # A repeater is sought nearer the net it takes loads from than the loads,
 # since the buffer drives far better than the net's own driver
 NET_SIDE = 2.0
+START_SIDE = 4.0
 
 SPARE_TYPES = {
     "sg13g2_inv_1": "inv1", "sg13g2_inv_4": "inv4", "sg13g2_buf_2": "buf2", "sg13g2_buf_8": "buf8",
@@ -153,6 +169,46 @@ def read_reach(path, masters):
     return reach
 
 
+def read_tables(path, masters):
+    """Each master's output transition tables: input slews, loads (pF) and values."""
+    text = open(path).read()
+    tables = {}
+    for master in masters:
+        found = re.search(r"cell\s*\(\s*\"?%s\"?\s*\)" % re.escape(master), text)
+        if not found:
+            continue
+        depth, end = 0, found.end()
+        for end in range(found.end(), len(text)):
+            if text[end] == "{":
+                depth += 1
+            elif text[end] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+        tables[master] = []
+        for table in re.finditer(r"(rise|fall)_transition\s*\([^)]*\)\s*\{(.*?)\}", text[found.end():end], re.S):
+            content = table.group(2)
+            index_1 = [float(v) for v in re.search(r"index_1\s*\(\s*\"([^\"]*)\"", content).group(1).split(",")]
+            index_2 = [float(v) for v in re.search(r"index_2\s*\(\s*\"([^\"]*)\"", content).group(1).split(",")]
+            rows = re.search(r"values\s*\((.*)\)\s*;", content, re.S).group(1)
+            rows = [[float(v) for v in row.split(",")] for row in re.findall(r"\"([^\"]*)\"", rows)]
+            tables[master].append((index_1, index_2, rows))
+    return tables
+
+
+def table_slew(tables, master, load):
+    """Worst output transition of a master at the load, for a 0.2 ns input."""
+    worst = 0.0
+    for index_1, index_2, rows in tables.get(master, []):
+        row = next(i for i in range(len(index_1) - 1) if index_1[i + 1] >= INPUT_TRANSITION)
+        share = (INPUT_TRANSITION - index_1[row]) / (index_1[row + 1] - index_1[row])
+        curve = [rows[row][k] + share * (rows[row + 1][k] - rows[row][k]) for k in range(len(index_2))]
+        k = next((k for k in range(len(index_2) - 1) if index_2[k + 1] >= load), len(index_2) - 2)
+        value = curve[k] + (load - index_2[k]) * (curve[k + 1] - curve[k]) / (index_2[k + 1] - index_2[k])
+        worst = max(worst, value)
+    return worst
+
+
 def read_pin_caps(path, masters):
     text = open(path).read()
     caps = {}
@@ -212,13 +268,28 @@ def main():
     parser.add_argument("--prefix", default="eco22_")
     parser.add_argument("--out", required=True, help="connections for the layout session, as Tcl")
     parser.add_argument("--report", required=True, help="spares used and changed pins, as text")
+    parser.add_argument("--start-nets", required=True,
+                        help="each start net's driver slew (ns) and load (pF) at the slow corner")
     parser.add_argument("--repeat", nargs="*", default=[], help="start nets whose new loads take a repeater")
+    parser.add_argument("--scan-delay", nargs="*", default=[], metavar="CLOCK",
+                        help="a new flop on one of these clocks feeds the next flop of its chain through a spare "
+                             "buffer, for hold")
     args = parser.parse_args()
 
     for path in [args.layout, args.edit, args.liberty] + args.lef:
         if not os.path.exists(path):
             fail(f"missing input {path}")
     layout = Layout(args.layout, args.lef)
+    masters = sorted({master for master, _, _ in layout.components.values() if master.startswith("sg13g2_")})
+    caps = read_pin_caps(args.liberty, masters)
+    tables = read_tables(args.liberty, masters)
+    start_nets = {}
+    for line in open(args.start_nets):
+        words = line.split()
+        if len(words) == 3:
+            start_nets[unescape(words[0])] = (float(words[1]), float(words[2]))
+    if not start_nets:
+        fail(f"{args.start_nets} lists no net")
     edit = json.load(open(args.edit))
     comps = layout.components
 
@@ -373,6 +444,12 @@ def main():
             point_cache[name] = net_points(name)
         return point_cache[name]
 
+    # A start net whose slew is already high pulls its new load harder, since
+    # every micron of the branch spends its little room
+    def pull(name):
+        slew = start_nets.get(name, (0.0, 0.0))[0]
+        return max(1.0, PULL * (slew / SLEW_TARGET) ** 2)
+
     def total(assign):
         cost = 0.0
         for net, users in new_users.items():
@@ -387,7 +464,7 @@ def main():
                 if "db" in ref:
                     points = start_points(ref["db"][0])
                     if points:
-                        cost += min(distance(assign[part["name"]], p) for p in points)
+                        cost += pull(ref["db"][0]) * min(distance(assign[part["name"]], p) for p in points)
         return cost
 
     positions = {name: layout.centre(spare) for name, spare in assigned.items()}
@@ -443,11 +520,20 @@ def main():
 
         # A net with wires above the ECO's layers would lose them when it is
         # routed again, so it is taken only where no other carries the value
+        # A net whose slew the new load would take past the target comes
+        # after one that has room for it
         def score(name):
             points = net_points(name)
             near = min((distance(p, point) for p in points), default=1e9)
             high = bool(layout.layers.get(name, set()) - ECO_LAYERS)
-            return (room(name) <= 0, high, near, name)
+            driver = layout.driver(name)
+            tight = False
+            if name in start_nets and driver and driver[0] != "PIN":
+                slew, load = start_nets[name]
+                master = comps[driver[0]][0]
+                tight = slew + table_slew(tables, master, load + near * WIRE_PF_PER_UM * DETOUR) - \
+                    table_slew(tables, master, load) > SLEW_TARGET
+            return (room(name) <= 0, high, tight, near, name)
 
         best = min(names, key=score)
         return best
@@ -583,7 +669,8 @@ def main():
     scan_chains = chains() if registers else {}
     chain_clock = {index: collections.Counter(clock_port(flop) for flop in flops).most_common(1)[0][0]
                    for index, flops in scan_chains.items() if flops}
-    clock_trees = {port: tree_nets(port) for port in ("clk", "ring_clk") if registers}
+    clock_trees = {port: tree_nets(port) for port in ("clk", "ring_clk") if port in layout.ports}
+    clock_nets = {net for tree in clock_trees.values() for net in tree}
     stitched = []
     for register in registers:
         spare = assigned[register["name"]]
@@ -637,6 +724,36 @@ def main():
             fail(f"no scan_en tree net with room for {spare}")
         connect(spare, "SCE", enable)
 
+    # Repeaters: a spare buffer, or an island's small and large inverter in a
+    # row where the buffers near the way are taken
+    def take_repeater(cost):
+        options = [(cost(layout.centre(name)) + (BIG_BUFFER_UM if kind == "sg13g2_buf_8" else 0.0), [name])
+                   for kind in ("sg13g2_buf_2", "sg13g2_buf_8") for name in free[kind]]
+        for name in free["sg13g2_inv_4"]:
+            partner = next((small for small in sorted(free["sg13g2_inv_1"]) if island_of(small) == island_of(name)), None)
+            if partner:
+                options.append((cost(layout.centre(name)) + INVERTER_PAIR_UM, [partner, name]))
+        if not options:
+            return None
+        _, cells = min(options)
+        for cell in cells:
+            free[comps[cell][0]].remove(cell)
+        return cells
+
+    def insert_repeater(cells, net, branch, purpose, origin):
+        if len(cells) == 1:
+            connections.extend([(cells[0], "A", net), (cells[0], "X", branch)])
+        else:
+            inverted = f"{branch}_inverted"
+            connections.extend([(cells[0], "A", net), (cells[0], "Y", inverted),
+                                (cells[1], "A", inverted), (cells[1], "Y", branch)])
+            new_nets.add(inverted)
+        new_nets.add(branch)
+        repeaters.append((cells[-1], net, 1))
+        for cell in cells:
+            usage.append({"spare": cell, "master": comps[cell][0], "island": island_of(cell),
+                          "for": purpose, "origin": origin})
+
     # Fanout limit: a net that the new loads take over it keeps its own loads
     # and one spare buffer, which drives the new loads
     repeaters = []
@@ -654,12 +771,11 @@ def main():
         points = [layout.centre(connections[index][0]) for index in added]
         target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         near = min(net_points(net), key=lambda p: distance(p, target))
-        if not free["sg13g2_buf_2"]:
-            fail(f"no free spare buffer for {net}")
-        # The buffer nearest the way from the net to its new loads, weighted to the net's end
-        buffer = min(free["sg13g2_buf_2"], key=lambda name: (NET_SIDE * distance(layout.centre(name), near) +
-                                                             distance(layout.centre(name), target), name))
-        free["sg13g2_buf_2"].remove(buffer)
+        # The repeater nearest the way from the net to its new loads, weighted to the net's end
+        cells = take_repeater(lambda point: NET_SIDE * distance(point, near) + distance(point, target))
+        if cells is None:
+            fail(f"no free spare repeater for {net}")
+        buffer = cells[0]
         branch = f"{args.prefix}fanout_{len(repeaters)}"
         for index in added:
             inst, pin, _ = connections[index]
@@ -681,13 +797,8 @@ def main():
             fail(f"{net} needs more than one repeater")
         for inst, pin in handed:
             connections.append((inst, pin, branch))
-        connections.append((buffer, "A", net))
-        connections.append((buffer, "X", branch))
-        new_nets.add(branch)
-        repeaters.append((buffer, net, len(added)))
-        usage.append({"spare": buffer, "master": comps[buffer][0], "island": island_of(buffer),
-                      "for": f"repeater on {net}", "origin": f"{len(added)} new loads of {net}"})
-        print(f"spare_eco: {buffer} drives the {len(added)} new loads of {net}, which has {len(own)} of its own")
+        insert_repeater(cells, net, branch, f"repeater on {net}", f"{len(added)} new loads of {net}")
+        print(f"spare_eco: {' and '.join(cells)} drive the {len(added)} new loads of {net}, which has {len(own)} of its own")
 
     # Transition limit on a long connection, by estimate: the load of the
     # net's spanning tree against what its driver can take. A start net is
@@ -695,7 +806,6 @@ def main():
     all_masters = sorted({master for master, _, _ in comps.values() if master.startswith("sg13g2_")})
     reach = read_reach(args.liberty, [m for m in all_masters if m in SPARE_TYPES or REPEATER.fullmatch(m)
                                       or re.match(r"sg13g2_(nand|nor|a2|o2|and|or|xor|xnor|mux|sdf|df)", m)])
-    caps = read_pin_caps(args.liberty, all_masters)
 
     def pins_of(net, edited):
         pins = {(inst, pin) for inst, pin in layout.nets.get(net, []) if inst != "PIN"}
@@ -731,8 +841,33 @@ def main():
             return None
         length, load, limit, driver, _ = now
         if net not in new_nets:
-            return now if net in args.repeat and net not in repaired else None
+            if net in repaired:
+                return None
+            if net in args.repeat or predicted_slew(net) > SLEW_TARGET:
+                return now
+            return None
         return now if load > limit else None
+
+    # A start net's slew after the edit, by its surveyed slew scaled with its
+    # load: the new pins and the wire from the net to each of them
+    def added_load(net):
+        start_pins = {(inst, pin) for inst, pin in layout.nets.get(net, []) if inst != "PIN"}
+        points = net_points(net)
+        added = 0.0
+        for inst, pin, target in connections:
+            if target != net or layout.is_output(inst, pin) or (inst, pin) in start_pins:
+                continue
+            added += min((distance(layout.centre(inst), p) for p in points), default=0.0) * WIRE_PF_PER_UM * DETOUR
+            added += caps.get((comps[inst][0], pin), 0.005)
+        return added
+
+    def predicted_slew(net):
+        driver = layout.driver(net)
+        if net not in start_nets or net in clock_nets or not driver or driver[0] == "PIN":
+            return 0.0
+        slew, load = start_nets[net]
+        master = comps[driver[0]][0]
+        return slew + table_slew(tables, master, load + added_load(net)) - table_slew(tables, master, load)
 
     repaired = set()
     unknown = [net for net in args.repeat if net not in layout.nets]
@@ -750,28 +885,24 @@ def main():
         points = [layout.centre(connections[index][0]) for index in moving]
         middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         near = layout.centre(driver) if net in new_nets else min(net_points(net), key=lambda p: distance(p, middle))
-        # The buffer nearest the way from the net to its new loads, weighted to the net's end; an
-        # island has one of each size, and the larger costs a little more
-        options = [(NET_SIDE * distance(layout.centre(name), near) + distance(layout.centre(name), middle)
-                    + (BIG_BUFFER_UM if kind == "sg13g2_buf_8" else 0.0), name, kind)
-                   for kind in ("sg13g2_buf_2", "sg13g2_buf_8") for name in free[kind]]
-        if not options:
-            fail(f"no free spare buffer for {net}")
-        _, buffer, kind = min(options)
-        free[kind].remove(buffer)
+        # The repeater nearest the way from the net to its new loads, weighted
+        # to the net's end, and more so on a start net, whose own slew is spent
+        side = NET_SIDE if net in new_nets else START_SIDE
+        cells = take_repeater(lambda point: side * distance(point, near) + distance(point, middle))
+        if cells is None:
+            fail(f"no free spare repeater for {net}")
         branch = f"{args.prefix}repeat_{len(repeaters)}"
         for index in moving:
             inst, pin, _ = connections[index]
             connections[index] = (inst, pin, branch)
-        connections.append((buffer, "A", net))
-        connections.append((buffer, "X", branch))
-        new_nets.add(branch)
-        repeaters.append((buffer, net, len(moving)))
-        usage.append({"spare": buffer, "master": comps[buffer][0], "island": island_of(buffer),
-                      "for": f"repeater on {net}", "origin": f"{len(moving)} loads of {net}, {length:.0f} um"})
+        insert_repeater(cells, net, branch, f"repeater on {net}", f"{len(moving)} loads of {net}, {length:.0f} um")
         repaired.add(net)
-        print(f"spare_eco: {buffer} repeats {net} ({length:.0f} um, {load * 1000:.0f} fF against "
+        print(f"spare_eco: {' and '.join(cells)} repeat {net} ({length:.0f} um, {load * 1000:.0f} fF against "
               f"{limit * 1000:.0f} fF) to {len(moving)} loads")
+    over = [f"{net} ({predicted_slew(net):.2f} ns)" for net in sorted({t for _, _, t in connections})
+            if net not in new_nets and predicted_slew(net) > SLEW_TARGET]
+    if over:
+        fail(f"start nets over {SLEW_TARGET:.2f} ns of slew by estimate after repeaters: " + ", ".join(over))
     # After the repeaters, a net fails only past its driver's whole reach
     failing = [f"{net} ({estimate(net)[0]:.0f} um, {estimate(net)[1] * 1000:.0f} fF)"
                for net in sorted({t for _, _, t in connections}) if net in new_nets and estimate(net)
@@ -782,6 +913,23 @@ def main():
     over = sorted(net for net in touched if estimate(net) and estimate(net)[4] > FANOUT)
     if over:
         fail("over the fanout limit of 8 after the edits: " + ", ".join(over))
+
+    # Hold: a new flop's scan output passes a spare buffer, the nearest free
+    # one to the chain flop that it feeds
+    for item in [f"{stitch['before']}/SCD" for stitch, register in zip(stitched, registers)
+                 if register["clock"] in args.scan_delay]:
+        inst, pin = item.rsplit("/", 1)
+        index = next((index for index, (name, port, _) in enumerate(connections) if name == inst and port == pin), None)
+        if index is None:
+            fail(f"no new connection into {item} to delay")
+        _, _, net = connections[index]
+        cells = take_repeater(lambda point: distance(point, layout.centre(inst)))
+        if cells is None:
+            fail(f"no free spare repeater to delay {item}")
+        delayed = f"{args.prefix}delay_{len(repeaters)}"
+        connections[index] = (inst, pin, delayed)
+        insert_repeater(cells, net, delayed, f"hold delay into {item}", net)
+        print(f"spare_eco: {' and '.join(cells)} delay {net} into {item}")
 
     # Edit list for the layout session
     lines = ["# Generated by scripts/spare_eco.py from the cones and the start layout; do not edit",

@@ -209,6 +209,36 @@ if {$slew_violations > 0 || $cap_violations > 0} {
     lappend failures "$slew_violations slew and $cap_violations load violations at the slow corner"
 }
 
+# Sign-off's slow corner takes 1.12 times this extraction's capacitance and
+# read 6% more slew on the same net, so the pins of the routed nets are held
+# to the limit less a margin
+set pins [dict create]
+foreach name $changed {
+    set net [$top_block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$top_block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    foreach iterm [$net getITerms] {
+        dict set pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
+}
+set limit [expr {$::eco22(slew_limit) * (1.0 - $::eco22(slew_margin) / 100.0)}]
+set_max_transition $limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set tight 0
+foreach {line pin slew} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    if {[dict exists $pins $pin] || [dict exists $pins [string map {\\ ""} $pin]]} {
+        puts "ECO timing: $pin $slew ns against $limit ns"
+        incr tight
+    }
+}
+stage_log [format "ECO timing: %d pins of the routed nets over %.2f ns" $tight $limit]
+if {$tight > 0} {
+    lappend failures "$tight pins of the routed nets over the slew limit less its margin"
+}
+
 if {[llength $failures] > 0} {
     foreach failure $failures {
         puts "Error: $failure"

@@ -15,14 +15,14 @@ close $channel
 
 # Each held wire becomes special wiring of its net, which the routers take
 # as fixed
-proc hold_wire {net {hole {}}} {
+proc hold_wire {net {hole {}} {hole_vias 0}} {
     set wire [$net getWire]
     set special [odb::dbSWire_create $net ROUTED]
     set shape [odb::dbShape]
     set walker [odb::dbWireShapeItr]
     $walker begin $wire
     while {[$walker next $shape]} {
-        if {$hole ne ""} {
+        if {$hole ne "" && (![$shape isVia] || $hole_vias)} {
             lassign $hole x0 y0 x1 y1
             if {[$shape xMin] <= $x1 && $x0 <= [$shape xMax] && [$shape yMin] <= $y1 && $y0 <= [$shape yMax]} {
                 continue
@@ -74,6 +74,7 @@ proc on_tracks {layer x0 y0 x1 y1} {
 }
 set branches {}
 set reach [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set clear [expr {round(0.4 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set channel [open [file join $::build_dir eco_branches.txt]]
 foreach line [split [string trim [read $channel]] "\n"] {
     if {$line eq ""} {
@@ -94,13 +95,24 @@ foreach line [split [string trim [read $channel]] "\n"] {
     }
     set x [expr {$sum_x / [llength $moving]}]
     set y [expr {$sum_y / [llength $moving]}]
-    set piece ""
-    set best 0
+    # Vias of the kept wire, which a branch's own via must stay clear of
+    set vias {}
     set shape [odb::dbShape]
     set walker [odb::dbWireShapeItr]
     $walker begin [$net getWire]
     while {[$walker next $shape]} {
-        if {[$shape isVia] || [[$shape getTechLayer] getName] ni $::eco22(layers)} {
+        if {[$shape isVia]} {
+            lappend vias [list [expr {[$shape xMin] - $clear}] [expr {[$shape yMin] - $clear}] \
+                [expr {[$shape xMax] + $clear}] [expr {[$shape yMax] + $clear}]]
+        }
+    }
+    set piece ""
+    set best 0
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+        # A patch is no part of the wire's paths, so a branch ending on one
+        # would stay apart from the net in extraction
+        if {[$shape isVia] || [$walker isPatch] || [[$shape getTechLayer] getName] ni $::eco22(layers)} {
             continue
         }
         set near_x [expr {min(max($x, [$shape xMin]), [$shape xMax])}]
@@ -108,10 +120,20 @@ foreach line [split [string trim [read $channel]] "\n"] {
         set d [expr {abs($near_x - $x) + abs($near_y - $y)}]
         set box [list [expr {max([$shape xMin], $near_x - $reach)}] [expr {max([$shape yMin], $near_y - $reach)}] \
             [expr {min([$shape xMax], $near_x + $reach)}] [expr {min([$shape yMax], $near_y + $reach)}]]
-        if {($piece eq "" || $d < $best) && [on_tracks [$shape getTechLayer] {*}$box] &&
+        set crowded 0
+        foreach via $vias {
+            lassign $via vx0 vy0 vx1 vy1
+            if {[lindex $box 0] <= $vx1 && $vx0 <= [lindex $box 2] && [lindex $box 1] <= $vy1 && $vy0 <= [lindex $box 3]} {
+                set crowded 1
+            }
+        }
+        # A piece clear of the kept vias comes first, however far
+        set score [expr {$d + ($crowded ? 1e9 : 0)}]
+        if {($piece eq "" || $score < $best) && [on_tracks [$shape getTechLayer] {*}$box] &&
             [on_tracks [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-            set best $d
+            set best $score
             set piece [concat [list [$shape getTechLayer]] $box]
+            set piece_crowded $crowded
         }
     }
     if {$piece eq ""} {
@@ -131,8 +153,10 @@ foreach line [split [string trim [read $channel]] "\n"] {
     $bpin setPlacementStatus FIRM
     lappend branches [list $name [$branch getName] [$layer getName] $x0 $y0 $x1 $y1]
     # The kept wire is held with a hole at the pin, which its own metal
-    # would shut in otherwise; the hole is only in this session
-    hold_wire $net [list $x0 $y0 $x1 $y1]
+    # would shut in otherwise; the hole is only in this session. A pin next
+    # to a kept via leaves the via out of the hole, unless no other piece
+    # was on the tracks.
+    hold_wire $net [list $x0 $y0 $x1 $y1] $piece_crowded
     $net setSpecial
     stage_log "ECO route: [$branch getName] of $name meets it on [$layer getName] at ($x0 $y0) ($x1 $y1)"
 }

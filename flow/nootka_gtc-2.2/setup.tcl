@@ -15,3 +15,7 @@ set ::eco22(route_iterations) 12
 # A held net with a wire this close to a violation (um) is released
 set ::eco22(release_reach) 1.0
 set ::eco22(release_rounds) 3
+# Transition limit of the data nets (ns), the specification's, and the
+# margin (%) that the routed nets keep to it in the layout session's timing
+set ::eco22(slew_limit) 0.8
+set ::eco22(slew_margin) 10
