@@ -76,6 +76,10 @@ def main():
 
     start, start_special = elements(args.start)
     final, final_special = elements(args.final)
+    # A net renamed with a suffix is listed under its old name
+    for name in [name for name in final if name not in start and name.endswith("_net") and name[:-4] in start
+                 and name[:-4] not in final]:
+        final[name[:-4]] = final.pop(name)
 
     # A mask is its shapes, whatever net they belong to, so a renamed net
     # changes no layer; the nets are listed for the record

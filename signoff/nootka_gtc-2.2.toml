@@ -47,7 +47,7 @@ reason = "shadow set held still while the commit request is high; captured under
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.status_hold", "spare_x15y3_flop_clk_0"]
-to = ["u_ring.status_copy", "spare_x15y3_flop_ring_1"]
+to = ["u_ring.status_copy", "spare_x14y3_flop_ring_1"]
 reason = "status snapshot and its wait bit held still until the request falls; copied under the synchronized acknowledge"
 
 [[inserted]]
@@ -87,7 +87,7 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 173    # 144 in the ECO run (104 with changed pins, 32 neighbours released by the route session, 8 kept nets with a branch), with 20% room
+max = 52    # 43 in the ECO run (42 whose pins changed, and one clock leaf that keeps its wires and takes a branch), with 20% room
 
 # 2.1's goal: 2.0's 43.3 mW, since spares draw only leakage, plus the 0.7 mW
 # by which two layouts of one RTL have differed here

@@ -141,6 +141,11 @@ proc endpoint_pin {iterm} {
     set inst [$iterm getInst]
     return [expr {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock] || [clock_gate_cell $inst]}]
 }
+# A flop's clock is no endpoint, and its scan enable is held constant in
+# both modes, so neither has a slack to list
+proc timed_pin {iterm} {
+    return [expr {[[$iterm getMTerm] getName] ni {CLK SCE}}]
+}
 set endpoints [dict create]
 set pending {}
 foreach item $::eco_connections {
@@ -151,7 +156,9 @@ foreach item $::eco_connections {
     }
     set iterm [$inst findITerm $pin]
     if {[$iterm isInputSignal] && [endpoint_pin $iterm]} {
-        dict set endpoints "[$inst getName]/$pin" 1
+        if {[timed_pin $iterm]} {
+            dict set endpoints "[$inst getName]/$pin" 1
+        }
     } elseif {![endpoint_pin $iterm]} {
         lappend pending $inst
     }
@@ -169,7 +176,9 @@ while {[llength $pending] > 0} {
         }
         foreach sink [sinks_of [$out getNet]] {
             if {[endpoint_pin $sink]} {
-                dict set endpoints "[[$sink getInst] getName]/[[$sink getMTerm] getName]" 1
+                if {[timed_pin $sink]} {
+                    dict set endpoints "[[$sink getInst] getName]/[[$sink getMTerm] getName]" 1
+                }
             } else {
                 lappend pending [$sink getInst]
             }
