@@ -66,17 +66,25 @@ proc behind_gate {net} {
 }
 
 # Spare flops, whose clock pins are tied until an ECO takes them, are set
-# apart by name
+# apart by name; one that an ECO has clocked counts as a flop
+proc tied_clock {clock_pin} {
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        return 1
+    }
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set units {}
 set spare_flops {}
 set flop_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [clock_gate_master $master]} {
-        continue
-    }
-    if {[string match spare_* [$inst getName]]} {
-        lappend spare_flops [$inst getName]
         continue
     }
     set clock_pin NULL
@@ -87,7 +95,12 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
     set name [$inst getName]
-    set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
+    set is_spare [string match spare_* $name]
+    if {$is_spare && [tied_clock $clock_pin]} {
+        lappend spare_flops $name
+        continue
+    }
+    set unit [expr {$is_spare ? "spares in use" : [string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
     if {![dict exists $units $unit]} {
         dict set units $unit {0 0}
     }
