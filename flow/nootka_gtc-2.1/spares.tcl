@@ -113,7 +113,7 @@ proc spare_tie {island kind iterm} {
         set master [expr {$kind eq "high" ? $::spare(tie_high) : $::spare(tie_low)}]
         set name spare_${island}_tie${kind}$index
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block spare_${island}_${kind}$index]
         [$tie findITerm [expr {$kind eq "high" ? "L_HI" : "L_LO"}]] connect $net
         set ties($key) [list $net 0 $tie]
     }
@@ -300,13 +300,13 @@ proc spare_clock_room {} {
                 set name spare_${island}_clock_${kind}_$index
             }
             set buffer [odb::dbInst_create $block $master $name]
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block ${name}_out]
             $output setSigType CLOCK
             [$buffer findITerm A] connect $net
             [$buffer findITerm X] connect $output
             spare_place $buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.78}]
             $buffer setDoNotTouch 1
-            dict set tree $name [list $output 1 0 1]
+            dict set tree ${name}_out [list $output 1 0 1]
             incr added
             stage_log [format "spares: %s takes a leaf buffer of its own, %s on %s (%.0f um away)" \
                 [$inst getName] $name $hang $hang_distance]
