@@ -12,7 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TOP = "nootka_gtc"
-SIDES = (("older", "r12_"), ("newer", "r20_"))
+# Module prefixes of the two sides, which the wrapper's instances name
+PREFIXES = ("r12_", "r20_")
 
 # Outputs that the lockstep leaves out. The RTL ties scan_out off, since the
 # chains are stitched in the layout.
@@ -88,7 +89,7 @@ def prepare(args):
     shutil.rmtree(source, ignore_errors=True)
     tops = {}
     copies = []
-    for side, prefix in SIDES:
+    for side, prefix in zip(("older", "newer"), args.prefixes):
         folder = getattr(args, side)
         files = sorted(folder.glob("*.v")) + sorted(folder.glob("*.sv"))
         if not files:
@@ -177,6 +178,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--older", type=Path, required=True, help="folder of the older release's RTL")
     parser.add_argument("--newer", type=Path, required=True, help="folder of the newer release's RTL")
+    parser.add_argument("--prefixes", default=",".join(PREFIXES),
+                        help="module prefixes of the older and the newer side, as the wrapper names them")
     parser.add_argument("--bench-files", type=Path, required=True, help="the bench's file list")
     parser.add_argument("--wrapper", type=Path, default=ROOT / "tests" / "lockstep" / "nootka_gtc_lockstep.sv")
     parser.add_argument("--work", type=Path, required=True)
@@ -191,6 +194,9 @@ def main():
         args.command = args.command[1:]
     if not args.command or not any("{files}" in word for word in args.command):
         parser.error("the simulator command after -- must hold {files}")
+    args.prefixes = tuple(args.prefixes.split(","))
+    if len(args.prefixes) != 2 or not all(re.fullmatch(r"[A-Za-z_]\w*", prefix) for prefix in args.prefixes):
+        parser.error("--prefixes takes two module prefixes separated by a comma")
     tests = [test for test in re.split(r"[\s,]+", args.tests) if test]
     if not tests:
         parser.error("no tests given")
