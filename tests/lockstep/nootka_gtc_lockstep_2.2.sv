@@ -143,7 +143,7 @@ module nootka_gtc #(
         if (newer !== older) begin
             mismatches++;
             if (mismatches <= SHOWN)
-                $error("LOCKSTEP MISMATCH %s at %0.1f ns, %s cycle %0d: 2.2 %0h, 2.0 %0h",
+                $error("LOCKSTEP MISMATCH %s at %0.1f ns, %s cycle %0d: 2.2 %0h, from 2.0 %0h",
                        name, $realtime, clock, cycle, newer, older);
         end
     endtask
