@@ -1021,6 +1021,117 @@ release-status-check-2.2: $(RELEASE_22)/sources.done
 		--jobs $$(( $(RELEASE_22_THREADS) / 2 > 0 ? $(RELEASE_22_THREADS) / 2 : 1 )) \
 		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
 
+# Release 2.2's bench: 1.2's testbench and model with release/2.2/model.patch
+# and release/2.2/bench.patch applied. The patched model checks itself and
+# writes every case of the bench, the twelve runs and frames_status, to
+# build/release-2.2/cases, where the bench reads them. The bench's file list
+# names 2.2's RTL.
+BENCH_22_ROOT := build/release-2.2
+BENCH_22 := $(BENCH_22_ROOT)/bench
+BENCH_22_CASES := $(BENCH_22_ROOT)/cases
+BENCH_22_PATCHES := release/2.2/model.patch release/2.2/bench.patch
+BENCH_22_FILES := $(BENCH_22)/tb/nootka_gtc_tb.f
+BENCH_22_PERIOD_NS := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("release/2.2/design.json"))["clocks"][0]["period_ns"])')
+# The longest runs first, so that the others fill in beside them
+BENCH_22_TESTS := frames_status saturation end_order reset_sweep backpressure core_reset workload ring ring_reset \
+	frame_end settings edges numerics
+# A run of the simulator counts for two threads
+BENCH_22_THREADS ?= 4
+BENCH_22_JOBS = $$(( $(BENCH_22_THREADS) / 2 > 0 ? $(BENCH_22_THREADS) / 2 : 1 ))
+
+.PHONY: release-bench-2.2 frames-status-2.1 frames-status-2.2 lockstep-2.2 lockstep-cases-2.2
+
+$(BENCH_22_ROOT)/stamps/bench: eco-sources-1.2 FORCE
+	$(call stamp,$(sort $(wildcard build/eco-1.2/src/tb/* build/eco-1.2/src/model/*.py)) $(BENCH_22_PATCHES),)
+
+$(BENCH_22_ROOT)/bench.done: $(BENCH_22_ROOT)/stamps/bench
+	rm -rf $(BENCH_22) $(BENCH_22_CASES) $@
+	mkdir -p $(BENCH_22)
+	cp -r build/eco-1.2/src/tb build/eco-1.2/src/model $(BENCH_22)/
+	rm -rf $(BENCH_22)/model/__pycache__
+	for patch in $(BENCH_22_PATCHES); do patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(BENCH_22) < $$patch; done
+	$(PYTHON_EXE) $(BENCH_22)/model/test_model.py
+	$(PYTHON_EXE) $(BENCH_22)/model/gen_cases.py --out $(BENCH_22_CASES)
+	touch $@
+
+release-bench-2.2: $(BENCH_22_ROOT)/bench.done
+
+# The new run on 2.0's RTL, which 2.1 keeps. It must fail on FRAMES and on
+# STATUS while a frame-end record waits, and on FRAMES after one is dropped,
+# and on nothing else, since any other failure shows nothing of the change.
+FRAMES_STATUS_21 := $(BENCH_22_ROOT)/frames_status_2.1
+FRAMES_STATUS_21_LOG := $(FRAMES_STATUS_21)/frames_status.log
+
+frames-status-2.1: $(BENCH_22_ROOT)/bench.done sources-2.0
+	rm -rf $(FRAMES_STATUS_21)
+	mkdir -p $(FRAMES_STATUS_21)
+	sed 's|^$(BENCH_22_ROOT)/src/rtl/|build/release-2.0/src/rtl/|' $(BENCH_22_FILES) > $(FRAMES_STATUS_21)/files.f
+	grep -qx 'build/release-2.0/src/rtl/judge.v' $(FRAMES_STATUS_21)/files.f
+	if timeout 1200 $(call SIM_BENCH,$(FRAMES_STATUS_21)/files.f,nootka_gtc_tb,$(FRAMES_STATUS_21)/cache,2) \
+		+test=frames_status +period_ns=$(BENCH_22_PERIOD_NS) > $(FRAMES_STATUS_21_LOG) 2>&1; then \
+		tail -5 $(FRAMES_STATUS_21_LOG); echo "frames_status passed on 2.0's RTL"; exit 1; \
+	fi
+	for fault in 'FRAMES reads [0-9]+ while the frame-end record of frame [0-9]+ waits' \
+		'STATUS reads [0-9a-f]{2} while the frame-end record of frame [0-9]+ waits' \
+		'FRAMES reads [0-9]+ after the frame-end record of frame [0-9]+ was dropped'; do \
+		grep -E "^BENCH FAIL $$fault" $(FRAMES_STATUS_21_LOG) \
+			|| { tail -20 $(FRAMES_STATUS_21_LOG); echo "frames_status failed on 2.0's RTL without '$$fault'"; exit 1; }; \
+	done
+	if grep -E '^BENCH FAIL' $(FRAMES_STATUS_21_LOG) | grep -vE '^BENCH FAIL ((FRAMES|STATUS) reads |[0-9]+ errors$$)'; then \
+		echo "frames_status failed on 2.0's RTL for another reason as well"; exit 1; \
+	fi
+
+# The new run and the twelve runs of the bench on 2.2's RTL
+frames-status-2.2: $(BENCH_22_ROOT)/bench.done release-sources-2.2
+	rm -f $(BENCH_22_ROOT)/bench_runs/results.txt
+	$(PYTHON_EXE) scripts/bench_runs.py --files $(BENCH_22_FILES) --work $(BENCH_22_ROOT)/bench_runs \
+		--tests "$(BENCH_22_TESTS)" --period-ns $(BENCH_22_PERIOD_NS) --jobs $(BENCH_22_JOBS) \
+		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
+
+# Lockstep of 2.0's RTL and 2.2's under 2.2's bench, every run of it. The
+# wrapper holds FRAMES of 2.2 to FRAMES of 2.0 plus STATUS bit 5, the bit
+# taken from 2.0's judge, and compares everything else exactly.
+LOCKSTEP_22 := build/lockstep-2.2
+LOCKSTEP_22_OLDER := build/release-2.0/src/rtl
+LOCKSTEP_22_NEWER := $(BENCH_22_ROOT)/src/rtl
+LOCKSTEP_22_WRAPPER := tests/lockstep/nootka_gtc_lockstep_2.2.sv
+LOCKSTEP_22_RUN = $(PYTHON_EXE) scripts/lockstep.py --prefixes r20_,r22_ --older $(LOCKSTEP_22_OLDER) \
+	--bench-files $(BENCH_22_FILES) --wrapper $(LOCKSTEP_22_WRAPPER) --period-ns $(BENCH_22_PERIOD_NS) --jobs $(BENCH_22_JOBS)
+
+lockstep-2.2: $(BENCH_22_ROOT)/bench.done release-sources-2.2
+	rm -f $(LOCKSTEP_22)/passed
+	$(LOCKSTEP_22_RUN) --newer $(LOCKSTEP_22_NEWER) --work $(LOCKSTEP_22)/runs --tests "$(BENCH_22_TESTS)" \
+		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
+	cp $(LOCKSTEP_22)/runs/results.txt $(LOCKSTEP_22)/results.txt
+	touch $(LOCKSTEP_22)/passed
+
+# A bad case is a sed script on a copy of one file of 2.2's RTL, with the
+# file, the bench run and the line that the run must print in its comments
+lockstep-cases-2.2: $(BENCH_22_ROOT)/bench.done release-sources-2.2
+	rm -f $(LOCKSTEP_22)/cases.txt
+	for case in tests/cases/lockstep-2.2/*.sed; do \
+		name=$$(basename $$case .sed); \
+		work=$(LOCKSTEP_22)/cases/$$name; \
+		target=$$(sed -n 's/^# target: //p' $$case); \
+		test=$$(sed -n 's/^# test: //p' $$case); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		test -n "$$target" -a -n "$$test" -a -n "$$expect" || { echo "bad case $$case lacks a target, test or expect line"; exit 1; }; \
+		rm -rf $$work; mkdir -p $$work; \
+		cp -r $(LOCKSTEP_22_NEWER) $$work/rtl; \
+		sed -f $$case $(LOCKSTEP_22_NEWER)/$$target > $$work/rtl/$$target; \
+		if cmp -s $(LOCKSTEP_22_NEWER)/$$target $$work/rtl/$$target; then \
+			echo "bad case $$case changed nothing"; exit 1; \
+		elif $(LOCKSTEP_22_RUN) --newer $$work/rtl --work $$work --tests $$test \
+			-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1) > $$work/check.log 2>&1; then \
+			echo "bad case $$case was accepted"; exit 1; \
+		elif ! grep -q "$$expect" $$work/logs/$$test.log; then \
+			tail -20 $$work/check.log; echo "bad case $$case failed without '$$expect'"; exit 1; \
+		else \
+			grep -m 1 "$$expect" $$work/logs/$$test.log | sed 's/^.*LOCKSTEP/LOCKSTEP/' | tee -a $(LOCKSTEP_22)/cases.txt; \
+			echo "bad case $$case rejected ($$expect)" | tee -a $(LOCKSTEP_22)/cases.txt; \
+		fi; \
+	done
+
 # Reference model
 model:
 	$(PYTHON_EXE) model/test_model.py
