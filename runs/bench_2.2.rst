@@ -235,7 +235,7 @@ Left open
 * Reads and edges after the image assume judged lines exactly 528 cycles
   apart on line control's timer. The ports show it only through the
   record timing above.
-* The saturation run takes 217 s on 2.2's RTL and 458 s in the lockstep,
+* The saturation run takes 217 to 325 s on 2.2's RTL and 458 s in the lockstep,
   well over a minute. The other runs take 4 to 46 s.
 * 2.2's design file still names 1.2's bench and its twelve runs, so the
   sign-off's bench does not run ``frames_status``. The patched bench was only
