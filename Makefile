@@ -1225,7 +1225,8 @@ model:
 CI_STEPS := model ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim \
 	eco-sources eco-ci-signoff eco-bench-1.0 eco-judge-unit \
 	eco-sources-1.2 eco-ci-signoff-1.2 eco-bench-previous-1.2 eco-judge-unit-1.2 eco-tolerance-mutant-1.2 \
-	sources-2.0 ci-signoff-2.0 lockstep lockstep-cases stats-mutant-2.0 release-status-check-2.2
+	sources-2.0 ci-signoff-2.0 lockstep lockstep-cases stats-mutant-2.0 release-status-check-2.2 \
+	release-bench-2.2 frames-status-2.1 frames-status-2.2 lockstep-2.2 lockstep-cases-2.2
 
 ci:
 	@passed=0; failed=0; \

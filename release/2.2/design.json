@@ -46,11 +46,11 @@
   "bench": {
     "top": "nootka_gtc_tb",
     "files": [
-      "build/eco-1.2/src/tb/nootka_gtc_tb.sv"
+      "build/release-2.2/bench/tb/nootka_gtc_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco-1.2/cases"
+      "build/release-2.2/cases"
     ],
     "seconds": 5,
     "timescale": "1ns/1ps",
@@ -66,11 +66,12 @@
       "+test=edges",
       "+test=numerics",
       "+test=saturation",
-      "+test=end_order"
+      "+test=end_order",
+      "+test=frames_status"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco-1.2/src/model/gtc_model.py",
+  "model": "build/release-2.2/bench/model/gtc_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
