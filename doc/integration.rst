@@ -97,6 +97,51 @@ changes the following:
      - 57 added, 42 removed, none moved or resized, 157 nets rerouted
        (sign-off's count).
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's synthesized netlist laid out again with spare
+cells in its base layers, so that a later change can be made in metal alone
+(floorplan document, Spare cells). It replaces 2.0 in the chip with the same
+pins and outline and the same function. Its views are written by ``make
+views-2.1`` into ``build/nootka_gtc-2.1/views``, and its LEF and Liberty
+models and the listing of its base layers are committed under ``views/2.1/``.
+For the chip, it changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1 against 2.0
+   * - Power
+     - 43.6 mW on the sustained workload at the typical corner in the func
+       mode, against 2.0's 43.3 mW (sign-off's power check). The spare cells
+       draw leakage alone (0.5 uW), and the 91 leaf buffers kept as clock
+       room for the spare flops draw 0.19 mW.
+   * - Function
+     - Unchanged. The final netlist is proved equal to 2.0's synthesized
+       netlist and to 2.0's RTL by the sign-off's equiv and rtl checks. The
+       spare cells have their inputs tied and their outputs open.
+   * - Pins and outline
+     - Unchanged. The sign-off's frozen check holds ports, pins, pin order
+       and outline to 2.0's final DEF.
+   * - Timing models
+     - New, since the layout is new. At the slow corner the clock-to-output
+       times of img_*, ref_* and defect_* are 0.38 to 0.47 ns shorter than
+       2.0's and those of ring_out_* 0.30 ns longer, and the input hold
+       figures are up to 0.33 ns smaller (scan_in[3]). ``make port-timing
+       PORT_TIMING_BEFORE=views/2.0 PORT_TIMING_AFTER=views/2.1`` prints every
+       figure. Every chip timing run must read 2.1's models in place of
+       2.0's.
+   * - Scan
+     - As in 2.0: chains 0 to 6 hold 1651 flops each on clk and chain 7 holds
+       152 on ring_clk. The 230 spare flops are on no chain until a change
+       takes them.
+   * - Base layers
+     - views/2.1/nootka_gtc.base_layers.txt lists every instance with its
+       master, place and orientation, fill and spares included. A
+       metal-only change of 2.1 must start from exactly this listing.
+
 Release 2.0
 -----------
 

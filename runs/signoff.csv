@@ -29,6 +29,21 @@ nootka_gtc-2.0,setup_slack_ns,0.821352
 nootka_gtc-2.0,synth_cells,63997
 nootka_gtc-2.0,timed_endpoints,68410
 nootka_gtc-2.0,wire_length_um,4.57061e+06
+nootka_gtc-2.1,bench_defect_latency_margin_cycles,15
+nootka_gtc-2.1,bench_image_stall_cycles,0
+nootka_gtc-2.1,cell_area_um2,1.43173e+06
+nootka_gtc-2.1,core_area_um2,4.89462e+06
+nootka_gtc-2.1,die_area_um2,5.01763e+06
+nootka_gtc-2.1,excepted_endpoints,19960
+nootka_gtc-2.1,exceptions,16
+nootka_gtc-2.1,hold_slack_ns,0.09537
+nootka_gtc-2.1,max_delays_ns,8.695
+nootka_gtc-2.1,period_ns,8.695
+nootka_gtc-2.1,power_mw,43.6016
+nootka_gtc-2.1,setup_slack_ns,0.841201
+nootka_gtc-2.1,synth_cells,63997
+nootka_gtc-2.1,timed_endpoints,68410
+nootka_gtc-2.1,wire_length_um,4.54705e+06
 nootka_gtc-eco,bench_defect_latency_margin_cycles,15
 nootka_gtc-eco,bench_image_stall_cycles,0
 nootka_gtc-eco,cell_area_um2,1.38706e+06
