@@ -88,6 +88,7 @@ PICTURE := runs/layout_2.1.png
 PICTURE_FLAGS := --islands
 SCAN_CASES := tests/cases/scan tests/cases/scan/2.0 tests/cases/scan/2.1
 FLOORPLAN_CASES := tests/cases/floorplan tests/cases/floorplan/2.1
+TRUNK_CASES := tests/cases/trunk tests/cases/trunk/2.1
 RELEASE_SIGNOFF_STEPS := power-report spare-map
 CI_SIGNOFF_ONLY := lock,design,bench
 else
@@ -102,6 +103,7 @@ RELEASE_SIGNOFF_STEPS :=
 CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 endif
 FLOORPLAN_CASES ?= tests/cases/floorplan
+TRUNK_CASES ?= tests/cases/trunk
 
 .PHONY: synth floorplan place cts route finish views signoff signoff-run early equiv trunk-report clock-report macro-paths unit-buses equiv-final \
 	check-derates check-floorplan scan-sim xcheck model ci ci-signoff tool-versions clean FORCE \
@@ -430,7 +432,7 @@ xcheck: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 # Clock trunk wire by layer and the rule on each trunk net, then its bad case
 trunk-report: $(BUILD)/route.odb
 	$(STAGE_ENV) STAGE_DB=$(BUILD)/route.odb $(PNR_CMD) scripts/trunk_report.tcl
-	for case in $(wildcard tests/cases/trunk/*.tcl); do \
+	for case in $(foreach folder,$(TRUNK_CASES),$(wildcard $(folder)/*.tcl)); do \
 		if $(STAGE_ENV) STAGE_DB=$(BUILD)/route.odb TRUNK_CASE=$$case \
 			$(PNR_CMD) scripts/trunk_report.tcl > $(BUILD)/trunk_case.log 2>&1; then \
 			echo "bad case $$case was accepted"; exit 1; \

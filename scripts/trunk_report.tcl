@@ -45,6 +45,7 @@ set access_length 5.0
 set trunks [clock_network $::blk(clock_ports)]
 set faults 0
 set checked 0
+set open_room 0
 set totals [dict create]
 puts [format "%-36s %5s %-12s %s  %s" net level rule [join [lmap layer $layers {format %9s $layer}] " "] "verdict"]
 foreach name [lsort -dictionary [dict keys $trunks]] {
@@ -52,8 +53,17 @@ foreach name [lsort -dictionary [dict keys $trunks]] {
     if {$kind ne "trunk"} {
         continue
     }
-    incr checked
     set net [$block findNet $name]
+
+    # A spare's leaf buffer kept as clock room has its output open, so its
+    # net has the driver alone and nothing to route
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins == 1 && [llength [$net getITerms]] == 1 &&
+        [string match spare_* [[[lindex [$net getITerms] 0] getInst] getName]]} {
+        incr open_room
+        continue
+    }
+    incr checked
     set rule [$net getNonDefaultRule]
     set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
     set lengths [dict create]
@@ -97,7 +107,7 @@ foreach name [lsort -dictionary [dict keys $trunks]] {
     }
 }
 puts [format "%-36s %5s %-12s %s" total "" "" [join [lmap layer $layers {format %9.1f [expr {[dict exists $totals $layer] ? [dict get $totals $layer] : 0.0}]}] " "]]
-puts "$checked trunk nets, $faults with faults"
+puts "$checked trunk nets, $faults with faults, $open_room open outputs of spare leaf buffers set apart"
 if {$checked == 0} {
     error "trunk report: no clock trunk nets found"
 }
