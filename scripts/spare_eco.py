@@ -569,7 +569,8 @@ def main():
                 continue
             if "new" in ref and ref["new"] in tie_nets:
                 current = layout.inst_pins[spare].get(pin)
-                if current and current.startswith(f"spare_{island_of(spare)}_tie{tie_nets[ref['new']]}"):
+                driver = layout.driver(current) if current else None
+                if driver and re.fullmatch(rf"spare_{island_of(spare)}_tie{tie_nets[ref['new']]}\d+", driver[0]):
                     continue
                 connect(spare, pin, island_tie(spare, tie_nets[ref["new"]]))
                 continue
