@@ -22,18 +22,21 @@ it reads the layout:
    only in build/nootka_gtc-2.2/start_case/cell_moved/start.def: u_judge.end_arm$_DFF_PP0_ sg13g2_sdfrbpq_1 3063840 578340 N PLACED
    bad case tests/cases/eco_start/cell_moved.sed rejected (ECO start .* is not the layout of)
 
-2.1 names each spare tie net and each open leaf buffer's output net after its
-cell (``spare_x01y1_clock_clk`` is both). The sign-off command's Verilog
-reader refuses such a netlist, so its logic group could read neither 2.1's
-final netlist nor 2.2's first one:
+The first runs started from a copy of 2.1 taken before 2.1 named its spare
+tie nets and open leaf buffer nets apart from their cells
+(``spare_x01y1_clock_clk`` was both). The sign-off command's Verilog reader
+refuses such a netlist, so its logic group could read neither that 2.1 nor
+2.2's first layout:
 
 .. code-block:: text
 
    ERROR: Cannot add cell `\spare_x01y1_clock_clk' because a signal with the same name was already created
 
-The ECO now gives those 781 nets the suffix ``_net``. A net's name is part
-of no mask, so the layers stay as they are, but the frozen check reads 2.1's
-DEF as its start and still meets the clash there (see What failed).
+The ECO then renamed those 781 nets with the suffix ``_net``. The run
+recorded here starts from 2.1 as it is now, with the nets named apart, and
+the ECO found none to rename. Its final layout has the same shapes on every
+layer as the run on the earlier copy (``scripts/layer_compare.py`` with no
+layer allowed to change), and only those nets' names differ.
 
 Cones
 -----
@@ -116,16 +119,17 @@ reaches the new sink.
 Route
 -----
 
-The ECO took 3 minutes 44 seconds at six threads:
+The ECO took 4 minutes 17 seconds at six threads, the cone comparison and
+the survey of the start included:
 
 .. code-block:: text
 
-   == ECO: 781 nets named as a cell take the suffix _net
+   == ECO: 0 nets named as a cell take the suffix _net
    == ECO: 49 pins connected, 43 nets changed, 13 new, 42 to route, 1 to take a branch
    == ECO route: 84204 nets held, 42 to route
    == ECO route: detailed route leaves 0 violations, 0 more at branches
    == ECO check: 0 design rule violations round the new wires
-   == ECO: 13 spares used, 43 nets routed again, 22 endpoints changed
+   == ECO: 13 spares used, 43 nets routed again, 18 endpoints changed
    == ECO timing: 0 slew and 0 load violations
    == ECO timing: 0 pins of the routed nets over 0.72 ns
 
@@ -153,8 +157,7 @@ that.
 Checks
 ------
 
-Every check below ran on the layout of the ECO run above, whose final DEF
-came out byte for byte the same in a second run of ``make eco-2.2``.
+Every check below ran on the layout of the ECO run above.
 
 .. list-table::
    :header-rows: 1
@@ -164,26 +167,22 @@ came out byte for byte the same in a second run of ``make eco-2.2``.
      - Run time
    * - ``signoff run signoff/nootka_gtc-2.2.toml --only logic``
        (``--out build/signoff/eco22_logic``)
-     - size, structure, crossings, equiv and rtl passed; frozen could not
-       run (What failed)
-     - 14 min 25 s at 3 cores
+     - 6 of 6 passed: size, structure, crossings (81 on the status
+       snapshot's qualified entry, the new bit among them), equiv, rtl, and
+       frozen (base layers, ports, pins, pin order, outline, Metal4 to
+       TopMetal2 with their vias, 0 changes each; cells added, removed,
+       resized and moved 0; nets rerouted 43)
+     - 15 min 22 s at 3 cores
    * - ``signoff run signoff/nootka_gtc-2.2.toml --only timing``
        (``--out build/signoff/nootka_gtc-2.2``)
-     - all 8 passed: setup +0.841 ns, hold +0.095 ns, slews and loads
+     - 8 of 8 passed: setup +0.841 ns, hold +0.095 ns, slews and loads
        within limits (19 of 19), parasitics on every net
-     - 17 min 11 s at 3 cores
-   * - frozen, on a copy of 2.1's DEF with the 781 nets renamed as the ECO
-       renames them (a configuration in the build folder with only ``start``
-       changed)
-     - 13 of 13 passed: base layers, ports, pins, pin order, outline, and
-       Metal4 to TopMetal2 with their vias, 0 changes each; cells added,
-       removed, resized and moved 0; nets rerouted 43
-     - 3 min 32 s
+     - 16 min 57 s at 3 cores
    * - Scan shift of 2.2's final netlist (``make eco-scan-sim-2.2``)
      - passed: chains 0 to 6 of 1,651 flops but chain 3 of 1,652, chain 7 of
        153, 11,711 of 11,711 flops in chains and 228 spare flops set apart;
        its five bad cases rejected
-     - 1 min 24 s
+     - 1 min 41 s
    * - ECO endpoint slack (``make eco-endpoint-slack-2.2``)
      - 18 endpoints, worst setup +5.035 ns (``st_frames[7]``, func, slow),
        worst hold +0.097 ns (``u_ring.status_hold[64]/SCD``, fast, both
@@ -191,59 +190,59 @@ came out byte for byte the same in a second run of ``make eco-2.2``.
      - 2 s
    * - Clock report (``make clock-report-2.2``)
      - passed: 11,711 of 11,711 flops clocked, the two new ones ungated
-       under "spares in use", 228 spare flops set apart, macro leads 0.341
-       to 0.463 ns as in 2.1; its bad case rejected
+       under "spares in use", 228 spare flops set apart, 153 sinks on
+       ring_clk; macro leads 0.341 to 0.463 ns as in 2.1; its bad case
+       rejected
      - 17 s
    * - Macro paths (``make macro-paths-2.2``)
      - passed, leads as in the clock report
      - 13 s
+   * - Trunk report (``make eco-trunk-report-2.2``)
+     - passed: 1,153 trunk nets, none off Metal4 and Metal5 or without the
+       rule, 90 open outputs of spare leaf buffers set apart (2.1 has 91);
+       its bad case rejected
+     - 1 s
    * - Masks (``make eco-layers-2.2``)
      - passed, Metal1 to Metal3 and Via1, Via2 only; its bad case rejected
-     - 2 min 50 s
+     - 3 min
    * - Start (``make eco-start-case-2.2``)
      - the moved-cell case rejected
      - 2 s
-   * - Trunk report (``make eco-trunk-report-2.2``)
-     - failed on 90 of 1,243 trunk nets (What failed)
-     - 1 s
+
+Worst slack of each kind of changed endpoint (ns, func mode; the shift mode
+reads the same or more):
 
 .. code-block:: text
 
-   endpoint                                 func slow setup  func slow hold  func fast setup  func fast hold
-   u_judge.st_frames[7]$_DFFE_PP0P_/D                 5.035           0.696            7.182           0.252
-   u_judge.u_frame_count_gate.u_icg/GATE              7.104           0.997            7.951           0.341
-   u_ring.ring_out_data[5]$_DFF_PP0_/D               19.340           1.029           22.138           0.360
-   spare_x15y3_flop_clk_0/D                           5.196           1.093            7.271           0.382
-   spare_x14y3_flop_ring_1/D                          7.282           1.232            8.193           0.423
-   u_ring.status_hold[64]$_DFFE_PP_/SCD               7.411           0.331            8.047           0.097
-   u_ring.shadow[21]$_DFFE_PP0P_/SCD                 38.256           0.894           39.219           0.298
+   endpoint                                 slow setup  slow hold  fast setup  fast hold
+   u_judge.st_frames[7]$_DFFE_PP0P_/D            5.035      0.696       7.182      0.252
+   u_judge.u_frame_count_gate.u_icg/GATE         7.104      0.997       7.951      0.341
+   u_ring.ring_out_data[5]$_DFF_PP0_/D          19.340      1.029      22.138      0.360
+   spare_x15y3_flop_clk_0/D                      5.196      1.093       7.271      0.382
+   spare_x14y3_flop_ring_1/D                     7.282      1.232       8.193      0.423
+   u_ring.status_hold[64]$_DFFE_PP_/SCD          7.411      0.331       8.047      0.097
+   u_ring.shadow[21]$_DFFE_PP0P_/SCD            38.256      0.894      39.219      0.298
 
 What failed or went unchecked
 -----------------------------
 
-* Frozen, as configured. The check reads its start, 2.1's final DEF, through
-  a Verilog reader that refuses 2.1's nets named as their cells, so it ends
-  in an error on any 2.2 layout. 2.1's own logic group meets the same clash
-  on its final netlist. The probe above shows what it would find once the
-  start reads. 2.1 should name those nets apart from their cells (in
-  ``flow/nootka_gtc-2.1/spares.tcl``), and its listing of base layers would
-  stay as it is, since it lists cells only.
-* The trunk report fails on 90 open leaf buffer outputs of 2.1
-  (``spare_x01y1_clock_clk_net`` and the like), which it counts as trunk
-  nets without wires. 2.1's own database fails it on all 91. The ECO took
-  one of them into use. The report should set these apart as the other
-  checks set spare flops apart.
-* The select of bit 5 is proved only by the sign-off's equiv check of the
-  whole netlist, not on its own. ``make eco-edit-equiv-2.2``, the
-  equivalence of the edited netlist before routing, was written but not run
-  here; ``make equiv-final-2.2`` was run, see below.
-* Hold of the ring_clk flop's scan output: the first layout missed it by
-  27 ps at the fast corner and a spare buffer now delays it. The setting
-  that asks for the buffer (``ECO22_SCAN_DELAY``) names the clock, not the
-  path, so a later ECO takes it whether it needs it or not.
-* No DRC with the kit's decks, LVS, antenna check of the sign-off command,
-  IR drop or power was run on 2.2; they belong to the whole sign-off. The
-  layout session's rule check round the new wires and its antenna check
-  passed. The views of 2.2 (``make views-2.2``) were not written, so
-  views/2.2 and its ``[[rebuilt]]`` items do not exist yet.
-* 2.2's bench and lockstep are not in this record; they run on the RTL.
+* The select of bit 5 is proved only by the sign-off's equiv and rtl checks
+  of the whole netlist, not by the cone comparison itself.
+* ``make eco-edit-equiv-2.2`` (the edited netlist before routing) and
+  ``make equiv-final-2.2`` (the final netlist with the equivalence checker)
+  were not run. Run from a build folder that has no stamps of 2.0 and 2.1,
+  the second began to rebuild them, since the sub-make does not inherit
+  make's ``-o``; it was stopped.
+* The ring_clk flop's scan output passes a spare buffer for hold
+  (``ECO22_SCAN_DELAY``) because the first layout with the island's own
+  leaf buffer missed hold by 27 ps at the fast corner. The setting names the
+  clock, not the path, so it holds for any layout the ECO makes.
+* The slew of a start net that takes a new load is estimated from the
+  survey of 2.1 with Liberty's tables and a detour of 1.5 times the straight
+  distance; the layout session's timing, against 0.72 ns, is the check.
+* No DRC with the kit's decks, LVS, the sign-off's routing, antenna and
+  placement checks, IR drop or power was run on 2.2; they belong to the
+  whole sign-off. The layout session's rule check round the new wires and
+  its antenna check passed. The views of 2.2 (``make views-2.2``) were not
+  written, so views/2.2 and its ``[[rebuilt]]`` items do not exist yet.
+* 2.2's bench and lockstep are in their own record (runs/bench_2.2.rst).
