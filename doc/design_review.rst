@@ -1010,8 +1010,8 @@ Review of the release 2.1 and 2.2 plan
 Release 2.1 lays out 2.0's netlist again with spare cells in its base layers,
 and release 2.2 is to be a metal-only change of 2.1 made with them (FRAMES
 counted when a frame-end record is made, and STATUS bit 5 while it waits).
-Two readings of the plan gave six cases, K1 to K6. Cases of 2.2 that need
-2.2's layout are still open, and their rows say so.
+Two readings of the plan gave six cases, K1 to K6. A row whose test has not
+run says so.
 
 .. list-table::
    :header-rows: 1
@@ -1032,8 +1032,11 @@ Two readings of the plan gave six cases, K1 to K6. Cases of 2.2 that need
        output open, is left on the ungated tree near every island, on
        ring_clk as well near the ring (floorplan document, Spare cells).
      - ``make spare-map-2.1`` (every island's connection within 250 um, and
-       a layout without spares rejected). 2.2's electrical, trunk and clock
-       checks are not run yet.
+       a layout without spares rejected). In 2.2 the clk flop takes an open
+       leaf buffer and the ring_clk flop a free sink on a leaf, with no cell
+       added; the sign-off's electrical check, the trunk report and the
+       clock report (11,711 of 11,711 flops clocked) pass on 2.2's layout
+       (runs/eco_2.2.rst).
    * - K2
      - The lockstep of 2.0 and 2.2 cannot pass on a correct 2.2, since a
        read of FRAMES differs by design, and a bit 5 set a cycle late is seen
@@ -1050,8 +1053,10 @@ Two readings of the plan gave six cases, K1 to K6. Cases of 2.2 that need
      - 2.1 commits a listing of its base layers (views/2.1), written by make
        and held by a rebuilt item of 2.1's sign-off. 2.2's change must stop
        on a start that gives another listing.
-     - The rebuilt items of 2.1's runs. 2.2's stop on a start with a moved
-       cell is not run yet.
+     - The rebuilt items of 2.1's runs, and ``make eco-start-case-2.2``,
+       which stops 2.2's ECO on a start with ``u_judge.end_arm`` moved one
+       site. The frozen check of 2.2's sign-off finds 0 changes to the base
+       layers.
    * - K4
      - A used spare flop left off the chains relaxes full scan, and the chip
        needs the new chain lengths.
@@ -1059,7 +1064,10 @@ Two readings of the plan gave six cases, K1 to K6. Cases of 2.2 that need
      - Both new flops are to be stitched in metal into chains of their own
        clocks, with shift hold at the fast corner, and every chain length
        goes into 2.2's integration notes.
-     - Not run yet (the scan shift simulation of 2.2's netlist)
+     - ``make eco-scan-sim-2.2``: chain 3 of 1,652 flops and chain 7 of 153,
+       11,711 of 11,711 flops in chains; shift hold at the fast corner in the
+       sign-off's timing group (+0.097 ns at the worst of the four scan inputs
+       that the stitching changed).
    * - K5
      - The crossings check fails on the new status bit, whose two flops keep
        their spare names.
@@ -1067,7 +1075,8 @@ Two readings of the plan gave six cases, K1 to K6. Cases of 2.2 that need
      - 2.2's configuration adds both flops to the status snapshot's
        qualified entry, and the copy flop loads only under the status copy's
        own condition.
-     - Not run yet (the crossings check of 2.2's sign-off)
+     - The crossings check of 2.2's sign-off (81 crossings on the snapshot's
+       qualified entry, both spare flops named in it).
    * - K6
      - 2.1's placement checks stop on the spare flops, whose clock pins are
        tied, and the floorplan and scan check fails on flops off the chains.
