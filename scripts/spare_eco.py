@@ -508,7 +508,6 @@ def main():
     connections = []
     gained = collections.Counter()
     new_nets = set()
-    chosen_nets = {}
 
     def room(net):
         return FANOUT - len(layout.loads(net)) - gained[net]
@@ -563,7 +562,6 @@ def main():
     for part in movable:
         spare = assigned[part["name"]]
         master = comps[spare][0]
-        joined = []
         for pin, ref in sorted(part["pins"].items()):
             if "clock" in ref:
                 continue
@@ -580,9 +578,7 @@ def main():
                 connect(spare, pin, net)
                 continue
             net = pick(ref, layout.centre(spare), f"{spare}/{pin}")
-            chosen_nets[(spare, pin)] = net
             connect(spare, pin, net)
-            joined.append(min((distance(p, layout.centre(spare)) for p in net_points(net)), default=0.0))
         usage.append({"spare": spare, "master": master, "island": island_of(spare), "for": part["name"],
                       "origin": part["origin"]})
 
