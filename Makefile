@@ -1260,9 +1260,9 @@ ECO22_PREFIX := eco22_
 ECO22_PROVE_INPUTS := 24
 # Start nets whose new loads take a spare buffer whatever their estimate
 ECO22_REPEAT :=
-# Clocks whose new flop feeds its chain through a spare buffer, for hold: the
-# ring_clk flop's scan output missed hold into the next flop of chain 7 by
-# 27 ps at the fast corner, clocked by its island's own leaf buffer
+# Clocks whose new flop feeds its chain through a spare buffer, for hold: in a
+# first layout the ring_clk flop's scan output missed hold into the next flop
+# of chain 7 by 27 ps at the fast corner
 ECO22_SCAN_DELAY := ring_clk
 ECO22_SPARE_SYNTH := $(BUILD)/synth_spares
 ECO22_SCRIPTS := $(wildcard flow/$(BLOCK)-2.2/*.tcl)
