@@ -228,11 +228,15 @@ What failed or went unchecked
 
 * The select of bit 5 is proved only by the sign-off's equiv and rtl checks
   of the whole netlist, not by the cone comparison itself.
-* ``make eco-edit-equiv-2.2`` (the edited netlist before routing) and
-  ``make equiv-final-2.2`` (the final netlist with the equivalence checker)
-  were not run. Run from a build folder that has no stamps of 2.0 and 2.1,
-  the second began to rebuild them, since the sub-make does not inherit
-  make's ``-o``; it was stopped.
+* Our own equivalence of the finished netlist with 2.2's RTL
+  (``make equiv RELEASE=2.2 EQUIV_NAME=equiv_final``) gave no answer in its
+  600 s budget (10 min 10 s in all): the checker pairs registers by name and
+  found no partner for the two spare flops that hold the new registers, so
+  three points were not compared in full (tools/README.rst). It is no longer
+  among 2.2's own checks; the sign-off's equiv and rtl checks pair them and
+  passed. ``make equiv-final-2.2`` itself, run from a build folder with no
+  stamps of 2.0 and 2.1, began to rebuild them, because its sub-make does not
+  inherit make's ``-o``, and was stopped.
 * The ring_clk flop's scan output passes a spare buffer for hold
   (``ECO22_SCAN_DELAY``) because the first layout with the island's own
   leaf buffer missed hold by 27 ps at the fast corner. The setting names the
