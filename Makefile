@@ -534,7 +534,7 @@ timing-correlation: $(BUILD)/finish.odb
 # the sign-off record that the figure is set against.
 POWER_DB ?= $(if $(filter $(LAYOUT_RELEASES),$(RELEASE)),$(BUILD)/finish.odb,build/$(BLOCK)_eco-1.2/finish.odb)
 POWER_OUT ?= build/power/$(notdir $(abspath $(dir $(POWER_DB))))-$(basename $(notdir $(POWER_DB)))
-POWER_RECORD ?= $(if $(filter build/$(BLOCK)_eco-1.2/finish.odb,$(POWER_DB)),$(BLOCK)-eco-1.2,$(foreach release,$(LAYOUT_RELEASES),$(if $(filter build/$(BLOCK)-$(release)/finish.odb,$(POWER_DB)),$(BLOCK)-$(release))))
+POWER_RECORD ?= $(strip $(if $(filter build/$(BLOCK)_eco-1.2/finish.odb,$(POWER_DB)),$(BLOCK)-eco-1.2,$(foreach release,$(LAYOUT_RELEASES),$(if $(filter build/$(BLOCK)-$(release)/finish.odb,$(POWER_DB)),$(BLOCK)-$(release)))))
 POWER_COMPARE ?= $(if $(POWER_RECORD),$(wildcard build/signoff/$(POWER_RECORD)/power/instances.tsv))
 POWER_SPEF ?=
 POWER_THREADS ?= 4
