@@ -53,5 +53,8 @@ lost-record count ECO") and committed in 1b42ca8. The rows named
 ``--record`` at commit d56cc26, after the routed lead ECO, and committed in
 be7085e (record "Release 2.0: power recovery"). They replaced the rows of
 the run at commit 83c49bc, on the layout before the ECO.
+The rows named ``nootka_gtc-2.1`` are release 2.1's, recorded with
+``--record`` on every group but the decks at commit 222a4ac and committed in
+190b6f4 (record "Release 2.1: spare cells in the base layers").
 The sign-off's record check holds later runs of each configuration to within
 2% of its rows.

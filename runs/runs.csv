@@ -23,3 +23,4 @@ power_2.0_t1,signoff,63780,,,,,,
 power_2.0_t2,signoff,64167,,0.940,0,0.076,,
 power_2.0,signoff,63997,,0.821,0,0.083,,0
 power_2.0_lead,signoff,63997,,0.821,0,0.083,,0
+spares_2.1,signoff,63997,,0.841,0,0.095,,0
