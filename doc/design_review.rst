@@ -1027,13 +1027,14 @@ Two readings of the plan gave six cases, K1 to K6. Cases of 2.2 that need
        clustered at eight under the fanout limit, and a spare buffer made
        into a new leaf adds a cell and puts its input on a trunk net.
      - high
-     - The tree is built with every spare flop as a sink, and the flops leave
-       their leaves again afterwards. A free sink, or a leaf buffer with its
-       output open, is left on the ungated tree near every island, on
-       ring_clk as well near the ring (floorplan document, Spare cells).
-     - ``make spare-map-2.1`` (every island's connection within 250 um, and
-       a layout without spares rejected). 2.2's electrical, trunk and clock
-       checks are not run yet.
+     - Once the tree is built, every spare flop gets a free sink on an
+       ungated leaf within 120 um, or a leaf buffer of its island with its
+       output open, on ring_clk for the flops near the ring (floorplan
+       document, Spare cells).
+     - ``make spare-map-2.1``: every spare flop of 2.1 has a free sink within
+       150 um (139 on leaves, 91 open leaf buffers), and a layout without
+       spares is rejected. 2.2's electrical, trunk and clock checks are not
+       run yet.
    * - K2
      - The lockstep of 2.0 and 2.2 cannot pass on a correct 2.2, since a
        read of FRAMES differs by design, and a bit 5 set a cycle late is seen
@@ -1050,8 +1051,9 @@ Two readings of the plan gave six cases, K1 to K6. Cases of 2.2 that need
      - 2.1 commits a listing of its base layers (views/2.1), written by make
        and held by a rebuilt item of 2.1's sign-off. 2.2's change must stop
        on a start that gives another listing.
-     - The rebuilt items of 2.1's runs. 2.2's stop on a start with a moved
-       cell is not run yet.
+     - The rebuilt items of 2.1's release run from a clean checkout (5 of
+       5, the listing included). 2.2's stop on a start with a moved cell is
+       not run yet.
    * - K4
      - A used spare flop left off the chains relaxes full scan, and the chip
        needs the new chain lengths.
