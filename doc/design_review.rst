@@ -1027,15 +1027,16 @@ run says so.
        clustered at eight under the fanout limit, and a spare buffer made
        into a new leaf adds a cell and puts its input on a trunk net.
      - high
-     - The tree is built with every spare flop as a sink, and the flops leave
-       their leaves again afterwards. A free sink, or a leaf buffer with its
-       output open, is left on the ungated tree near every island, on
-       ring_clk as well near the ring (floorplan document, Spare cells).
-     - ``make spare-map-2.1`` (every island's connection within 250 um, and
-       a layout without spares rejected). In 2.2 the clk flop takes an open
-       leaf buffer and the ring_clk flop a free sink on a leaf, with no cell
-       added; the sign-off's electrical check, the trunk report and the
-       clock report (11,711 of 11,711 flops clocked) pass on 2.2's layout
+     - Once the tree is built, every spare flop gets a free sink on an
+       ungated leaf within 120 um, or a leaf buffer of its island with its
+       output open, on ring_clk for the flops near the ring (floorplan
+       document, Spare cells).
+     - ``make spare-map-2.1``: every spare flop of 2.1 has a free sink within
+       150 um (139 on leaves, 91 open leaf buffers), and a layout without
+       spares is rejected. In 2.2 the clk flop takes an open leaf buffer and
+       the ring_clk flop a free sink on a leaf, with no cell added; the
+       sign-off's electrical check, the trunk report and the clock report
+       (11,711 of 11,711 flops clocked) pass on 2.2's layout
        (runs/eco_2.2.rst).
    * - K2
      - The lockstep of 2.0 and 2.2 cannot pass on a correct 2.2, since a
@@ -1053,10 +1054,10 @@ run says so.
      - 2.1 commits a listing of its base layers (views/2.1), written by make
        and held by a rebuilt item of 2.1's sign-off. 2.2's change must stop
        on a start that gives another listing.
-     - The rebuilt items of 2.1's runs, and ``make eco-start-case-2.2``,
-       which stops 2.2's ECO on a start with ``u_judge.end_arm`` moved one
-       site. The frozen check of 2.2's sign-off finds 0 changes to the base
-       layers.
+     - The rebuilt items of 2.1's release run from a clean checkout (5 of
+       5, the listing included), and ``make eco-start-case-2.2``, which stops
+       2.2's ECO on a start with ``u_judge.end_arm`` moved one site. The
+       frozen check of 2.2's sign-off finds 0 changes to the base layers.
    * - K4
      - A used spare flop left off the chains relaxes full scan, and the chip
        needs the new chain lengths.
