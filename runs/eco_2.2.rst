@@ -247,6 +247,14 @@ What failed or went unchecked
 * No DRC with the kit's decks, LVS, the sign-off's routing, antenna and
   placement checks, IR drop or power was run on 2.2; they belong to the
   whole sign-off. The layout session's rule check round the new wires and
-  its antenna check passed. The views of 2.2 (``make views-2.2``) were not
-  written, so views/2.2 and its ``[[rebuilt]]`` items do not exist yet.
+  its antenna check passed.
+* ``make views-2.2`` wrote 2.2's views and passed their check (1 min 22 s),
+  but they are not committed, so views/2.2 and its ``[[rebuilt]]`` items do
+  not exist yet. The LEF has 2.1's 162 pins with the same shapes, size and
+  obstructions, but lists VDD and VSS first, because the ECO's sessions
+  read the layout from DEF; it is not byte for byte 2.1's. The port timing
+  of the Liberty views is within 2.3 ps of 2.1's at every corner
+  (``scripts/port_timing.py``): ring_clk's minimum period is 2.3 ps longer
+  and the ring input setup 1.6 ps longer at the slow corner, where the new
+  read term sits, and the rest moves by 0.2 ps or less.
 * 2.2's bench and lockstep are in their own record (runs/bench_2.2.rst).
