@@ -94,3 +94,12 @@ max = 52    # 43 in the ECO run (42 whose pins changed, and one clock leaf that 
 [[goal]]
 figure = "power_mw"
 max = 44.0
+
+# 2.2's hand-off views, written by make views-2.2
+[[rebuilt]]
+committed = "views/2.2/nootka_gtc.lef"
+built = "build/nootka_gtc-2.2/views/nootka_gtc.lef"
+
+[[rebuilt]]
+committed = "views/2.2/nootka_gtc.*.lib"
+built = "build/nootka_gtc-2.2/views/nootka_gtc.*.lib"
