@@ -16,10 +16,11 @@ SCAN_OUTPUTS := scan_out
 # checks in a build folder of its own. Release 2.1 lays out 2.0's netlist
 # again with spare cells, in a folder of its own, and release 2.2 is a
 # metal-only ECO of that layout, made with its spares in a folder of its own
-# (its block of targets follows 2.2's sources below). Any other RELEASE
-# leaves them on 1.0.
+# (its block of targets follows 2.2's sources below). Release 2.3 is a new
+# layout of its own RTL with 2.1's spare cells, in a folder of its own. Any
+# other RELEASE leaves them on 1.0.
 RELEASE ?= 1.1
-LAYOUT_RELEASES := 2.0 2.1
+LAYOUT_RELEASES := 2.0 2.1 2.3
 
 ifeq ($(RELEASE),2.0)
 BUILD   := build/$(BLOCK)-2.0
@@ -33,6 +34,10 @@ else ifeq ($(RELEASE),2.2)
 BUILD   := build/$(BLOCK)-2.2
 DESIGN  := release/2.2/design.json
 CONFIG  := signoff/$(BLOCK)-2.2.toml
+else ifeq ($(RELEASE),2.3)
+BUILD   := build/$(BLOCK)-2.3
+DESIGN  := release/2.3/design.json
+CONFIG  := signoff/$(BLOCK)-2.3.toml
 else
 BUILD   := build/$(BLOCK)
 DESIGN  := design.json
@@ -109,6 +114,21 @@ PICTURE := runs/layout_2.2.png
 SCAN_CASES := tests/cases/scan tests/cases/scan/2.0 tests/cases/scan/2.1
 RELEASE_SIGNOFF_STEPS :=
 CI_SIGNOFF_ONLY := lock,design,bench
+else ifeq ($(RELEASE),2.3)
+RELEASE_SOURCES := build/release-2.3
+SOURCES_DONE := $(RELEASE_SOURCES)/sources.done
+RELEASE_SETTINGS := flow/$(BLOCK)-2.3/setup.tcl
+RELEASE_SCRIPTS := flow/$(BLOCK)-2.0/setup.tcl $(wildcard flow/$(BLOCK)-2.1/*.tcl) $(RELEASE_SETTINGS)
+stage_eco_route := flow/$(BLOCK)-2.0/lead.tcl
+START_DEF := $(BUILD)/pins.def
+VIEWS_DEST := views/2.3
+PICTURE := runs/layout_2.3.png
+PICTURE_FLAGS := --islands
+SCAN_CASES := tests/cases/scan tests/cases/scan/2.0 tests/cases/scan/2.1
+FLOORPLAN_CASES := tests/cases/floorplan tests/cases/floorplan/2.1
+TRUNK_CASES := tests/cases/trunk tests/cases/trunk/2.1
+RELEASE_SIGNOFF_STEPS := power-report spare-map
+CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 else
 SOURCES_DONE :=
 RELEASE_SETTINGS :=
@@ -174,6 +194,29 @@ STAGE_ENV = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) FLOW_DIR=flow NETLIST=$(SYNTH_NETL
 	SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
 
 input_floorplan := $(SYNTH_NETLIST) $(START_DEF)
+
+# 2.3's pins, written back from the committed table of 2.0's final DEF. The
+# sign-off holds the layout to that DEF itself, so signoff-2.3 builds 2.0,
+# and make pin-table-2.3 writes the table again from it.
+ifeq ($(RELEASE),2.3)
+FROZEN_START := build/$(BLOCK)-2.0/final/$(BLOCK).def
+
+.PHONY: pin-table
+
+$(START_DEF): flow/$(BLOCK)-2.3/pins.txt scripts/pin_table.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/pin_table.py --table $< --design $(BLOCK) --out $@
+
+build/$(BLOCK)-2.0/finish.odb: FORCE
+	$(MAKE) --no-print-directory finish RELEASE=2.0
+
+$(FROZEN_START): build/$(BLOCK)-2.0/finish.odb
+
+signoff-run: $(FROZEN_START)
+
+pin-table: $(FROZEN_START)
+	$(PYTHON_EXE) scripts/pin_table.py --def $(FROZEN_START) --out flow/$(BLOCK)-2.3/pins.txt
+endif
 input_place := $(BUILD)/floorplan.odb
 input_cts   := $(BUILD)/place.odb
 input_route := $(BUILD)/cts.odb
@@ -241,9 +284,10 @@ $(VIEWS)/$(BLOCK).gds: $(STAMPS)/views
 
 views: $(VIEWS)/$(BLOCK).gds
 
-# 2.1's base layers as a listing, since its LEF and Liberty cannot show a
-# moved cell, and an ECO on it must start from exactly these
-ifeq ($(RELEASE),2.1)
+# The base layers of a layout with spares as a listing, since its LEF and
+# Liberty cannot show a moved cell, and an ECO on it must start from exactly
+# these
+ifneq ($(filter 2.1 2.3,$(RELEASE)),)
 VIEWS_COMMITTED += $(BLOCK).base_layers.txt
 
 $(VIEWS)/$(BLOCK).base_layers.txt: $(VIEWS)/$(BLOCK).gds scripts/base_listing.py
@@ -629,6 +673,9 @@ power-report-cases: $(POWER_OUT)/pins.saif
 
 %-2.2:
 	$(MAKE) --no-print-directory $* RELEASE=2.2
+
+%-2.3:
+	$(MAKE) --no-print-directory $* RELEASE=2.3
 
 ifeq ($(filter $(LAYOUT_RELEASES) 2.2,$(RELEASE)),)
 ECO_THREADS ?= 8
@@ -1110,6 +1157,34 @@ $(RELEASE_22)/sources.done: $(RELEASE_22)/stamps/sources
 	touch $@
 
 release-sources-2.2: $(RELEASE_22)/sources.done
+
+# Release 2.3's RTL: 2.2's sources with the repairs of release/2.3 applied in
+# the order below
+RELEASE_23 := build/release-2.3
+RELEASE_23_PATCHES := release/2.3/line_control.patch release/2.3/ring.patch
+RELEASE_23_DESIGN := release/2.3/design.json
+RELEASE_23_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(RELEASE_23_DESIGN)"))["files"]))')
+
+.PHONY: release-sources-2.3
+
+$(RELEASE_23)/stamps/sources: release-sources-2.2 FORCE
+	$(call stamp,$(sort $(wildcard $(RELEASE_22)/src/rtl/*)) $(RELEASE_23_PATCHES) $(RELEASE_23_DESIGN),)
+
+$(RELEASE_23)/sources.done: $(RELEASE_23)/stamps/sources
+	rm -rf $(RELEASE_23)/src $@
+	mkdir -p $(RELEASE_23)/src
+	cp -r $(RELEASE_22)/src/rtl $(RELEASE_23)/src/
+	for patch in $(RELEASE_23_PATCHES); do \
+		patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_23)/src < $$patch; \
+	done
+	for file in $(RELEASE_23_FILES); do test -f $$file || { echo "$$file of $(RELEASE_23_DESIGN) is missing"; exit 1; }; done
+	touch $@
+
+release-sources-2.3: $(RELEASE_23)/sources.done
+
+ifeq ($(RELEASE),2.3)
+sources: $(SOURCES_DONE)
+endif
 
 # FRAMES and STATUS bit 5 of 2.2 held to the frame-end record's life in the
 # judge, and bit 5's two flops to the status snapshot, by a checker bound into
