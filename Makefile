@@ -118,7 +118,7 @@ else ifeq ($(RELEASE),2.3)
 RELEASE_SOURCES := build/release-2.3
 SOURCES_DONE := $(RELEASE_SOURCES)/sources.done
 RELEASE_SETTINGS := flow/$(BLOCK)-2.3/setup.tcl
-RELEASE_SCRIPTS := flow/$(BLOCK)-2.0/setup.tcl $(wildcard flow/$(BLOCK)-2.1/*.tcl) $(RELEASE_SETTINGS)
+RELEASE_SCRIPTS := flow/$(BLOCK)-2.0/setup.tcl $(wildcard flow/$(BLOCK)-2.1/*.tcl) $(wildcard flow/$(BLOCK)-2.3/*.tcl)
 stage_eco_route := flow/$(BLOCK)-2.0/lead.tcl
 START_DEF := $(BUILD)/pins.def
 VIEWS_DEST := views/2.3
@@ -1525,11 +1525,11 @@ model:
 	$(PYTHON_EXE) model/test_model.py
 
 # What CI runs, every step even after a failure
-CI_STEPS := model ci-signoff place equiv early check-floorplan check-derates xcheck scan-sim \
-	eco-sources eco-ci-signoff eco-bench-1.0 eco-judge-unit \
-	eco-sources-1.2 eco-ci-signoff-1.2 eco-bench-previous-1.2 eco-judge-unit-1.2 eco-tolerance-mutant-1.2 \
-	sources-2.0 ci-signoff-2.0 lockstep lockstep-cases stats-mutant-2.0 release-status-check-2.2 \
-	release-bench-2.2 frames-status-2.1 frames-status-2.2 lockstep-2.2 lockstep-cases-2.2
+# The current release, 2.3, from its sources through placement, its bench and
+# the sign-off's coverage and mutants, and its new runs on 2.2's RTL, which
+# must fail. The steps of earlier releases run at their release commits.
+CI_STEPS := model release-bench-2.3 ci-signoff-2.3 place-2.3 equiv-2.3 early-2.3 check-floorplan-2.3 \
+	check-derates-2.3 xcheck-2.3 scan-sim-2.3 repairs-2.2 bench-2.3
 
 ci:
 	@passed=0; failed=0; \

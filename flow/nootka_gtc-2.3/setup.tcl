@@ -7,3 +7,6 @@ source [file join [file dirname [info script]] .. nootka_gtc-2.1 setup.tcl]
 # committed table (pins.txt here) as a pins-only DEF, so no earlier layout
 # has to be built first.
 set ::blk(pin_def) $::env(BUILD_DIR)/pins.def
+
+# Clock tree
+source [file join [file dirname [info script]] lead_guard.tcl]
