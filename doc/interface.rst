@@ -26,7 +26,7 @@ Conventions
 * The candidate shifts are ``dx`` in [-RX, RX] and ``dy`` in [-RY, RY]. Shift
   index ``s`` runs over them row by row: ``dy = s div (2RX+1) - RY``,
   ``dx = s mod (2RX+1) - RX``. SHIFTS = (2RX+1)(2RY+1). The design is built
-  with RX = RY = 2 (25 shifts). RX = 2, RY = 1 (15) and RX = 3, RY = 1 (21)
+  with RX = 2, RY = 1 (15 shifts). RX = 3, RY = 1 (21) and RX = RY = 2 (25)
   are the other sizes that the memories allow.
 
 Ports
@@ -215,10 +215,16 @@ kinds may be interleaved in any order at packet boundaries.
 
 ``ref_room[k]`` is high when the channel can take a whole packet of kind k. The
 controller starts a packet of kind k only while ``ref_room[k]`` is high. Once
-high, ``ref_room[k]`` stays high until a packet of kind k starts. ``ref_tready``
-may drop inside a packet for a few cycles while the channel writes its memories
-(template beats are taken at up to four in eight cycles, tolerance beats at one
-in two, statistics at one a cycle).
+high, ``ref_room[k]`` stays high until a packet of kind k starts.
+
+Beats enter an input queue of two beats, and ``ref_tready`` is high while the
+queue has room. The channel writes template beats in four fixed cycles of every
+eight, tolerance beats in one cycle of two and statistics beats in every cycle.
+So after the first two beats of a packet that finds the queue empty, beats are
+taken at those rates, and ``ref_tready`` drops inside a packet for a few cycles
+at a time. For example, a template packet can have six beats taken in its
+first eight cycles, a tolerance packet has its first two taken in consecutive
+cycles and then one every two cycles.
 
 Room is given as follows. Counts run across frames without reset.
 
@@ -462,8 +468,10 @@ Line timing
 -----------
 
 Image line y of a frame is correlated as it arrives. Judged line y of the same
-frame runs in step with image line y+16 and starts in the same cycle, so judged
-pixel x and image pixel x are handled together. The last 16 lines of a frame
+frame runs in step with image line y+16. It starts in the same cycle and then
+runs at one pixel a cycle, whatever the camera does, so when the camera pauses
+inside a line, the records of judged pixels can leave before the image pixels
+at the same positions arrive. The last 16 lines of a frame
 have no image line to follow: each starts 528 cycles after the previous judged
 line of the frame started (the first of them 528 cycles after the frame's last
 image line started), and no earlier than its tolerance line is complete. A new
@@ -492,8 +500,8 @@ The node passes every byte on to ``ring_out`` one cycle later. A request whose
 hop is zero is for this node: it is carried out and passed on as a reply (op 10
 or 11) with the register's value after the access in byte 2. A request with a
 non-zero hop is passed on with hop less one. Replies are passed on unchanged. A
-message cut short by a cycle with ``ring_in_valid`` low is passed on as it is
-and has no effect. The node's bytes leave in the cycle after they arrive, so it
+message cut short by a cycle with ``ring_in_valid`` low is passed on as far as
+it came, byte 0 changed as above, and has no effect. The node's bytes leave in the cycle after they arrive, so it
 never holds a message back.
 
 Registers
