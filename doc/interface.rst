@@ -176,9 +176,11 @@ all of the following hold:
 4. The judged line that shares image-delay storage with this line has started
    (see Line timing), and if ``y >= 16`` the tolerance line ``y-16`` is complete.
 
-Within a line ``img_tready`` stays high. So a camera that keeps a gap of at
-least 16 cycles between lines and a reference stream that keeps ahead (see
-Reference stream) never sees a stall.
+A reference line or tile row is complete in the cycle its last beat is taken.
+``img_tready`` rises within 8 cycles once all four conditions hold. Within a
+line ``img_tready`` stays high. So a camera that keeps a gap of at least 16
+cycles between lines and a reference stream that keeps ahead (see Reference
+stream) never sees a stall.
 
 Reference stream
 ----------------
@@ -233,7 +235,13 @@ Room is given as follows. Counts run across frames without reset.
   started, or -1 before the first. The strip holds 24 lines.
 * Tolerance: line t is taken when t <= Jstart + 1. The channel holds two lines.
 * Statistics: a packet of tile row R is taken when the normalizer has finished
-  reading tile row R-1 (or R = 0).
+  reading tile row R-1 (or R = 0). The normalizer finishes a tile row 44
+  cycles after pixel 511 of the row's line 7 is taken.
+
+``ref_room[k]`` rises 2 cycles after its rule allows a packet, for template
+and tolerance lines 2 cycles after the judged line starts that allows it. It
+falls in the cycle after a packet of kind k starts, and rises again 2 cycles
+after that start if the rule allows the next packet.
 
 With these rules the tolerance line of judged line J is taken while judged line
 J-1 runs, and a camera pause at a frame end cannot block tolerance lines
@@ -381,7 +389,8 @@ Records leave on the defect stream, one a transfer.
    * - Frame end
      - 11
      - [29] records lost, [28:24] zero, [23:16] frame number mod 256,
-       [15:0] defect runs of the frame (saturating at 65535, lost ones counted)
+       [15:0] reported defect runs of the frame (saturating at 65535, lost
+       ones counted)
 
 Defect records of a frame come in order of line and first pixel. When TILE_EN
 is 1, tile records of a frame come in order of tile row and column, with tile
@@ -394,10 +403,15 @@ core reset.
 The output queue holds 16 records, and the output register that drives the
 defect stream holds one more. A defect record that finds the queue full is
 lost. A tile record waits for room, and those of tile row r that have not
-entered the queue when line 8r+8 starts being judged are lost. A tile record
-that enters the queue in the cycle that line starts is sent and not counted
-as lost. Releases 1.0 and 1.1 counted it in LOST as well, and set bit 29 when
-it was the row's last.
+entered the queue when line 8r+8 starts being judged (for a frame's last tile
+row, the next frame's judged line 0) are lost. A frame's last tile row keeps
+waiting while no frame follows. A tile record that enters the queue in the
+cycle that line starts is sent and not counted as lost. Releases 1.0 and 1.1
+counted it in LOST as well, and set bit 29 when it was the row's last.
+
+Tile records are made one at a time, each 7 to 11 cycles after the one before
+has entered the queue. So records that waited for room follow one at a time,
+and a row can be cut while the queue has room.
 
 Every record is either received or counted exactly once, in LOST and in bit 29
 of its own frame's frame-end record. A frame-end record that is dropped is
@@ -413,9 +427,10 @@ frame-end record waits for room. Either loss adds one to LOST and sets bit 29
 of the lost record's own frame. Releases 1.0 and 1.1 overwrote the waiting
 record with the next one and counted it nowhere.
 
-The frame-end record waits in a holding register of its own until every tile
-record of its frame has entered the queue or been lost, and then enters the
-queue ahead of any other record as soon as there is room. It also waits for
+A frame-end record is made 525 cycles after its frame's last judged line
+starts. It waits in a holding register of its own until every tile record of
+its frame has entered the queue or been lost, and then enters the queue ahead
+of any other record as soon as there is room. It also waits for
 a defect record of its frame that has not entered the queue when the
 frame-end record is made. This happens when pixel 511 of the frame's last
 judged line closes a run while an older frame-end record waits, because the
