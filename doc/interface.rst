@@ -579,9 +579,12 @@ Registers
      - STATUS
      - r
      - 0x00
-     - [0] image frame active, [1] judged frame active, [2] ALIGNED,
-       [3] FRAMING (sticky), [4] lost records (sticky), [5] frame-end
-       record waiting (release 2.2, 0 in earlier releases)
+     - [0] image frame active (set when a frame's first pixel is taken,
+       cleared after its last pixel), [1] judged frame active (set when a
+       judged line starts, cleared when the frame's last judged line ends,
+       as its frame-end record is made), [2] ALIGNED, [3] FRAMING (sticky),
+       [4] lost records (sticky), [5] frame-end record waiting (release
+       2.2, 0 in earlier releases)
    * - 0x11
      - FRAMES
      - r
@@ -608,16 +611,19 @@ Registers
      - CTRL_C to MIN_RUN_C
      - r
      - as 0x01 to 0x07
-     - The committed set as the core holds it, in the layout of 0x01 to 0x07
+     - The committed set as the core holds it, in the layout of 0x01 to
+       0x07, with the height as taken (2 for 0 or 1)
 
-Other addresses read as zero and ignore writes. Registers 0x01 to 0x07 are
-shadow registers on ``ring_clk``. A height below 2 tile rows is taken as 2, so
-H is at least 16 and at most 4088 lines, and at most two frames are in flight.
+Other addresses read as zero and ignore writes. Bits not listed read as zero
+and ignore writes. Registers 0x01 to 0x07 are shadow registers on
+``ring_clk``. A height below 2 tile rows is taken as 2, so H is at least 16
+and at most 4088 lines, and at most two frames are in flight.
 
 A write to COMMIT copies the whole shadow set to the core in one step. BUSY is
-high from that write until the core has taken the set (a few cycles of each
-clock). Writes to shadow registers or COMMIT while BUSY is high are ignored, so
-the reply shows the unchanged value.
+high from that write until the core has taken the set and acknowledged it, at
+most 16 ``ring_clk`` cycles while the core is out of reset. Writes to shadow
+registers or COMMIT while BUSY is high are ignored, so the reply shows the
+unchanged value.
 
 The core takes the committed set when the image side starts a frame (the cycle
 pixel 0 of line 0 is taken). That copy travels with the frame: correlation and
@@ -650,13 +656,16 @@ cycles of its own clock (``rst_n`` 17.4 ns with ``clk`` running, ``ring_rst_n``
        (back to the reset values), frame numbers. ``img_tready``,
        ``ref_tready``, ``ref_room`` and ``defect_tvalid`` are low while it is
        asserted and until its release has passed the synchronizer.
-     - The ring node and shadow registers. A commit in progress completes once
-       the core is out of reset. Status reads return the last copy until the
-       core is out of reset.
+     - The ring node and shadow registers. Core reset while BUSY is high:
+       afterwards the core holds the new set whole or the reset values,
+       free. Status reads return the last copy until the core is out of
+       reset.
    * - ring_rst_n alone
      - Ring node, shadow registers (to reset values), status copies.
        ``ring_out_valid`` is low while it is asserted. Messages in flight are
-       lost.
+       lost. Status reads return the reset values until the first copy, at
+       most 16 ``ring_clk`` cycles after the release (0x19 to 0x1F then
+       read the reset set, whatever the core holds).
      - The core, which keeps running with its committed set. A commit in
        progress either completes with the values written before the reset or is
        cancelled; the core never takes a mix of the two.
@@ -679,8 +688,8 @@ Order of events
      - Ignored
    * - Ring reset during a commit
      - Old set kept or new set taken whole, free
-   * - Core reset during a commit
-     - Commit completes after the core reset
+   * - Core reset while BUSY is high
+     - Afterwards the core holds the new set whole or the reset values, free
    * - Tile record and defect record ready together
      - Defect record first
    * - Output queue full

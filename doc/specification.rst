@@ -336,9 +336,11 @@ so that a ring reset during the capture cancels the commit rather than
 committing a mix. It then raises the acknowledge. The shadow registers do not
 change while the request is high. Status copies cross the other way: the ring
 side requests, the core answers with a snapshot held stable until the request
-falls, and the ring side copies it. A core reset after the core has taken a
-commit returns the committed set to its reset values, and the commit is not
-repeated.
+falls, and the ring side copies it. A core reset while BUSY is high leaves the
+core with the new set whole or with the reset values (interface specification,
+Resets). The core takes the set again after the reset if the request is still
+high when the core leaves reset. Once the acknowledge has crossed to
+``ring_clk`` and the request has fallen, the reset values stay.
 
 Clock gating
 ------------
