@@ -477,7 +477,12 @@ of any record made later.
 Latency: with ``defect_tready`` high, a defect record leaves at most 16 line
 periods plus 32 cycles after the last pixel of its run arrived, where a line
 period is the time between the starts of consecutive image lines (528 cycles
-at the shortest gap).
+at the shortest gap). The judged lines of a frame's last 16 lines start on the
+timer (see Line timing), so for their records the line period that begins with
+the frame's last image line ends when the first timer line starts, at the
+later of 528 cycles after that image line started and 2 cycles after its last
+pixel was taken, and each later line period is 528 cycles. The bound holds
+while every tolerance line is complete before its judged line is due.
 
 Line timing
 -----------
@@ -486,12 +491,13 @@ Image line y of a frame is correlated as it arrives. Judged line y of the same
 frame runs in step with image line y+16. It starts in the same cycle and then
 runs at one pixel a cycle, whatever the camera does, so when the camera pauses
 inside a line, the records of judged pixels can leave before the image pixels
-at the same positions arrive. The last 16 lines of a frame
-have no image line to follow: each starts 528 cycles after the previous judged
-line of the frame started (the first of them 528 cycles after the frame's last
-image line started), and no earlier than its tolerance line is complete. A new
-frame may start while these run. Its line y cannot start before judged line
-y-16 of the ending frame has started, since the two share image-delay storage.
+at the same positions arrive. The last 16 lines of a frame have no image line
+to follow: each starts 528 cycles after the previous judged line of the frame
+started (the first of them 528 cycles after the frame's last image line
+started, and no earlier than 2 cycles after the frame's last image pixel is
+taken), and no earlier than its tolerance line is complete. A new frame may
+start while these run. Its line y cannot start before judged line y-16 of the
+ending frame has started, since the two share image-delay storage.
 
 Register ring
 -------------
@@ -511,13 +517,14 @@ on consecutive cycles with ``ring_in_valid`` high:
    * - 2
      - data (write data; zero in a read request)
 
-The node passes every byte on to ``ring_out`` one cycle later. A request whose
+The node passes every byte on to ``ring_out`` one cycle later, after a ring
+reset from the first message boundary it sees (see Resets). A request whose
 hop is zero is for this node: it is carried out and passed on as a reply (op 10
 or 11) with the register's value after the access in byte 2. A request with a
 non-zero hop is passed on with hop less one. Replies are passed on unchanged. A
 message cut short by a cycle with ``ring_in_valid`` low is passed on as far as
-it came, byte 0 changed as above, and has no effect. The node's bytes leave in the cycle after they arrive, so it
-never holds a message back.
+it came, byte 0 changed as above, and has no effect. The node's bytes leave in
+the cycle after they arrive, so it never holds a message back.
 
 Registers
 ~~~~~~~~~
@@ -662,13 +669,27 @@ cycles of its own clock (``rst_n`` 17.4 ns with ``clk`` running, ``ring_rst_n``
        reset.
    * - ring_rst_n alone
      - Ring node, shadow registers (to reset values), status copies.
-       ``ring_out_valid`` is low while it is asserted. Messages in flight are
-       lost. Status reads return the reset values until the first copy, at
-       most 16 ``ring_clk`` cycles after the release (0x19 to 0x1F then
-       read the reset set, whatever the core holds).
+       ``ring_out_valid`` is low while it is asserted, and messages under
+       way are lost (see below). Status reads return the reset values until
+       the first copy, at most 16 ``ring_clk`` cycles after the release
+       (0x19 to 0x1F then read the reset set, whatever the core holds).
      - The core, which keeps running with its committed set. A commit in
        progress either completes with the values written before the reset or is
        cancelled; the core never takes a mix of the two.
+
+After ``ring_rst_n`` rises, the ring node leaves reset at the second rising
+edge of ``ring_clk``. It then takes and passes on nothing until it has seen a
+cycle with ``ring_in_valid`` low, and the first message that starts after that
+cycle is the first it takes. Every earlier message, one under way at the
+release included, is lost with no effect anywhere, and except in the case
+below none of its bytes leaves the node. The first cycle the node sees is the
+one that ends at the third rising edge, and a low cycle there or in any later
+cycle counts. A low cycle that ends at the second edge, the last before the
+node leaves reset, counts only for a message that starts right after it. The
+node takes that message's byte 0 alone, passes it on changed as for a cut
+message and drops bytes 1 and 2. A ring master that holds ``ring_in_valid`` low
+until the third rising edge after the release therefore loses no message that
+it starts after that edge.
 
 A port never takes a transfer while the logic behind it is in reset. In
 test_mode both resets reach the flip-flops directly, bypassing the
