@@ -26,7 +26,7 @@ Conventions
 * The candidate shifts are ``dx`` in [-RX, RX] and ``dy`` in [-RY, RY]. Shift
   index ``s`` runs over them row by row: ``dy = s div (2RX+1) - RY``,
   ``dx = s mod (2RX+1) - RX``. SHIFTS = (2RX+1)(2RY+1). The design is built
-  with RX = RY = 2 (25 shifts). RX = 2, RY = 1 (15) and RX = 3, RY = 1 (21)
+  with RX = 2, RY = 1 (15 shifts). RX = 3, RY = 1 (21) and RX = RY = 2 (25)
   are the other sizes that the memories allow.
 
 Ports
@@ -176,9 +176,11 @@ all of the following hold:
 4. The judged line that shares image-delay storage with this line has started
    (see Line timing), and if ``y >= 16`` the tolerance line ``y-16`` is complete.
 
-Within a line ``img_tready`` stays high. So a camera that keeps a gap of at
-least 16 cycles between lines and a reference stream that keeps ahead (see
-Reference stream) never sees a stall.
+A reference line or tile row is complete in the cycle its last beat is taken.
+``img_tready`` rises within 8 cycles once all four conditions hold. Within a
+line ``img_tready`` stays high. So a camera that keeps a gap of at least 16
+cycles between lines and a reference stream that keeps ahead (see Reference
+stream) never sees a stall.
 
 Reference stream
 ----------------
@@ -215,10 +217,16 @@ kinds may be interleaved in any order at packet boundaries.
 
 ``ref_room[k]`` is high when the channel can take a whole packet of kind k. The
 controller starts a packet of kind k only while ``ref_room[k]`` is high. Once
-high, ``ref_room[k]`` stays high until a packet of kind k starts. ``ref_tready``
-may drop inside a packet for a few cycles while the channel writes its memories
-(template beats are taken at up to four in eight cycles, tolerance beats at one
-in two, statistics at one a cycle).
+high, ``ref_room[k]`` stays high until a packet of kind k starts.
+
+Beats enter an input queue of two beats, and ``ref_tready`` is high while the
+queue has room. The channel writes template beats in four fixed cycles of every
+eight, tolerance beats in one cycle of two and statistics beats in every cycle.
+So after the first two beats of a packet that finds the queue empty, beats are
+taken at those rates, and ``ref_tready`` drops inside a packet for a few cycles
+at a time. For example, a template packet can have six beats taken in its
+first eight cycles, a tolerance packet has its first two taken in consecutive
+cycles and then one every two cycles.
 
 Room is given as follows. Counts run across frames without reset.
 
@@ -227,7 +235,13 @@ Room is given as follows. Counts run across frames without reset.
   started, or -1 before the first. The strip holds 24 lines.
 * Tolerance: line t is taken when t <= Jstart + 1. The channel holds two lines.
 * Statistics: a packet of tile row R is taken when the normalizer has finished
-  reading tile row R-1 (or R = 0).
+  reading tile row R-1 (or R = 0). The normalizer finishes a tile row 44
+  cycles after pixel 511 of the row's line 7 is taken.
+
+``ref_room[k]`` rises 2 cycles after its rule allows a packet, for template
+and tolerance lines 2 cycles after the judged line starts that allows it. It
+falls in the cycle after a packet of kind k starts, and rises again 2 cycles
+after that start if the rule allows the next packet.
 
 With these rules the tolerance line of judged line J is taken while judged line
 J-1 runs, and a camera pause at a frame end cannot block tolerance lines
@@ -375,7 +389,8 @@ Records leave on the defect stream, one a transfer.
    * - Frame end
      - 11
      - [29] records lost, [28:24] zero, [23:16] frame number mod 256,
-       [15:0] defect runs of the frame (saturating at 65535, lost ones counted)
+       [15:0] reported defect runs of the frame (saturating at 65535, lost
+       ones counted)
 
 Defect records of a frame come in order of line and first pixel. When TILE_EN
 is 1, tile records of a frame come in order of tile row and column, with tile
@@ -388,10 +403,15 @@ core reset.
 The output queue holds 16 records, and the output register that drives the
 defect stream holds one more. A defect record that finds the queue full is
 lost. A tile record waits for room, and those of tile row r that have not
-entered the queue when line 8r+8 starts being judged are lost. A tile record
-that enters the queue in the cycle that line starts is sent and not counted
-as lost. Releases 1.0 and 1.1 counted it in LOST as well, and set bit 29 when
-it was the row's last.
+entered the queue when line 8r+8 starts being judged (for a frame's last tile
+row, the next frame's judged line 0) are lost. A frame's last tile row keeps
+waiting while no frame follows. A tile record that enters the queue in the
+cycle that line starts is sent and not counted as lost. Releases 1.0 and 1.1
+counted it in LOST as well, and set bit 29 when it was the row's last.
+
+Tile records are made one at a time, each 7 to 11 cycles after the one before
+has entered the queue. So records that waited for room follow one at a time,
+and a row can be cut while the queue has room.
 
 Every record is either received or counted exactly once, in LOST and in bit 29
 of its own frame's frame-end record. A frame-end record that is dropped is
@@ -407,9 +427,10 @@ frame-end record waits for room. Either loss adds one to LOST and sets bit 29
 of the lost record's own frame. Releases 1.0 and 1.1 overwrote the waiting
 record with the next one and counted it nowhere.
 
-The frame-end record waits in a holding register of its own until every tile
-record of its frame has entered the queue or been lost, and then enters the
-queue ahead of any other record as soon as there is room. It also waits for
+A frame-end record is made 525 cycles after its frame's last judged line
+starts. It waits in a holding register of its own until every tile record of
+its frame has entered the queue or been lost, and then enters the queue ahead
+of any other record as soon as there is room. It also waits for
 a defect record of its frame that has not entered the queue when the
 frame-end record is made. This happens when pixel 511 of the frame's last
 judged line closes a run while an older frame-end record waits, because the
@@ -456,19 +477,27 @@ of any record made later.
 Latency: with ``defect_tready`` high, a defect record leaves at most 16 line
 periods plus 32 cycles after the last pixel of its run arrived, where a line
 period is the time between the starts of consecutive image lines (528 cycles
-at the shortest gap).
+at the shortest gap). The judged lines of a frame's last 16 lines start on the
+timer (see Line timing), so for their records the line period that begins with
+the frame's last image line ends when the first timer line starts, at the
+later of 528 cycles after that image line started and 2 cycles after its last
+pixel was taken, and each later line period is 528 cycles. The bound holds
+while every tolerance line is complete before its judged line is due.
 
 Line timing
 -----------
 
 Image line y of a frame is correlated as it arrives. Judged line y of the same
-frame runs in step with image line y+16 and starts in the same cycle, so judged
-pixel x and image pixel x are handled together. The last 16 lines of a frame
-have no image line to follow: each starts 528 cycles after the previous judged
-line of the frame started (the first of them 528 cycles after the frame's last
-image line started), and no earlier than its tolerance line is complete. A new
-frame may start while these run. Its line y cannot start before judged line
-y-16 of the ending frame has started, since the two share image-delay storage.
+frame runs in step with image line y+16. It starts in the same cycle and then
+runs at one pixel a cycle, whatever the camera does, so when the camera pauses
+inside a line, the records of judged pixels can leave before the image pixels
+at the same positions arrive. The last 16 lines of a frame have no image line
+to follow: each starts 528 cycles after the previous judged line of the frame
+started (the first of them 528 cycles after the frame's last image line
+started, and no earlier than 2 cycles after the frame's last image pixel is
+taken), and no earlier than its tolerance line is complete. A new frame may
+start while these run. Its line y cannot start before judged line y-16 of the
+ending frame has started, since the two share image-delay storage.
 
 Register ring
 -------------
@@ -488,13 +517,14 @@ on consecutive cycles with ``ring_in_valid`` high:
    * - 2
      - data (write data; zero in a read request)
 
-The node passes every byte on to ``ring_out`` one cycle later. A request whose
+The node passes every byte on to ``ring_out`` one cycle later, after a ring
+reset from the first message boundary it sees (see Resets). A request whose
 hop is zero is for this node: it is carried out and passed on as a reply (op 10
 or 11) with the register's value after the access in byte 2. A request with a
 non-zero hop is passed on with hop less one. Replies are passed on unchanged. A
-message cut short by a cycle with ``ring_in_valid`` low is passed on as it is
-and has no effect. The node's bytes leave in the cycle after they arrive, so it
-never holds a message back.
+message cut short by a cycle with ``ring_in_valid`` low is passed on as far as
+it came, byte 0 changed as above, and has no effect. The node's bytes leave in
+the cycle after they arrive, so it never holds a message back.
 
 Registers
 ~~~~~~~~~
@@ -556,9 +586,12 @@ Registers
      - STATUS
      - r
      - 0x00
-     - [0] image frame active, [1] judged frame active, [2] ALIGNED,
-       [3] FRAMING (sticky), [4] lost records (sticky), [5] frame-end
-       record waiting (release 2.2, 0 in earlier releases)
+     - [0] image frame active (set when a frame's first pixel is taken,
+       cleared after its last pixel), [1] judged frame active (set when a
+       judged line starts, cleared when the frame's last judged line ends,
+       as its frame-end record is made), [2] ALIGNED, [3] FRAMING (sticky),
+       [4] lost records (sticky), [5] frame-end record waiting (release
+       2.2, 0 in earlier releases)
    * - 0x11
      - FRAMES
      - r
@@ -585,16 +618,19 @@ Registers
      - CTRL_C to MIN_RUN_C
      - r
      - as 0x01 to 0x07
-     - The committed set as the core holds it, in the layout of 0x01 to 0x07
+     - The committed set as the core holds it, in the layout of 0x01 to
+       0x07, with the height as taken (2 for 0 or 1)
 
-Other addresses read as zero and ignore writes. Registers 0x01 to 0x07 are
-shadow registers on ``ring_clk``. A height below 2 tile rows is taken as 2, so
-H is at least 16 and at most 4088 lines, and at most two frames are in flight.
+Other addresses read as zero and ignore writes. Bits not listed read as zero
+and ignore writes. Registers 0x01 to 0x07 are shadow registers on
+``ring_clk``. A height below 2 tile rows is taken as 2, so H is at least 16
+and at most 4088 lines, and at most two frames are in flight.
 
 A write to COMMIT copies the whole shadow set to the core in one step. BUSY is
-high from that write until the core has taken the set (a few cycles of each
-clock). Writes to shadow registers or COMMIT while BUSY is high are ignored, so
-the reply shows the unchanged value.
+high from that write until the core has taken the set and acknowledged it, at
+most 16 ``ring_clk`` cycles while the core is out of reset. Writes to shadow
+registers or COMMIT while BUSY is high are ignored, so the reply shows the
+unchanged value.
 
 The core takes the committed set when the image side starts a frame (the cycle
 pixel 0 of line 0 is taken). That copy travels with the frame: correlation and
@@ -627,16 +663,33 @@ cycles of its own clock (``rst_n`` 17.4 ns with ``clk`` running, ``ring_rst_n``
        (back to the reset values), frame numbers. ``img_tready``,
        ``ref_tready``, ``ref_room`` and ``defect_tvalid`` are low while it is
        asserted and until its release has passed the synchronizer.
-     - The ring node and shadow registers. A commit in progress completes once
-       the core is out of reset. Status reads return the last copy until the
-       core is out of reset.
+     - The ring node and shadow registers. Core reset while BUSY is high:
+       afterwards the core holds the new set whole or the reset values,
+       free. Status reads return the last copy until the core is out of
+       reset.
    * - ring_rst_n alone
      - Ring node, shadow registers (to reset values), status copies.
-       ``ring_out_valid`` is low while it is asserted. Messages in flight are
-       lost.
+       ``ring_out_valid`` is low while it is asserted, and messages under
+       way are lost (see below). Status reads return the reset values until
+       the first copy, at most 16 ``ring_clk`` cycles after the release
+       (0x19 to 0x1F then read the reset set, whatever the core holds).
      - The core, which keeps running with its committed set. A commit in
        progress either completes with the values written before the reset or is
        cancelled; the core never takes a mix of the two.
+
+After ``ring_rst_n`` rises, the ring node leaves reset at the second rising
+edge of ``ring_clk``. It then takes and passes on nothing until it has seen a
+cycle with ``ring_in_valid`` low, and the first message that starts after that
+cycle is the first it takes. Every earlier message, one under way at the
+release included, is lost with no effect anywhere, and except in the case
+below none of its bytes leaves the node. The first cycle the node sees is the
+one that ends at the third rising edge, and a low cycle there or in any later
+cycle counts. A low cycle that ends at the second edge, the last before the
+node leaves reset, counts only for a message that starts right after it. The
+node takes that message's byte 0 alone, passes it on changed as for a cut
+message and drops bytes 1 and 2. A ring master that holds ``ring_in_valid`` low
+until the third rising edge after the release therefore loses no message that
+it starts after that edge.
 
 A port never takes a transfer while the logic behind it is in reset. In
 test_mode both resets reach the flip-flops directly, bypassing the
@@ -656,8 +709,8 @@ Order of events
      - Ignored
    * - Ring reset during a commit
      - Old set kept or new set taken whole, free
-   * - Core reset during a commit
-     - Commit completes after the core reset
+   * - Core reset while BUSY is high
+     - Afterwards the core holds the new set whole or the reset values, free
    * - Tile record and defect record ready together
      - Defect record first
    * - Output queue full
