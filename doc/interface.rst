@@ -680,16 +680,13 @@ cycles of its own clock (``rst_n`` 17.4 ns with ``clk`` running, ``ring_rst_n``
 After ``ring_rst_n`` rises, the ring node leaves reset at the second rising
 edge of ``ring_clk``. It then takes and passes on nothing until it has seen a
 cycle with ``ring_in_valid`` low, and the first message that starts after that
-cycle is the first it takes. Every earlier message, one under way at the
-release included, is lost with no effect anywhere, and except in the case
-below none of its bytes leaves the node. The first cycle the node sees is the
-one that ends at the third rising edge, and a low cycle there or in any later
-cycle counts. A low cycle that ends at the second edge, the last before the
-node leaves reset, counts only for a message that starts right after it. The
-node takes that message's byte 0 alone, passes it on changed as for a cut
-message and drops bytes 1 and 2. A ring master that holds ``ring_in_valid`` low
-until the third rising edge after the release therefore loses no message that
-it starts after that edge.
+cycle is the first it takes, whole. The low cycle may be the one that ends at
+the second rising edge, the last before the node leaves reset, or any later
+one. Every earlier message, one under way at the release included, is lost
+with no effect anywhere, and none of its bytes leaves the node. A ring master
+that holds ``ring_in_valid`` low in the cycle that ends at the second rising
+edge after the release therefore loses no message that it starts after that
+cycle.
 
 A port never takes a transfer while the logic behind it is in reset. In
 test_mode both resets reach the flip-flops directly, bypassing the
