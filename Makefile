@@ -1356,6 +1356,10 @@ $(RELEASE_START)/finish.odb: FORCE
 
 $(START_DEF) $(ECO22_START_NETLIST): $(RELEASE_START)/finish.odb
 
+# The sign-off proves the final netlist against 2.2's own synthesis and runs
+# 2.2's bench
+signoff-run: $(SYNTH_NETLIST) $(BENCH_22_ROOT)/bench.done
+
 # 2.2's RTL from the spare types alone, which only gives the ECO its cones;
 # the sign-off's netlist is 2.2's own synthesis (make synth-2.2)
 $(STAMPS)/synth_spares: $(SOURCES_DONE) FORCE
