@@ -1316,6 +1316,93 @@ lockstep-cases-2.2: $(BENCH_22_ROOT)/bench.done release-sources-2.2
 		fi; \
 	done
 
+# Release 2.3's bench: 2.2's bench with release/2.3/model.patch and
+# release/2.3/bench.patch applied. The case writer adds three runs for the
+# repairs of 2.3, a slow camera, a pause in a frame's last image line and
+# ring resets inside a message stream, and writes every case to
+# build/release-2.3/cases. The bench's file list names 2.3's RTL.
+BENCH_23_ROOT := build/release-2.3
+BENCH_23 := $(BENCH_23_ROOT)/bench
+BENCH_23_CASES := $(BENCH_23_ROOT)/cases
+BENCH_23_PATCHES := release/2.3/model.patch release/2.3/bench.patch
+BENCH_23_FILES := $(BENCH_23)/tb/nootka_gtc_tb.f
+BENCH_23_PERIOD_NS := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("release/2.3/design.json"))["clocks"][0]["period_ns"])')
+BENCH_23_REPAIRS := slow_camera line_pause ring_reset_stream
+# The longest runs first, and the sixteen runs of release/2.3/design.json
+BENCH_23_TESTS := saturation end_order reset_sweep slow_camera frames_status line_pause backpressure frame_end \
+	workload core_reset settings edges numerics ring ring_reset ring_reset_stream
+BENCH_23_THREADS ?= 4
+BENCH_23_JOBS = $$(( $(BENCH_23_THREADS) / 2 > 0 ? $(BENCH_23_THREADS) / 2 : 1 ))
+
+.PHONY: release-bench-2.3 repairs-2.2 bench-2.3
+
+$(BENCH_23_ROOT)/stamps/bench: $(BENCH_22_ROOT)/bench.done FORCE
+	$(call stamp,$(sort $(wildcard $(BENCH_22)/tb/* $(BENCH_22)/model/*.py)) $(BENCH_23_PATCHES),)
+
+$(BENCH_23_ROOT)/bench.done: $(BENCH_23_ROOT)/stamps/bench
+	rm -rf $(BENCH_23) $(BENCH_23_CASES) $@
+	mkdir -p $(BENCH_23)
+	cp -r $(BENCH_22)/tb $(BENCH_22)/model $(BENCH_23)/
+	rm -rf $(BENCH_23)/model/__pycache__
+	for patch in $(BENCH_23_PATCHES); do patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(BENCH_23) < $$patch; done
+	$(PYTHON_EXE) $(BENCH_23)/model/test_model.py
+	$(PYTHON_EXE) $(BENCH_23)/model/gen_cases.py --out $(BENCH_23_CASES)
+	touch $@
+
+release-bench-2.3: $(BENCH_23_ROOT)/bench.done
+
+# The three new runs on 2.2's RTL. Each must fail with the lines of its
+# fault and with no other line, since any other failure shows nothing of
+# the repair.
+REPAIRS_22 := $(BENCH_23_ROOT)/repairs_2.2
+REPAIRS_22_FAULTS_slow_camera := \
+	'slow camera, one pixel every 7 cycles: frame [0-9]+: judged line [0-9]+ ran before the frame.s last image pixel was taken' \
+	'slow camera, one pixel every 7 cycles: frame [0-9]+: [0-9]+ defect and [0-9]+ tile records differ from those of the frame.s own pixels'
+REPAIRS_22_OTHER_slow_camera := slow camera, one pixel every [0-9]+ cycles: frame [0-9]+
+REPAIRS_22_FAULTS_line_pause := \
+	'pause of 2400 cycles in the last image line: frame [0-9]+: judged line [0-9]+ ran before the frame.s last image pixel was taken' \
+	'pause of 3600 cycles in the last image line: frame [0-9]+: [0-9]+ defect and [0-9]+ tile records differ from those of the frame.s own pixels' \
+	'pause of 12000 cycles in the last image line: frame [0-9]+: [0-9]+ defect and [1-9][0-9]* tile records differ from those of the frame.s own pixels'
+REPAIRS_22_OTHER_line_pause := pause of [0-9]+ cycles in the last image line: frame [0-9]+
+REPAIRS_22_FAULTS_ring_reset_stream := \
+	'ring reset released on byte 3 of the W/C stream: passed on 00 01 06 80 01 00 ' \
+	$(foreach byte,0 1 2 4 5,'ring reset released on byte $(byte) of the W/C stream: passed on ') \
+	'ring reset released on byte [0-9]+ of random stream 0: ' \
+	'ring reset released with a message in the next ring_clk cycle: passed on '
+REPAIRS_22_OTHER_ring_reset_stream := ring reset released [^:]*
+
+define repair_check
+	if timeout 1200 $(call SIM_BENCH,$(REPAIRS_22)/files.f,nootka_gtc_tb,$(REPAIRS_22)/cache,2) \
+		+test=$(1) +period_ns=$(BENCH_23_PERIOD_NS) > $(REPAIRS_22)/$(1).log 2>&1; then \
+		tail -5 $(REPAIRS_22)/$(1).log; echo "$(1) passed on 2.2's RTL"; exit 1; \
+	fi
+	for fault in $(REPAIRS_22_FAULTS_$(1)); do \
+		grep -E "^BENCH FAIL $$fault" $(REPAIRS_22)/$(1).log \
+			|| { tail -20 $(REPAIRS_22)/$(1).log; echo "$(1) failed on 2.2's RTL without '$$fault'"; exit 1; }; \
+	done
+	if grep -E '^BENCH FAIL' $(REPAIRS_22)/$(1).log | grep -vE '^BENCH FAIL ($(REPAIRS_22_OTHER_$(1)): |[0-9]+ errors$$)'; then \
+		echo "$(1) failed on 2.2's RTL for another reason as well"; exit 1; \
+	fi
+endef
+
+repairs-2.2: $(BENCH_23_ROOT)/bench.done release-sources-2.2
+	rm -rf $(REPAIRS_22)
+	mkdir -p $(REPAIRS_22)
+	sed 's|^$(BENCH_23_ROOT)/src/rtl/|$(BENCH_22_ROOT)/src/rtl/|' $(BENCH_23_FILES) > $(REPAIRS_22)/files.f
+	grep -qx '$(BENCH_22_ROOT)/src/rtl/line_control.v' $(REPAIRS_22)/files.f
+	grep -qx '$(BENCH_22_ROOT)/src/rtl/ring.v' $(REPAIRS_22)/files.f
+	$(call repair_check,slow_camera)
+	$(call repair_check,line_pause)
+	$(call repair_check,ring_reset_stream)
+
+# Every run of the bench on 2.3's RTL
+bench-2.3: $(BENCH_23_ROOT)/bench.done release-sources-2.3
+	$(PYTHON_EXE) -c 'import json, sys; runs = [word.split("=", 1)[1] for word in json.load(open("$(RELEASE_23_DESIGN)"))["bench"]["plusargs"]]; sys.exit(0 if sorted(runs) == sorted("$(BENCH_23_TESTS)".split()) else "BENCH_23_TESTS are not the runs of $(RELEASE_23_DESIGN)")'
+	rm -f $(BENCH_23_ROOT)/bench_runs/results.txt
+	$(PYTHON_EXE) scripts/bench_runs.py --files $(BENCH_23_FILES) --work $(BENCH_23_ROOT)/bench_runs \
+		--tests "$(BENCH_23_TESTS)" --period-ns $(BENCH_23_PERIOD_NS) --jobs $(BENCH_23_JOBS) \
+		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
+
 # Release 2.2: a metal-only ECO on 2.1's routed layout, made with 2.1's spare
 # cells alone. The layout session starts from 2.1's final DEF, which must
 # give the committed listing of 2.1's base layers. The cones come from 2.2's
