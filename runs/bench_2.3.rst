@@ -171,12 +171,39 @@ need ``ring_framed`` set also when it takes a header on ``ring_idle``. The
 bench stays as it is and both runs are listed as misses until the RTL
 changes.
 
+Sign-off subset
+---------------
+
+``signoff run signoff/nootka_gtc-2.3.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci-2.3`` ran
+once, after ``make release-sources-2.3 release-bench-2.3``, and took 618 s.
+It did not sign off:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   FAIL  design       13 of 14 items passed, 2 s
+           fail bench/runs: 16 runs (at most 12)
+   ERROR coverage     1 of 2 items passed, 187 s
+   FAIL  bench        18 of 20 items passed, 194 s
+           fail run/test=ring_reset: BENCH FAIL ring message 40 00 00 came out as 1c0 000 000 000 (at 135853.1 ns)
+   ERROR mutants      0 of 1 items passed, 617 s
+   SIGNOFF FAIL nootka_gtc-2.3 (not signed off): 0 passed; failed: design, bench, coverage, mutants
+
+The sign-off's bench builds the testbench with another simulator. There the
+same 14 runs pass, slow_camera and line_pause among them, and the same two
+ring runs fail. The runs took 95 s together, over the 40 s that the sign-off
+asks for. Coverage and mutants need every run to pass first, and ring_reset
+does not, so neither gave a figure. No mutant was drawn, and no test was
+added for one.
+
 Left open
 ---------
 
 * 2.3's RTL fails ring_reset and ring_reset_stream, as above.
 * ``release/2.3/design.json`` names sixteen runs. The sign-off's design
   check allows twelve at most, and it failed on that.
+* No coverage or mutant figure for 2.3 exists until the ring runs pass.
 * The interface specification (Line timing) still starts the first timer
   line 528 cycles after the frame's last image line started, with no wait
   for that line's last pixel. The bench checks the repaired rule.
