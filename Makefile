@@ -419,6 +419,7 @@ early: $(BUILD)/place.def
 	signoff run $(CONFIG) --early $(BUILD)/place.def --out $(BUILD)/signoff/early
 
 $(BUILD)/place.def: $(BUILD)/place.odb
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
 
 # Checks of our own
 check-derates: $(SYNTH_NETLIST)
@@ -556,14 +557,18 @@ SPARE_MAP := $(BUILD)/spare_map
 
 .PHONY: spare-map
 
-spare-map: $(BUILD)/finish.odb
+# The bad case is a layout without spares: the release before for 2.1, the
+# floorplan, before the place stage makes the spares, for 2.3
+SPARE_MAP_CASE := $(if $(filter 2.3,$(RELEASE)),$(BUILD)/floorplan.def,$(RELEASE_START)/final/$(BLOCK).def)
+
+spare-map: $(BUILD)/finish.odb $(SPARE_MAP_CASE)
 	mkdir -p $(SPARE_MAP)
 	$(PYTHON_EXE) scripts/spare_map.py --def $(BUILD)/final/$(BLOCK).def | tee $(SPARE_MAP)/report.txt
-	if $(PYTHON_EXE) scripts/spare_map.py --def $(RELEASE_START)/final/$(BLOCK).def > $(SPARE_MAP)/case.log 2>&1; then \
-		echo "bad case $(RELEASE_START)/final/$(BLOCK).def was accepted"; exit 1; \
+	if $(PYTHON_EXE) scripts/spare_map.py --def $(SPARE_MAP_CASE) > $(SPARE_MAP)/case.log 2>&1; then \
+		echo "bad case $(SPARE_MAP_CASE) was accepted"; exit 1; \
 	fi
 	grep -q 'FAIL no spare cells' $(SPARE_MAP)/case.log
-	echo "bad case $(RELEASE_START)/final/$(BLOCK).def rejected (no spare cells)"
+	echo "bad case $(SPARE_MAP_CASE) rejected (no spare cells)"
 
 # Picture of the routed layout for the README, by KLayout's Python module
 picture: $(BUILD)/route.odb
