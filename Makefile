@@ -212,7 +212,9 @@ build/$(BLOCK)-2.0/finish.odb: FORCE
 
 $(FROZEN_START): build/$(BLOCK)-2.0/finish.odb
 
-signoff-run: $(FROZEN_START)
+# The sign-off and CI's subset run 2.3's bench
+signoff-run: $(FROZEN_START) build/release-2.3/bench.done
+ci-signoff: build/release-2.3/bench.done
 
 pin-table: $(FROZEN_START)
 	$(PYTHON_EXE) scripts/pin_table.py --def $(FROZEN_START) --out flow/$(BLOCK)-2.3/pins.txt
