@@ -1207,18 +1207,19 @@ release-status-check-2.2: $(RELEASE_22)/sources.done
 
 # Release 2.2's bench: 1.2's testbench and model with release/2.2/model.patch
 # and release/2.2/bench.patch applied. The patched model checks itself and
-# writes every case of the bench, the twelve runs and frames_status, to
-# build/release-2.2/cases, where the bench reads them. The bench's file list
-# names 2.2's RTL.
+# writes the case of every run of release/2.2/design.json to
+# build/release-2.2/cases, where the bench reads them. The frames run holds
+# 1.2's frame_end, settings, edges and numerics cases one after another. The
+# bench's file list names 2.2's RTL.
 BENCH_22_ROOT := build/release-2.2
 BENCH_22 := $(BENCH_22_ROOT)/bench
 BENCH_22_CASES := $(BENCH_22_ROOT)/cases
 BENCH_22_PATCHES := release/2.2/model.patch release/2.2/bench.patch
 BENCH_22_FILES := $(BENCH_22)/tb/nootka_gtc_tb.f
 BENCH_22_PERIOD_NS := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("release/2.2/design.json"))["clocks"][0]["period_ns"])')
-# The longest runs first, so that the others fill in beside them
-BENCH_22_TESTS := frames_status saturation end_order reset_sweep backpressure core_reset workload ring ring_reset \
-	frame_end settings edges numerics
+# The first run builds the simulator's cache alone, so a short one goes
+# first and the longest next, for the others to fill in beside it
+BENCH_22_TESTS := ring_reset saturation end_order reset_sweep frames backpressure core_reset workload frames_status ring
 # A run of the simulator counts for two threads
 BENCH_22_THREADS ?= 4
 BENCH_22_JOBS = $$(( $(BENCH_22_THREADS) / 2 > 0 ? $(BENCH_22_THREADS) / 2 : 1 ))
@@ -1265,8 +1266,9 @@ frames-status-2.1: $(BENCH_22_ROOT)/bench.done sources-2.0
 		echo "frames_status failed on 2.0's RTL for another reason as well"; exit 1; \
 	fi
 
-# The new run and the twelve runs of the bench on 2.2's RTL
+# Every run of the bench on 2.2's RTL
 frames-status-2.2: $(BENCH_22_ROOT)/bench.done release-sources-2.2
+	$(PYTHON_EXE) -c 'import json, sys; runs = [word.split("=", 1)[1] for word in json.load(open("$(RELEASE_22_DESIGN)"))["bench"]["plusargs"]]; sys.exit(0 if sorted(runs) == sorted("$(BENCH_22_TESTS)".split()) else "BENCH_22_TESTS are not the runs of $(RELEASE_22_DESIGN)")'
 	rm -f $(BENCH_22_ROOT)/bench_runs/results.txt
 	$(PYTHON_EXE) scripts/bench_runs.py --files $(BENCH_22_FILES) --work $(BENCH_22_ROOT)/bench_runs \
 		--tests "$(BENCH_22_TESTS)" --period-ns $(BENCH_22_PERIOD_NS) --jobs $(BENCH_22_JOBS) \

@@ -61,10 +61,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_sweep",
-      "+test=frame_end",
-      "+test=settings",
-      "+test=edges",
-      "+test=numerics",
+      "+test=frames",
       "+test=saturation",
       "+test=end_order",
       "+test=frames_status"
