@@ -1319,20 +1319,21 @@ lockstep-cases-2.2: $(BENCH_22_ROOT)/bench.done release-sources-2.2
 	done
 
 # Release 2.3's bench: 2.2's bench with release/2.3/model.patch and
-# release/2.3/bench.patch applied. The case writer adds three runs for the
-# repairs of 2.3, a slow camera, a pause in a frame's last image line and
-# ring resets inside a message stream, and writes every case to
-# build/release-2.3/cases. The bench's file list names 2.3's RTL.
+# release/2.3/bench.patch applied. For the repairs of 2.3 the case writer
+# adds the paced run, a slow camera and then pauses in a frame's last image
+# line, and the ring_reset run goes on with ring resets inside message
+# streams. It writes every case to build/release-2.3/cases. The bench's file
+# list names 2.3's RTL.
 BENCH_23_ROOT := build/release-2.3
 BENCH_23 := $(BENCH_23_ROOT)/bench
 BENCH_23_CASES := $(BENCH_23_ROOT)/cases
 BENCH_23_PATCHES := release/2.3/model.patch release/2.3/bench.patch
 BENCH_23_FILES := $(BENCH_23)/tb/nootka_gtc_tb.f
 BENCH_23_PERIOD_NS := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("release/2.3/design.json"))["clocks"][0]["period_ns"])')
-BENCH_23_REPAIRS := slow_camera line_pause ring_reset_stream
-# The longest runs first, and the sixteen runs of release/2.3/design.json
-BENCH_23_TESTS := saturation end_order reset_sweep slow_camera frames_status line_pause backpressure frame_end \
-	workload core_reset settings edges numerics ring ring_reset ring_reset_stream
+# The runs of release/2.3/design.json, a short one first to build the cache
+# and the longest next
+BENCH_23_TESTS := ring_reset saturation paced end_order reset_sweep frames backpressure core_reset workload \
+	frames_status ring
 BENCH_23_THREADS ?= 4
 BENCH_23_JOBS = $$(( $(BENCH_23_THREADS) / 2 > 0 ? $(BENCH_23_THREADS) / 2 : 1 ))
 
@@ -1353,25 +1354,24 @@ $(BENCH_23_ROOT)/bench.done: $(BENCH_23_ROOT)/stamps/bench
 
 release-bench-2.3: $(BENCH_23_ROOT)/bench.done
 
-# The three new runs on 2.2's RTL. Each must fail with the lines of its
-# fault and with no other line, since any other failure shows nothing of
-# the repair.
+# The two runs with the repairs' checks on 2.2's RTL. Each must fail with
+# the lines of its faults and with no other line, since any other failure
+# shows nothing of the repairs. The ring_reset run's own sequence passes on
+# 2.2, and only its message streams fail.
 REPAIRS_22 := $(BENCH_23_ROOT)/repairs_2.2
-REPAIRS_22_FAULTS_slow_camera := \
+REPAIRS_22_FAULTS_paced := \
 	'slow camera, one pixel every 7 cycles: frame [0-9]+: judged line [0-9]+ ran before the frame.s last image pixel was taken' \
-	'slow camera, one pixel every 7 cycles: frame [0-9]+: [0-9]+ defect and [0-9]+ tile records differ from those of the frame.s own pixels'
-REPAIRS_22_OTHER_slow_camera := slow camera, one pixel every [0-9]+ cycles: frame [0-9]+
-REPAIRS_22_FAULTS_line_pause := \
+	'slow camera, one pixel every 7 cycles: frame [0-9]+: [0-9]+ defect and [0-9]+ tile records differ from those of the frame.s own pixels' \
 	'pause of 2400 cycles in the last image line: frame [0-9]+: judged line [0-9]+ ran before the frame.s last image pixel was taken' \
 	'pause of 3600 cycles in the last image line: frame [0-9]+: [0-9]+ defect and [0-9]+ tile records differ from those of the frame.s own pixels' \
 	'pause of 12000 cycles in the last image line: frame [0-9]+: [0-9]+ defect and [1-9][0-9]* tile records differ from those of the frame.s own pixels'
-REPAIRS_22_OTHER_line_pause := pause of [0-9]+ cycles in the last image line: frame [0-9]+
-REPAIRS_22_FAULTS_ring_reset_stream := \
+REPAIRS_22_OTHER_paced := (slow camera, one pixel every [0-9]+ cycles|pause of [0-9]+ cycles in the last image line): frame [0-9]+
+REPAIRS_22_FAULTS_ring_reset := \
 	'ring reset released on byte 3 of the W/C stream: passed on 00 01 06 80 01 00 ' \
 	$(foreach byte,0 1 2 4 5,'ring reset released on byte $(byte) of the W/C stream: passed on ') \
 	'ring reset released on byte [0-9]+ of random stream 0: ' \
 	'ring reset released with a message in the next ring_clk cycle: passed on '
-REPAIRS_22_OTHER_ring_reset_stream := ring reset released [^:]*
+REPAIRS_22_OTHER_ring_reset := ring reset released [^:]*
 
 define repair_check
 	if timeout 1200 $(call SIM_BENCH,$(REPAIRS_22)/files.f,nootka_gtc_tb,$(REPAIRS_22)/cache,2) \
@@ -1393,9 +1393,8 @@ repairs-2.2: $(BENCH_23_ROOT)/bench.done release-sources-2.2
 	sed 's|^$(BENCH_23_ROOT)/src/rtl/|$(BENCH_22_ROOT)/src/rtl/|' $(BENCH_23_FILES) > $(REPAIRS_22)/files.f
 	grep -qx '$(BENCH_22_ROOT)/src/rtl/line_control.v' $(REPAIRS_22)/files.f
 	grep -qx '$(BENCH_22_ROOT)/src/rtl/ring.v' $(REPAIRS_22)/files.f
-	$(call repair_check,slow_camera)
-	$(call repair_check,line_pause)
-	$(call repair_check,ring_reset_stream)
+	$(call repair_check,paced)
+	$(call repair_check,ring_reset)
 
 # Every run of the bench on 2.3's RTL
 bench-2.3: $(BENCH_23_ROOT)/bench.done release-sources-2.3

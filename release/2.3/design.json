@@ -61,16 +61,11 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_sweep",
-      "+test=frame_end",
-      "+test=settings",
-      "+test=edges",
-      "+test=numerics",
+      "+test=frames",
       "+test=saturation",
       "+test=end_order",
       "+test=frames_status",
-      "+test=slow_camera",
-      "+test=line_pause",
-      "+test=ring_reset_stream"
+      "+test=paced"
     ]
   },
   "spec": "doc/interface.rst",
