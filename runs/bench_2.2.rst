@@ -6,9 +6,8 @@ made and sets STATUS (0x10) bit 5 from the next cycle until the record enters
 the queue or is dropped (interface specification, Registers). The releases
 before it count the record only as it enters or is dropped, so FRAMES reads
 one low while it waits. Nothing else at a port changes. This record covers
-the bench and model of 2.2, the new directed run that tells the two apart,
-the twelve runs of the locked bench on 2.2's RTL and a lockstep of 2.0's RTL
-and 2.2's.
+the bench and model of 2.2 with its ten runs, the directed run that tells the
+two apart, and a lockstep of 2.0's RTL and 2.2's.
 
 Bench and model
 ---------------
@@ -16,10 +15,9 @@ Bench and model
 2.2's testbench and model are 1.2's with ``release/2.2/bench.patch`` and
 ``release/2.2/model.patch`` applied, so the locked files stay as they are.
 ``make release-bench-2.2`` writes them to ``build/release-2.2/bench``, runs
-the patched model's self-check (59 tests, three of them new) and writes every
-case, the twelve runs and ``frames_status``, to ``build/release-2.2/cases``.
-The cases of the twelve runs come out byte for byte as 1.2's. The bench's
-file list names 2.2's RTL in ``build/release-2.2/src/rtl``.
+the patched model's self-check (59 tests, three of them new) and writes the
+case of every run to ``build/release-2.2/cases``. The bench's file list
+names 2.2's RTL in ``build/release-2.2/src/rtl``.
 
 The model's output queue now also answers reads. Each read gives FRAMES and
 bit 5 as 2.2 counts them, and FRAMES as the releases before count it. A read
@@ -30,6 +28,48 @@ frame-end record that waits only for its last tile row after a stall enters
 once the row's records have entered, one at least every 7 cycles. That is the
 judge's request loop through the smoother: request, grant, two read stages,
 the answer and the record offered to the queue.
+
+Runs
+----
+
+``release/2.2/design.json`` lists ten runs, within the sign-off's twelve.
+Eight are 1.2's runs, whose cases come out byte for byte as 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives and checks
+   * - workload, backpressure, ring, core_reset, ring_reset, reset_sweep,
+       saturation, end_order
+     - As in 1.2
+   * - frames
+     - 1.2's frame_end, settings, edges and numerics cases one after another
+       from one power-on reset, as frames 0 to 3, 4 to 8, 9 to 11 and 12 to
+       14, with the same images, reference sets and expected records
+   * - frames_status
+     - FRAMES and STATUS while frame-end records wait, below
+
+The four cases of the frames run used the same procedure, frames in order
+with the case's ring program, so the case writer joins them
+(``joined()`` in ``model/gen_cases.py``). A later part's ring program runs
+on line 1 of the last frame before it, and writes back first any register
+that the part before left away from the reset value that its own program
+took for granted. The settings part's first commit is therefore made while
+frame 3 arrives, rather than into an idle core. The checks of the parts
+are kept. frame_end's check that frame 2 starts with frame 1's tolerance
+lines and its first statistics row taken still looks at frame 2, since that
+part comes first. The numerics part's held tolerance line is named by its
+frame in the run (word 60, now 14). The edges part's check of no image stall
+covers its own frames (words 56 and 57), because the held tolerance line of
+the numerics part stalls the image for 788 cycles by design. With the words
+pointed at the numerics frames instead, the run failed with ``BENCH FAIL 788
+image stall cycles``. A run named after one of the four old cases fails,
+since its case folder no longer exists:
+
+.. code-block:: text
+
+   BENCH FAIL cannot read build/release-2.2/cases/frame_end/params.hex
 
 The frames_status run
 ---------------------
@@ -108,9 +148,9 @@ the tile row entered at 7 cycles a record, the model's bound.
 Results
 -------
 
-``make frames-status-2.1`` runs the new run on 2.0's RTL, which 2.1 keeps.
-It must fail on FRAMES and STATUS while a record waits and on FRAMES after a
-drop, and on nothing else:
+``make frames-status-2.1`` runs frames_status on 2.0's RTL, which 2.1
+keeps. It must fail on FRAMES and STATUS while a record waits and on FRAMES
+after a drop, and on nothing else. It did, with these lines among its eight:
 
 .. code-block:: text
 
@@ -120,30 +160,40 @@ drop, and on nothing else:
    BENCH FAIL FRAMES reads 3 while the frame-end record of frame 3 waits for room and for its last tile row, expected 4
    BENCH FAIL FRAMES reads 3 while the frame-end record of frame 3 waits for its last tile row, expected 4
 
-``make frames-status-2.2`` runs the new run and the twelve runs on 2.2's RTL,
-two at a time with one simulator thread each. The table gives the same bench
-on both RTLs.
+``make frames-status-2.2`` checks that its run list is the design file's and
+runs the ten runs on 2.2's RTL, two at a time with one simulator thread
+each. The first run builds the simulator's cache alone, so a short run comes
+first and saturation next. All ten passed in 2 min 47 s. With ring left out
+of the target's list, the list check stopped with ``BENCH_22_TESTS are not
+the runs of release/2.2/design.json``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - 2.0's RTL
-     - 2.2's RTL
+     - Seconds on 2.2's RTL
+   * - saturation
+     - 160.0
+   * - end_order
+     - 17.9
+   * - frames
+     - 13.4
+   * - reset_sweep
+     - 11.2
+   * - backpressure
+     - 6.5
    * - frames_status
-     - fail, 8 errors on FRAMES and STATUS
-     - pass
-   * - the twelve runs
-     - pass
-     - pass
-   * - saturation, the longest
-     - 277 s
-     - 217 s
-   * - all thirteen
-     - 4 min 47 s
-     - 3 min 45 s
+     - 5.4
+   * - workload, core_reset, ring_reset, ring
+     - 3.6 to 4.9
+   * - all ten, one after another
+     - 231.8
 
-No run of the twelve needed a patch. They read FRAMES only in their closing
+``make release-status-check-2.2`` passed on end_order and backpressure and
+rejected its five bad cases.
+
+frames_status fails on 2.0's RTL with 8 errors on FRAMES and STATUS, and
+the other nine runs pass there. They read FRAMES only in their closing
 status check, after the stream has drained, when no record waits and both
 counts agree. The same check reads STATUS whole and expects bit 5 clear, as
 it is then. Elsewhere the ring run checks only bits 2 to 0 of STATUS, the
@@ -154,16 +204,14 @@ Lockstep of 2.0 and 2.2
 -----------------------
 
 ``make lockstep-2.2`` runs both RTLs behind the block's ports under 2.2's
-bench, for all thirteen runs (``tests/lockstep/nootka_gtc_lockstep_2.2.sv``,
+bench, for all ten runs (``tests/lockstep/nootka_gtc_lockstep_2.2.sv``,
 ``scripts/lockstep.py --prefixes r20_,r22_``). Bit 5 is taken from 2.0's
 judge as ``end_pending | end_wait_record``. In every clock cycle the wrapper
 holds 2.2's ``st_end_wait`` to it and 2.2's ``st_frames`` to 2.0's plus the
 bit (mod 256). The status snapshot and copy are held to the same rule with
 the bit loaded as they load, and so is every reply to a read of 0x10 or 0x11,
 with the copy it was read from. The ports, the shadow set, BUSY and the rest
-of the snapshot and copy are compared exactly. ``make lockstep`` for 1.2
-against 2.0 runs as before (12 of 12 runs passed after the change of
-``scripts/lockstep.py``).
+of the snapshot and copy are compared exactly.
 
 .. list-table::
    :header-rows: 1
@@ -192,14 +240,18 @@ against 2.0 runs as before (12 of 12 runs passed after the change of
      - 39,256
      - 3
      - 5 and 4
-   * - the other eight
+   * - frames
+     - 197,674
+     - 15
+     - 1 and 1
+   * - the other four
      - 38,543 to 164,882
-     - 2 to 5 each
+     - 2 to 4 each
      - 1 to 3 and 1
 
-All thirteen runs passed with no mismatch in 7 min 53 s. FRAMES passes 255 in
-the saturation run, which the first version of the wrapper compared at 80
-bits (2.0's 255 plus the bit against 2.2's 0). ``make lockstep-cases-2.2``
+All ten runs passed with no mismatch in 5 min 43 s, saturation taking 335 s. FRAMES passes 255 in
+the saturation run, so the wrapper compares 2.0's count plus the bit modulo
+256. ``make lockstep-cases-2.2``
 runs four broken copies of 2.2's RTL under ``frames_status``, and each must
 fail with its own line:
 
@@ -221,6 +273,46 @@ Only the STATUS read without bit 5 also fails the bench. The other three
 pass it, since no read sees a single cycle or the crossing, while the
 lockstep sees each in the first cycle of the first wait.
 
+Sign-off subset
+---------------
+
+``signoff run signoff/nootka_gtc-2.2.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-2.2`` ran
+once, after ``make release-sources-2.3 release-bench-2.3
+release-bench-2.2``, and took 1,053 s. Every group passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        14 of 14 items passed, 134 s
+           note: the runs took 95 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 149 s
+   PASS  mutants      2 of 2 items passed, 1052 s
+   SIGNOFF PARTIAL nootka_gtc-2.2 (not signed off): 5 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Lines and branches reached
+     - 99.8 % and 98.8 %
+   * - Mutants over all modules
+     - 28 of 30 (27 failed a run, 1 hung it), 3 proved equivalent and
+       redrawn
+   * - Mutants in control logic
+     - 17 of 20, 2 proved equivalent and 1 set aside by the RAM rule
+   * - Image stall cycles and latency margin (workload)
+     - 0 and 15 cycles
+
+The five survivors are those of 2.0 at the same lines (record "Mutant
+survivors", section Release 2.0): warp.v ``clamp_x`` (0), line_control.v
+``stats_ahead[1]`` (19), smoother.v ``job_tail`` (103), normalizer.v
+``row_best_last`` (106) and accumulator.v ``half_valid`` (108). 2.2's bench
+was not given a test for survivor 19. 2.3's frames run holds a statistics
+row back and catches it (runs/bench_2.3.rst).
+
 Left open
 ---------
 
@@ -235,9 +327,10 @@ Left open
 * Reads and edges after the image assume judged lines exactly 528 cycles
   apart on line control's timer. The ports show it only through the
   record timing above.
-* The saturation run takes 217 to 325 s on 2.2's RTL and 458 s in the lockstep,
-  well over a minute. The other runs take 4 to 46 s.
-* 2.2's design file still names 1.2's bench and its twelve runs, so the
-  sign-off's bench does not run ``frames_status``. The patched bench was only
-  linted in Verilator, with warnings of the same kinds as 1.2's bench, and
-  not run there.
+* The runs take 95 s together in the sign-off's bench, over the 40 s it asks
+  for. Saturation alone takes 160 s here and 335 s in the lockstep, and was
+  left as it is.
+* The frames run's parts no longer start from a power-on reset, and the
+  settings, edges and numerics parts commit their first set while the last
+  frame of the part before arrives. A part whose checks stop the bench at
+  ten errors hides the parts after it.
