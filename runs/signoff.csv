@@ -44,6 +44,21 @@ nootka_gtc-2.1,setup_slack_ns,0.841201
 nootka_gtc-2.1,synth_cells,63997
 nootka_gtc-2.1,timed_endpoints,68410
 nootka_gtc-2.1,wire_length_um,4.54705e+06
+nootka_gtc-2.2,bench_defect_latency_margin_cycles,15
+nootka_gtc-2.2,bench_image_stall_cycles,0
+nootka_gtc-2.2,cell_area_um2,1.43173e+06
+nootka_gtc-2.2,core_area_um2,4.89462e+06
+nootka_gtc-2.2,die_area_um2,5.01763e+06
+nootka_gtc-2.2,excepted_endpoints,19966
+nootka_gtc-2.2,exceptions,16
+nootka_gtc-2.2,hold_slack_ns,0.095362
+nootka_gtc-2.2,max_delays_ns,8.695
+nootka_gtc-2.2,period_ns,8.695
+nootka_gtc-2.2,power_mw,43.6098
+nootka_gtc-2.2,setup_slack_ns,0.841202
+nootka_gtc-2.2,synth_cells,63891
+nootka_gtc-2.2,timed_endpoints,68420
+nootka_gtc-2.2,wire_length_um,4.54924e+06
 nootka_gtc-eco,bench_defect_latency_margin_cycles,15
 nootka_gtc-eco,bench_image_stall_cycles,0
 nootka_gtc-eco,cell_area_um2,1.38706e+06
