@@ -119,7 +119,9 @@ RELEASE_SOURCES := build/release-2.3
 SOURCES_DONE := $(RELEASE_SOURCES)/sources.done
 RELEASE_SETTINGS := flow/$(BLOCK)-2.3/setup.tcl
 RELEASE_SCRIPTS := flow/$(BLOCK)-2.0/setup.tcl $(wildcard flow/$(BLOCK)-2.1/*.tcl) $(wildcard flow/$(BLOCK)-2.3/*.tcl)
-stage_eco_route := flow/$(BLOCK)-2.0/lead.tcl
+# The routed ECOs of 2.3 run 2.0's lead ECO first
+stage_eco_route := flow/$(BLOCK)-2.3/route_eco.tcl
+stage_sources_route := flow/$(BLOCK)-2.0/lead.tcl
 START_DEF := $(BUILD)/pins.def
 VIEWS_DEST := views/2.3
 PICTURE := runs/layout_2.3.png
