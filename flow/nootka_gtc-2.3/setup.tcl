@@ -10,7 +10,3 @@ set ::blk(pin_def) $::env(BUILD_DIR)/pins.def
 
 # Clock tree
 source [file join [file dirname [info script]] lead_guard.tcl]
-
-# Routing
-# Flagged by the sign-off's routing check (Metal1 spacing at 3590.5, 322.3 um)
-set ::blk(reroute_nets) {u_warp.strip_start[0].value[5]}
