@@ -59,6 +59,21 @@ nootka_gtc-2.2,setup_slack_ns,0.841202
 nootka_gtc-2.2,synth_cells,63891
 nootka_gtc-2.2,timed_endpoints,68420
 nootka_gtc-2.2,wire_length_um,4.54924e+06
+nootka_gtc-2.3,bench_defect_latency_margin_cycles,15
+nootka_gtc-2.3,bench_image_stall_cycles,0
+nootka_gtc-2.3,cell_area_um2,1.45272e+06
+nootka_gtc-2.3,core_area_um2,4.89462e+06
+nootka_gtc-2.3,die_area_um2,5.01763e+06
+nootka_gtc-2.3,excepted_endpoints,19968
+nootka_gtc-2.3,exceptions,16
+nootka_gtc-2.3,hold_slack_ns,0.099612
+nootka_gtc-2.3,max_delays_ns,8.695
+nootka_gtc-2.3,period_ns,8.695
+nootka_gtc-2.3,power_mw,43.6688
+nootka_gtc-2.3,setup_slack_ns,0.604696
+nootka_gtc-2.3,synth_cells,64163
+nootka_gtc-2.3,timed_endpoints,68430
+nootka_gtc-2.3,wire_length_um,4.79082e+06
 nootka_gtc-eco,bench_defect_latency_margin_cycles,15
 nootka_gtc-eco,bench_image_stall_cycles,0
 nootka_gtc-eco,cell_area_um2,1.38706e+06
