@@ -1046,7 +1046,9 @@ run says so.
      - FRAMES and bit 5 of both copies are compared in every clk cycle under
        FRAMES of 2.2 = FRAMES of 2.0 + bit 5, the status copies and replies
        at their snapshot, everything else exactly.
-     - Not run yet (2.2's lockstep and its late-bit-5 bad case)
+     - ``make lockstep-2.2``: every run of 2.2's bench (ten) passes with
+       the rule, and ``make lockstep-cases-2.2`` rejects its four bad cases,
+       bit 5 set a cycle late among them.
    * - K3
      - Nothing ties 2.2's base layers to the 2.1 that was released, since
        the LEF and Liberty cannot show a moved cell.
@@ -1089,3 +1091,10 @@ run says so.
        tests/cases/floorplan/flop_unclocked.tcl and 2.1/spare_renamed.tcl,
        tests/cases/scan/2.1/spare_renamed.sed and
        tests/cases/clock/flop_unclocked.tcl, each rejected on 2.1's layout
+
+Release 2.3 lays its own netlist out again with 2.1's spare plan, so cases
+K1, K3 and K6 hold for it as well. ``make spare-map-2.3`` gives every spare
+flop a connection within 150 um (118 free leaf sinks and 102 open leaf
+buffers), views/2.3 commits 2.3's base-layer listing under a rebuilt item of
+its sign-off, and the same bad cases are rejected on 2.3's layout
+(runs/repairs_2.3.rst).

@@ -97,6 +97,94 @@ changes the following:
      - 57 added, 42 removed, none moved or resized, 157 nets rerouted
        (sign-off's count).
 
+Release 2.3
+-----------
+
+Release 2.3 repairs two faults of 2.2's RTL and is a new layout of its own
+RTL with 2.1's spare cells ("Release 2.3: repairs of the tail lines and the
+ring node"). It replaces 2.2 in the chip with the same pins and outline. Its
+views are written by ``make views-2.3`` into ``build/nootka_gtc-2.3/views``,
+and its LEF and Liberty models and the listing of its base layers are
+committed under ``views/2.3/``. For the chip, it changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.3 against 2.2
+   * - Function
+     - A frame's last 16 judged lines wait for the frame's last image pixel,
+       which matters only with a camera slower than one pixel a cycle or
+       one that pauses inside a frame's last line. After ``ring_rst_n`` the
+       ring node takes nothing until an idle ring cycle, so a ring master
+       must hold ``ring_in_valid`` low in the cycle that ends at the second
+       rising edge of ``ring_clk`` after the release, or in a later cycle,
+       before the first message it wants this node to see (interface
+       specification, Line timing and Resets).
+   * - Masks
+     - Every layer, since the layout is new.
+   * - Pins and outline
+     - Unchanged. The sign-off's frozen check holds ports, pins, pin order
+       and outline to 2.0's final DEF.
+   * - Timing models
+     - New, since the layout is new. ``make port-timing
+       PORT_TIMING_BEFORE=views/2.1 PORT_TIMING_AFTER=views/2.3`` prints every
+       figure against 2.1's (2.2's differ from 2.1's by under 1 ps). The
+       input capacitance of ``clk`` rises from 21 fF to 121 fF, since the root
+       buffer of the new tree sits 560 um from the pin, and that of
+       ``ring_in_valid`` from 55 fF to 208 fF, since it now also feeds the
+       node's framing logic directly. Clock-to-output and setup figures move
+       by up to 0.27 ns (``ring_in_data[0]`` setup), all inside the port
+       budgets. Every chip timing run must read 2.3's models.
+   * - Scan
+     - Chains 0 to 5 hold 1651 flops each and chain 6 holds 1652, on clk;
+       chain 7 holds 155 on ring_clk (the two status flops of 2.2 and the
+       ring node's two new flops). The 220 spare flops are on no chain.
+   * - Power
+     - 43.7 mW on the sustained workload at the typical corner in the func
+       mode (sign-off's power check), against 2.2's 43.6 mW: 8.6 mW in the
+       clock network against 9.3, and 9.1 mW in combinational logic against
+       8.3, on a new tree and placement.
+   * - Spares
+     - 110 islands of the same mix as 2.1 (2,750 cells), with clock room
+       for every spare flop (118 free leaf sinks and 102 open leaf buffers).
+       The base layers are listed in views/2.3/nootka_gtc.base_layers.txt, which a
+       metal-only change of 2.3 must start from.
+
+Release 2.2
+-----------
+
+Release 2.2 is a metal-only ECO of 2.1's layout, made with 2.1's spare
+cells: FRAMES counts a frame-end record when it is made, and STATUS bit 5 is
+high while one waits (release/2.2/README.rst). It replaces 2.1 in the chip
+with the same pins, outline and base layers. Its LEF and Liberty models are
+committed under ``views/2.2/``. For the chip, it changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2 against 2.1
+   * - Registers
+     - FRAMES (0x11) counts a frame-end record in the cycle it is made.
+       STATUS (0x10) gains bit 5, set while a frame-end record waits.
+   * - Masks
+     - Metal1 to Metal3 with Via1 and Via2 only. The sign-off's frozen
+       check finds 2.1's base layers unchanged, and Metal4 and above are
+       2.1's.
+   * - Pins and outline
+     - Unchanged.
+   * - Timing models
+     - Unchanged within 1 ps (``make port-timing
+       PORT_TIMING_BEFORE=views/2.1 PORT_TIMING_AFTER=views/2.2``). The LEF
+       lists the pins in another order.
+   * - Scan
+     - Chain 3 holds 1652 flops and chain 7 holds 153, one more each than
+       in 2.1. Chains 0 to 2 and 4 to 6 keep 1651.
+   * - Power
+     - 43.6 mW on the sustained workload at the typical corner in the func
+       mode (sign-off's power check), as 2.1's.
+
 Release 2.1
 -----------
 
@@ -403,9 +491,9 @@ Delivered views
 ``build/nootka_gtc/views``. The LEF and the three Liberty models are also
 committed under ``views/`` and the sign-off command holds them equal to the
 build.
-Releases 1.1, 1.2 and 2.0 commit their LEF and Liberty models in folders
-of their own (``views/1.1/``, ``views/1.2/`` and ``views/2.0/``), written as
-their sections above describe. The other views of a release are in its build
+Releases 1.1, 1.2, 2.0, 2.1, 2.2 and 2.3 commit their LEF and Liberty models
+in folders of their own (``views/1.1/`` to ``views/2.3/``), written as their
+sections above describe. The other views of a release are in its build
 folder only.
 
 .. list-table::

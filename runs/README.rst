@@ -56,5 +56,11 @@ the run at commit 83c49bc, on the layout before the ECO.
 The rows named ``nootka_gtc-2.1`` are release 2.1's, recorded with
 ``--record`` on every group but the decks at commit 222a4ac and committed in
 190b6f4 (record "Release 2.1: spare cells in the base layers").
+The rows named ``nootka_gtc-2.2`` are release 2.2's, recorded with
+``--record`` on every group but the decks in a clean clone of commit 60a7161
+and committed in 05410f6 (runs/eco_2.2.rst, Sign-off). The rows named
+``nootka_gtc-2.3`` are release 2.3's, recorded with ``--record`` on every
+group but the decks at commit ba5e660 and committed in 7805032
+(runs/repairs_2.3.rst).
 The sign-off's record check holds later runs of each configuration to within
 2% of its rows.

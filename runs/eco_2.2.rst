@@ -244,17 +244,75 @@ What failed or went unchecked
 * The slew of a start net that takes a new load is estimated from the
   survey of 2.1 with Liberty's tables and a detour of 1.5 times the straight
   distance; the layout session's timing, against 0.72 ns, is the check.
-* No DRC with the kit's decks, LVS, the sign-off's routing, antenna and
-  placement checks, IR drop or power was run on 2.2; they belong to the
-  whole sign-off. The layout session's rule check round the new wires and
-  its antenna check passed.
-* ``make views-2.2`` wrote 2.2's views and passed their check (1 min 22 s),
-  but they are not committed, so views/2.2 and its ``[[rebuilt]]`` items do
-  not exist yet. The LEF has 2.1's 162 pins with the same shapes, size and
-  obstructions, but lists VDD and VSS first, because the ECO's sessions
-  read the layout from DEF; it is not byte for byte 2.1's. The port timing
-  of the Liberty views is within 2.3 ps of 2.1's at every corner
-  (``scripts/port_timing.py``): ring_clk's minimum period is 2.3 ps longer
-  and the ring input setup 1.6 ps longer at the slow corner, where the new
-  read term sits, and the rest moves by 0.2 ps or less.
+* ``make views-2.2`` writes 2.2's views, which are committed under
+  views/2.2 and held by the ``[[rebuilt]]`` items of 2.2's sign-off. The LEF
+  has 2.1's 162 pins with the same shapes, size and obstructions, but lists
+  VDD and VSS first, because the ECO's sessions read the layout from DEF; it
+  is not byte for byte 2.1's. The port timing of the Liberty views is within
+  1 ps of 2.1's at every corner (``scripts/port_timing.py``).
 * 2.2's bench and lockstep are in their own record (runs/bench_2.2.rst).
+
+
+Sign-off
+--------
+
+The whole sign-off of 2.2 ran in a clean clone of commit 1227623 with
+``--record`` and passed 31 checks, DRC with the kit's extra rules (3 of 3, 5,809 s) and
+LVS (11 of 11) among them, and failed one: the design check, since 2.2's
+design file then listed thirteen runs of the bench and the sign-off allows
+twelve. 2.2's bench now joins four runs of frame sequences into one
+(runs/bench_2.2.rst), and a run with ``--record`` on every group but the
+decks, in a clean clone of commit 60a7161, passed all 29 of its checks and
+wrote the 15 figures of ``nootka_gtc-2.2`` into runs/signoff.csv (committed
+in 05410f6). All eleven of our own checks passed on the layout.
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed, 393 s
+   PASS  mutants      2 of 2 items passed, 1828 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PARTIAL nootka_gtc-2.2 (not signed off): 29 passed; not applicable: levels, faults, record; not run: drc, lvs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1
+     - 2.2
+   * - Setup slack, worst (ns)
+     - +0.841
+     - +0.841
+   * - Hold slack, worst (ns)
+     - +0.095
+     - +0.095
+   * - Workload power (mW)
+     - 43.602
+     - 43.610
+   * - Static IR drop, worse rail
+     - 0.04% (0.50 mV)
+     - 0.04% (0.50 mV)
+
+2.2's bench covers 99.8% of the RTL's lines and 98.8% of its branches, and
+catches 28 of the 30 mutants drawn (17 of 20 in control logic). The two
+survivors are 0 (warp ``clamp_x``), which no input at 15 shifts shows
+(runs/mutants.rst), and 19 (line control ``stats_ahead[1]``), which 2.2's
+bench does not hold a statistics row back for; 2.3's bench does.
+
+The release run is commit 05410f6: ``make signoff-2.2
+SIGNOFF_FLAGS=--release`` from a clean checkout built 1.0, the 1.1 and 1.2
+ECOs, 2.0, 2.1 and 2.2's ECO from the committed files, rebuilt views/2.2
+byte for byte and held the figures to the record. All eleven of our own
+checks passed after it. The whole run took 57 minutes.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lvs          11 of 11 items passed, 1774 s
+   PASS  drc          3 of 3 items passed, 1967 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS nootka_gtc-2.2: 32 passed; not applicable: levels, faults
+   signoff: 12 passed, 0 failed
+
+The release run's DRC left out the kit's extra rules, as the command does for
+a release of over 10,000 cells; the whole run at 1227623 ran them on the
+same layout.

@@ -25,3 +25,4 @@ power_2.0,signoff,63997,,0.821,0,0.083,,0
 power_2.0_lead,signoff,63997,,0.821,0,0.083,,0
 spares_2.1,signoff,63997,,0.841,0,0.095,,0
 eco_2.2,signoff,63891,,0.841,0,0.095,,0
+repairs_2.3,signoff,64163,,0.605,0,0.100,,0
