@@ -168,16 +168,14 @@ reading 10.8% low as on 2.1). The whole run took 50 minutes.
 
 Its DRC left out the kit's extra rules, as the command does for a release of
 over 10,000 cells. A run of the decks alone on the final layout (``--only
-decks``) passed LVS, 11 of 11; its DRC with the extra rules had not ended
-when this record was written.
+decks``) at commit ba5e660 passed LVS, 11 of 11, and DRC with the kit's
+extra rules, 3 of 3 in 5,931 s.
 
 What went unchecked
 -------------------
 
 DRC density is not checked, and the SRAMs are black boxes to DRC and LVS, as
-in every release. DRC with the kit's extra rules (3 of 3, 5,402 s) and LVS
-(11 of 11) ran on the layout before the routed ECO moved the one flop; on the
-final layout DRC ran with the kit's main deck alone, in the release run, and
-LVS ran again there. The flow's own timing reads hold at -0.06 ns on one path
+in every release. DRC with the kit's extra rules and LVS passed both on the
+layout before the routed ECO moved the one flop and on the final layout. The flow's own timing reads hold at -0.06 ns on one path
 with the router's sign-off aim, which sign-off's timing, without the aim,
 does not show. No spare has been used in a change of 2.3 yet.
