@@ -174,7 +174,8 @@ all of the following hold:
 3. On line 7 of each tile row (``y mod 8 = 7``), the statistics of that tile
    row are complete.
 4. The judged line that shares image-delay storage with this line has started
-   (see Line timing), and if ``y >= 16`` the tolerance line ``y-16`` is complete.
+   or starts in the same cycle (see Line timing), and if ``y >= 16`` the
+   tolerance line ``y-16`` is complete.
 
 A reference line or tile row is complete in the cycle its last beat is taken.
 ``img_tready`` rises within 8 cycles once all four conditions hold. Within a
@@ -476,13 +477,14 @@ of any record made later.
 
 Latency: with ``defect_tready`` high, a defect record leaves at most 16 line
 periods plus 32 cycles after the last pixel of its run arrived, where a line
-period is the time between the starts of consecutive image lines (528 cycles
-at the shortest gap). The judged lines of a frame's last 16 lines start on the
+period is the time between the starts of consecutive image lines (528 cycles at
+the shortest gap). The judged lines of a frame's last 16 lines start on the
 timer (see Line timing), so for their records the line period that begins with
-the frame's last image line ends when the first timer line starts, at the
-later of 528 cycles after that image line started and 2 cycles after its last
-pixel was taken, and each later line period is 528 cycles. The bound holds
-while every tolerance line is complete before its judged line is due.
+the frame's last image line ends when the first timer line starts, at the later
+of 528 cycles after that image line started and 2 cycles after its last pixel
+was taken, or when the next frame's line 0 starts if that is earlier, and each
+later line period is 528 cycles. The bound holds while every tolerance line is
+complete before its judged line is due.
 
 Line timing
 -----------
@@ -495,9 +497,14 @@ at the same positions arrive. The last 16 lines of a frame have no image line
 to follow: each starts 528 cycles after the previous judged line of the frame
 started (the first of them 528 cycles after the frame's last image line
 started, and no earlier than 2 cycles after the frame's last image pixel is
-taken), and no earlier than its tolerance line is complete. A new frame may
-start while these run. Its line y cannot start before judged line y-16 of the
-ending frame has started, since the two share image-delay storage.
+taken, or together with the next frame's line 0 if that starts first), and no
+earlier than its tolerance line is complete. A new frame may start while these
+run. Its line y cannot start before judged line y-16 of the ending frame
+starts, since the two share image-delay storage; the two may start in the same
+cycle, as a judged line and the image line 16 lines later do within a frame.
+So the next frame's line 0 can start in the cycle after the ending frame's
+last pixel is taken, and the first tail line then starts with it, one cycle
+before its timer would fire.
 
 Register ring
 -------------

@@ -167,11 +167,13 @@ Line control
 template lines taken T, tolerance lines taken t, statistics rows taken and rows
 read by the normalizer. It starts an image line when the conditions in the
 interface specification hold and the judged side reports that its prefetch for
-the next judged line is done. In steady state it starts the judged line J = n-16
-in the same cycle. It starts the timer lines at a frame end, and holds each
-frame's settings: ``img_set`` is loaded from the committed set when a frame
-starts, and ``jdg_set`` from ``img_set`` when the frame's first judged line
-starts. At most two frames are in flight, since H is at least 16 lines.
+the next judged line is done. In steady state it starts the judged line
+J = n-16 in the same cycle. It starts the timer lines at a frame end (the first
+of them with the next frame's line 0 when that line starts before the timer
+fires), and holds each frame's settings: ``img_set`` is loaded from the
+committed set when a frame starts, and ``jdg_set`` from ``img_set`` when the
+frame's first judged line starts. At most two frames are in flight, since H is
+at least 16 lines.
 
 Internal interfaces
 -------------------

@@ -242,9 +242,14 @@ ring run, whose watchdog is 2,145 us.
 Left open
 ---------
 
-* The interface specification (Line timing) now holds the first timer line
-  to 2 cycles after the frame's last image pixel. The paced run checks only
-  that the line's records leave after that pixel, not the 2-cycle bound.
+* The interface specification (Line timing) holds the first tail line to 2
+  cycles after the frame's last image pixel, or starts it together with the
+  next frame's line 0 if that comes first. The paced run checks only that the
+  line's records leave after that pixel, not this bound, and presents each
+  next frame after a gap of 16 cycles, so the second case is not run. A
+  one-off run of the paced case edited to no gap before each frame (not
+  committed) started eight frames in the cycle after the previous frame's last
+  pixel, each with the first tail line in the same cycle, and passed.
 * On 2.2's RTL frame 1 of the paced run came out with the right records and
   failed on timing only. The case writer's check assumes that stale tile row
   1 holds the previous frame's shifts, and that was not so for frame 1.
