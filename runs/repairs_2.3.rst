@@ -171,6 +171,13 @@ over 10,000 cells. A run of the decks alone on the final layout (``--only
 decks``) at commit ba5e660 passed LVS, 11 of 11, and DRC with the kit's
 extra rules, 3 of 3 in 5,931 s.
 
+A variant of the kit's antenna deck that counts a diode only where it joins
+the net at or below the layer being judged, made at run time by editing the
+kit's deck outside the project (not committed), ran once on 2.3's final GDS as
+built at commit ba5e660: it reported no item in its 31 rules, in 39 minutes on
+one core. The kit's own deck also counts a diode that only a higher metal
+joins.
+
 What went unchecked
 -------------------
 
