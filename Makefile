@@ -1413,6 +1413,24 @@ bench-2.3: $(BENCH_23_ROOT)/bench.done release-sources-2.3
 		--tests "$(BENCH_23_TESTS)" --period-ns $(BENCH_23_PERIOD_NS) --jobs $(BENCH_23_JOBS) \
 		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
 
+# The interface specification's Line timing lets a frame's first tail judged
+# line start together with the next frame's line 0 when that line starts in
+# the cycle after the last pixel. The paced run keeps 16 idle cycles before
+# each frame, so this runs its case again with no gap before any frame after
+# the first, with tests/unit/tail_start_check.sv bound into the block: every
+# frame started in the cycle after the previous pixel must start the ending
+# frame's first tail line in the same cycle, before its timer, and at least
+# one must. The bad cases of tests/cases/tail_start must each fail with their
+# own line.
+TAIL_START_23 := $(BENCH_23_ROOT)/tail_start
+
+.PHONY: tail-start-2.3
+
+tail-start-2.3: $(BENCH_23_ROOT)/bench.done release-sources-2.3
+	$(PYTHON_EXE) tests/unit/run_tail_start.py --rtl $(BENCH_23_ROOT)/src/rtl --bench-files $(BENCH_23_FILES) \
+		--case $(BENCH_23_CASES)/paced --work $(TAIL_START_23) --period-ns $(BENCH_23_PERIOD_NS) --jobs 3 \
+		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
+
 # Release 2.2: a metal-only ECO on 2.1's routed layout, made with 2.1's spare
 # cells alone. The layout session starts from 2.1's final DEF, which must
 # give the committed listing of 2.1's base layers. The cones come from 2.2's
@@ -1627,10 +1645,10 @@ model:
 
 # What CI runs, every step even after a failure
 # The current release, 2.3, from its sources through placement, its bench and
-# the sign-off's coverage and mutants, and its new runs on 2.2's RTL, which
-# must fail. The steps of earlier releases run at their release commits.
+# the sign-off's coverage and mutants, its new runs on 2.2's RTL, which must
+# fail, and its paced run with no frame gaps. The steps of earlier releases run at their release commits.
 CI_STEPS := model release-bench-2.3 ci-signoff-2.3 place-2.3 equiv-2.3 early-2.3 check-floorplan-2.3 \
-	check-derates-2.3 xcheck-2.3 scan-sim-2.3 repairs-2.2 bench-2.3
+	check-derates-2.3 xcheck-2.3 scan-sim-2.3 repairs-2.2 bench-2.3 tail-start-2.3
 
 ci:
 	@passed=0; failed=0; \

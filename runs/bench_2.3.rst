@@ -246,10 +246,13 @@ Left open
   cycles after the frame's last image pixel, or starts it together with the
   next frame's line 0 if that comes first. The paced run checks only that the
   line's records leave after that pixel, not this bound, and presents each
-  next frame after a gap of 16 cycles, so the second case is not run. A
-  one-off run of the paced case edited to no gap before each frame (not
-  committed) started eight frames in the cycle after the previous frame's last
-  pixel, each with the first tail line in the same cycle, and passed.
+  next frame after a gap of 16 cycles. ``make tail-start-2.3`` (in CI) runs
+  the paced case with no gap before any frame after the first, with a checker
+  bound into the block: eight frames start in the cycle after the previous
+  frame's last pixel, each with the ending frame's first tail line in the same
+  cycle and before its timer, and the bench passes. Its two bad cases, the
+  case with its gaps kept and line control with the shared start taken out,
+  are rejected. The 2-cycle bound itself is not checked.
 * On 2.2's RTL frame 1 of the paced run came out with the right records and
   failed on timing only. The case writer's check assumes that stale tile row
   1 holds the previous frame's shifts, and that was not so for frame 1.
