@@ -1413,22 +1413,23 @@ bench-2.3: $(BENCH_23_ROOT)/bench.done release-sources-2.3
 		--tests "$(BENCH_23_TESTS)" --period-ns $(BENCH_23_PERIOD_NS) --jobs $(BENCH_23_JOBS) \
 		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
 
-# The interface specification's Line timing lets a frame's first tail judged
-# line start together with the next frame's line 0 when that line starts in
-# the cycle after the last pixel. The paced run keeps 16 idle cycles before
-# each frame, so this runs its case again with no gap before any frame after
-# the first, with tests/unit/tail_start_check.sv bound into the block: every
+# The interface specification's Line timing starts a frame's first tail
+# judged line on its timer no earlier than 2 cycles after the frame's last
+# pixel, or together with the next frame's line 0 when that line starts first,
+# which it can in the cycle after the last pixel. tests/unit/tail_start_check.sv
+# is bound into the block and the paced run's case runs twice: as it is, where
+# no timer start may come less than 2 cycles after the last pixel and one must
+# come at 2, and with no gap before any frame after the first, where every
 # frame started in the cycle after the previous pixel must start the ending
-# frame's first tail line in the same cycle, before its timer, and at least
-# one must. The bad cases of tests/cases/tail_start must each fail with their
-# own line.
+# frame's first tail line in the same cycle, and at least one must. The bad
+# cases of tests/cases/tail_start must each fail with their own line.
 TAIL_START_23 := $(BENCH_23_ROOT)/tail_start
 
 .PHONY: tail-start-2.3
 
 tail-start-2.3: $(BENCH_23_ROOT)/bench.done release-sources-2.3
 	$(PYTHON_EXE) tests/unit/run_tail_start.py --rtl $(BENCH_23_ROOT)/src/rtl --bench-files $(BENCH_23_FILES) \
-		--case $(BENCH_23_CASES)/paced --work $(TAIL_START_23) --period-ns $(BENCH_23_PERIOD_NS) --jobs 3 \
+		--case $(BENCH_23_CASES)/paced --work $(TAIL_START_23) --period-ns $(BENCH_23_PERIOD_NS) --jobs 6 \
 		-- $(call SIM_BENCH,{files},nootka_gtc_tb,{cache},1)
 
 # Release 2.2: a metal-only ECO on 2.1's routed layout, made with 2.1's spare

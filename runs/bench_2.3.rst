@@ -245,14 +245,18 @@ Left open
 * The interface specification (Line timing) holds the first tail line to 2
   cycles after the frame's last image pixel, or starts it together with the
   next frame's line 0 if that comes first. The paced run checks only that the
-  line's records leave after that pixel, not this bound, and presents each
-  next frame after a gap of 16 cycles. ``make tail-start-2.3`` (in CI) runs
-  the paced case with no gap before any frame after the first, with a checker
-  bound into the block: eight frames start in the cycle after the previous
-  frame's last pixel, each with the ending frame's first tail line in the same
-  cycle and before its timer, and the bench passes. Its two bad cases, the
-  case with its gaps kept and line control with the shared start taken out,
-  are rejected. The 2-cycle bound itself is not checked.
+  line's records leave after that pixel, and presents each next frame after a
+  gap of 16 cycles. ``make tail-start-2.3`` (in CI) binds a checker into the
+  block and runs the paced case twice. As it is, 9 first tail lines start on
+  their timer, the earliest exactly 2 cycles after the frame's last pixel and
+  none earlier. With no gap before any frame after the first, eight frames
+  start in the cycle after the previous frame's last pixel, each with the
+  ending frame's first tail line in the same cycle and before its timer. The
+  bench passes both. Its four bad cases are rejected: the case with its gaps
+  held to the second check, line control with the shared start taken out,
+  timer lines that do not wait for the last pixel (as in 2.2), and timer lines
+  one cycle late. Each timer start is not checked against the later of its two
+  bounds, only the least distance from the last pixel over the run.
 * On 2.2's RTL frame 1 of the paced run came out with the right records and
   failed on timing only. The case writer's check assumes that stale tile row
   1 holds the previous frame's shifts, and that was not so for frame 1.

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""First tail line of a frame started together with the next frame's line 0: 2.3's paced run
-with no gap before each frame, a checker bound into the block, and its bad cases; the simulator
-command follows --."""
+"""Start of a frame's first tail line under 2.3's paced run, with a checker bound into the block:
+with no gap before each frame it must start together with the next frame's line 0, and with the
+case's gaps on its timer no earlier than 2 cycles after the last pixel. With its bad cases; the
+simulator command follows --."""
 
 import argparse
 import re
@@ -15,7 +16,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 
 TAIL = re.compile(r"^TAIL START: (\d+) frame starts, (\d+) in the cycle after the previous pixel with the ending "
-                  r"frame's tail lines all to start, (\d+) with the first tail line in the same cycle, (\d+) errors$")
+                  r"frame's tail lines all to start, (\d+) with the first tail line in the same cycle, (\d+) first tail "
+                  r"lines on the timer, the earliest (-?\d+) cycles after the frame's last pixel, (\d+) errors$")
+# The least distance that the specification allows between the last pixel
+# and a first tail line on its timer, which the case's paused frames reach
+TIMER_BOUND = 2
 TEST = "paced"
 # The bench reads its case from this folder, relative to where it runs
 CASE_PATH = Path("build") / "release-2.3" / "cases" / TEST
@@ -96,7 +101,23 @@ def file_list(rtl, args, folder):
     return files
 
 
-def simulate(files, folder, args):
+def judge(result, check):
+    """What a run must show: 'shared' for the case without gaps, 'timer' for the case as it is."""
+    tail = result["tail"]
+    if result["status"] != "0" or not result["bench"] or tail is None or tail.group(6) != "0" or result["failures"]:
+        return False
+    if check == "shared":
+        if int(tail.group(2)) == 0:
+            result["lines"].append("TAIL START FAIL no frame started in the cycle after the previous pixel")
+            return False
+        return int(tail.group(3)) == int(tail.group(2))
+    if int(tail.group(4)) == 0 or int(tail.group(5)) != TIMER_BOUND:
+        result["lines"].append(f"TAIL START FAIL no first tail line on its timer {TIMER_BOUND} cycles after the frame's last pixel")
+        return False
+    return True
+
+
+def simulate(files, folder, args, check):
     log = folder / f"{TEST}.log"
     command = [word.replace("{files}", str(files)).replace("{cache}", str(folder / "cache"))
                for word in args.command]
@@ -122,23 +143,19 @@ def simulate(files, folder, args):
         "lines": lines,
         "log": log,
     }
-    # Not vacuous: some frame must start in the cycle after the last pixel
-    result["passed"] = (status == 0 and result["bench"] and tail is not None and tail.group(4) == "0"
-                        and int(tail.group(2)) > 0 and int(tail.group(3)) == int(tail.group(2))
-                        and not result["failures"])
-    if result["passed"] is False and tail is not None and int(tail.group(2)) == 0:
-        result["lines"].append("TAIL START FAIL no frame started in the cycle after the previous pixel")
+    result["check"] = check
+    result["passed"] = judge(result, check)
     return result
 
 
 def read_case(path):
-    fields = {"target": "", "expect": "", "gaps": "zero"}
+    fields = {"target": "", "expect": "", "gaps": "zero", "check": "shared"}
     for line in path.read_text().splitlines():
-        match = re.match(r"^# (target|expect|gaps): (.*)$", line)
+        match = re.match(r"^# (target|expect|gaps|check): (.*)$", line)
         if match:
             fields[match.group(1)] = match.group(2).strip()
-    if not fields["expect"] or fields["gaps"] not in ("zero", "keep"):
-        fail(f"bad case {path} lacks an expect line, or its gaps are neither zero nor keep")
+    if not fields["expect"] or fields["gaps"] not in ("zero", "keep") or fields["check"] not in ("shared", "timer"):
+        fail(f"bad case {path} lacks an expect line, or its gaps or check are not known")
     return fields
 
 
@@ -160,7 +177,7 @@ def run_case(path, args):
         target.write_text(edited.stdout)
     write_case(args.case, folder, case["gaps"])
     files = file_list(rtl, args, folder)
-    result = simulate(files, folder, args)
+    result = simulate(files, folder, args, case["check"])
     if result["passed"]:
         return path.stem, False, "the case was accepted"
     expect = re.compile(case["expect"])
@@ -202,29 +219,35 @@ def main():
     shutil.rmtree(args.work, ignore_errors=True)
     args.work.mkdir(parents=True)
 
-    good = args.work / "good"
-    changed = write_case(args.case, good, "zero")
-    if changed == 0:
-        fail(f"the case in {args.case} already starts every frame with no gap")
-    files = file_list(args.rtl, args, good)
+    # The case without gaps, and the case as the bench runs it
+    goods = []
+    for gaps, check in (("zero", "shared"), ("keep", "timer")):
+        folder = args.work / f"good_{gaps}"
+        changed = write_case(args.case, folder, gaps)
+        if gaps == "zero" and changed == 0:
+            fail(f"the case in {args.case} already starts every frame with no gap")
+        goods.append((f"{TEST} with no gap before {changed} frames" if gaps == "zero" else f"{TEST} with its gaps",
+                      folder, check))
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        run = pool.submit(simulate, files, good, args)
+        runs = [pool.submit(simulate, file_list(args.rtl, args, folder), folder, args, check)
+                for _, folder, check in goods]
         checks = [pool.submit(run_case, path, args) for path in cases]
-        run = run.result()
+        runs = [run.result() for run in runs]
         checks = [check.result() for check in checks]
 
-    state = "PASS" if run["passed"] else "FAIL"
-    report = [f"{state} {TEST} with no gap before {changed} frames ({run['seconds']:.0f} s, exit {run['status']}, "
-              f"bench {'pass' if run['bench'] else 'fail'})",
-              f"  {run['tail'].group(0) if run['tail'] else 'no TAIL START line'}"]
-    report += [f"  {line}" for line in run["failures"][:3]]
+    report = []
+    for (name, _, _), run in zip(goods, runs):
+        state = "PASS" if run["passed"] else "FAIL"
+        report += [f"{state} {name} ({run['seconds']:.0f} s, exit {run['status']}, bench {'pass' if run['bench'] else 'fail'})",
+                   f"  {run['tail'].group(0) if run['tail'] else 'no TAIL START line'}"]
+        report += [f"  {line}" for line in run["lines"] if line.startswith("TAIL START FAIL") or line.startswith("BENCH FAIL")][:3]
     for name, rejected, line in checks:
         report.append(f"{'rejected' if rejected else 'FAIL'} bad case {name}: {line}")
     (args.work / "results.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
-    if not run["passed"] or not all(rejected for _, rejected, _ in checks):
+    if not all(run["passed"] for run in runs) or not all(rejected for _, rejected, _ in checks):
         sys.exit(1)
-    print(f"PASS {TEST} on {args.rtl} with no frame gaps, {len(checks)} bad cases rejected")
+    print(f"PASS {TEST} on {args.rtl} without and with its frame gaps, {len(checks)} bad cases rejected")
 
 
 if __name__ == "__main__":
